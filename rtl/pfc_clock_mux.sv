@@ -1,0 +1,30 @@
+// =============================================================================
+// pfc_clock_mux.sv
+// Clock mux from named kit cells
+// =============================================================================
+
+module pfc_clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk_out
+);
+
+  logic select_n;
+
+  // Cells are named so that synthesis keeps one AO22 per clock mux for the
+  // clock tree to find. select changes only while both clocks are low.
+  INVx2_ASAP7_75t_R u_select_inv (
+    .A (select),
+    .Y (select_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_mux (
+    .A1 (clk0),
+    .A2 (select_n),
+    .B1 (clk1),
+    .B2 (select),
+    .Y  (clk_out)
+  );
+
+endmodule

@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+# =============================================================================
+# run_bench.sh
+# Build the cluster bench and run every listed test
+# =============================================================================
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+design=designs/pfc_cluster.json
+out=${BUILD:-build}/bench
+threads=${THREADS:-4}
+mkdir -p "$out"
+
+# Sources from the design description
+mapfile -t sources < <(python3 -c '
+import json, sys
+d = json.load(open(sys.argv[1]))
+for f in d["files"]: print(f)
+for f in ["macros/fakeregfile_128x64.sv", "macros/fakeram_256x64.sv"]: print(f)
+for f in d["bench"]["files"]: print(f)
+' "$design")
+mapfile -t runs < <(python3 -c '
+import json, sys
+for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]: print(p)
+' "$design")
+period=$(python3 -c '
+import json, sys
+print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])
+' "$design")
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design")
+
+# Kit cells that the RTL instantiates
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+models=("$cells"/asap7sc7p5t_SEQ_RVT_TT_220101.v "$cells"/asap7sc7p5t_AO_RVT_TT_201020.v
+        "$cells"/asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+
+# Build
+verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+    --x-initial unique --x-assign unique -j "$threads" --build-jobs "$threads" \
+    --top-module "$top" -Mdir "$out/obj" -o bench "${models[@]}" "${sources[@]}" > "$out/build.log" 2>&1 || {
+    tail -40 "$out/build.log"
+    echo "bench: build failed" >&2
+    exit 1
+}
+
+# Runs
+failed=0
+for run in "${runs[@]}"; do
+    name=$(echo "$run" | sed 's/+//g; s/ /,/g')
+    start=$(date +%s%N)
+    # shellcheck disable=SC2086
+    "$out/obj/bench" +verilator+seed+1 $run +period_ns="$period" > "$out/$name.log" 2>&1 || true
+    milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
+    last=$(grep -v "^- " "$out/$name.log" | tail -n 1)
+    if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$out/$name.log"; then
+        status=PASS
+    else
+        status=FAIL
+        failed=$((failed + 1))
+    fi
+    printf '%-4s %-28s %6d ms  %s\n' "$status" "$name" "$milliseconds" \
+        "$(grep '^FIGURE' "$out/$name.log" | tr '\n' ' ')"
+done
+
+if [ $failed -ne 0 ]; then
+    echo "bench: $failed of ${#runs[@]} runs failed" >&2
+    exit 1
+fi
+echo "bench: all ${#runs[@]} runs passed"
