@@ -23,8 +23,10 @@ test:
 	tb/run_bench.sh
 
 # Lint of the RTL
+# Units import the whole package, so constants that a unit leaves unused are
+# not reported.
 lint:
-	verilator --lint-only -Wall --top-module pfc_cluster \
-	    $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(KIT_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v \
-	    $(KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module pfc_cluster flow/common/kit_cells.vlt \
+	    -v $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(KIT_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v \
+	    -v $(KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
 	    rtl/pfc_pkg.sv $(filter-out rtl/pfc_pkg.sv,$(wildcard rtl/*.sv)) macros/*.sv

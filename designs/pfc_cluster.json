@@ -82,7 +82,8 @@
   "flow": {
     "config": "flow/pfc_cluster/config.mk",
     "sdc": [
-      "constraints/pfc_cluster.sdc"
+      "constraints/pfc_cluster_func.sdc",
+      "constraints/pfc_cluster_common.sdc"
     ]
   },
   "goal": {

@@ -46,7 +46,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.gen_tile[0].u_tile",
+    "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
       "+test=workload",
       "+test=latency",

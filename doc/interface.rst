@@ -152,7 +152,7 @@ Offset             Name                       Access  Reset               Fields
 0x0044             ``VERDICT_COUNT``          RO      0                   verdicts taken, modulo 2^32
 0x0080 + 4p        ``USE_COUNT[p]``, p 0..31  RO      0                   6:0 packets of program p queued or running
 0x0100 + 4t        ``TILE_STATE[t]``, t 0..7  RO      0                   4:0 program held, 8 copy valid, 9 copy in
-                                                                          progress, 17:16 engines busy (bit e, engine e)
+                                                                          progress, 16+e engine e busy
 0x2000 + 256p +    ``PROGRAM[p][i]``          RW      not reset           instruction i of program p, low (h 0) or high
 8i + 4h                                                                   (h 1) half
 =================  =========================  ======  ==================  ===================================================
@@ -269,8 +269,11 @@ idle. A copy takes 32 instructions in 32 cycles over a bus shared by all tiles,
 and fills every tile that it targets at once. Copies follow these rules:
 
 1. When every tile that holds the program of a window packet is busy, the
-   program is copied into each idle tile whose program no window packet needs.
-   With one class, every tile therefore comes to hold that class's program.
+   program is copied into each idle tile whose program no window packet has
+   needed for the last 64 cycles, or that holds no valid program. With one
+   class, every tile therefore comes to hold that class's program. The
+   64-cycle age keeps a tile whose program leaves the window only briefly,
+   as it does under mixed classes, from being overwritten and copied back.
 2. When the program of the oldest window packet is held by no tile, one tile
    is reserved for it. The reserved tile is an idle one if possible, and is
    chosen among tiles whose program no window packet needs or that hold a
@@ -306,9 +309,10 @@ packet load. The specification's limit is 9 cycles.
 4.1 Behaviour
 -------------
 
-Each reset port passes through a two-stage synchroniser in its own domain, so
-a reset takes effect two clock edges after the port falls, and the domain
-leaves reset two edges after the port rises. The table below gives what each
+Each reset port passes through a two-stage synchroniser in its own domain and
+then one register stage (two into the tiles), so every register of the domain
+is in reset from the fifth clock edge after the port falls until the fifth
+edge after it rises. The table below gives what each
 reset clears.
 
 ======================  ===========================================================
@@ -345,11 +349,12 @@ verdict is offered during the reset.
 
 ``core_rst_n`` must be held low for at least 8 ``core_clk`` cycles, and
 ``ctrl_rst_n`` for at least 8 ``core_clk`` cycles in which ``ctrl_clk_en``
-toggles, that is, 4 ``ctrl_clk`` edges. Two cycles pass the synchroniser, one
-drives the reset register at each tile edge and one the register inside the
-tile, so every register of the domain sees the reset for at least four
-cycles. The control-to-core hand-off completes within two ``ctrl_clk`` cycles,
-which the four edges of the control reset cover.
+toggles, that is, 4 ``ctrl_clk`` edges. The synchroniser can lose one cycle
+of a pulse to metastability, so every register then sees the reset for at
+least 7 cycles, which covers the deepest pipeline it clears (the 6-cycle load
+path from a tile request to its return register). The control-to-core
+hand-off completes within two ``ctrl_clk`` cycles, which the four edges of the
+control reset cover.
 
 Ports accept transfers again at most 8 ``core_clk`` cycles after the reset
 port rises.

@@ -503,19 +503,34 @@ module pfc_engine
   assign finish = active && (ir_q.ret || ir_q.fail || outside || (ir_q.load && !in_slice));
 
   always_comb begin
-    if (finish) begin
-      step = verdict_grant ? IDLE : DONE;
+    if (finish && verdict_grant) begin
+      step = IDLE;
+    end else if (finish) begin
+      step = DONE;
     end else if (ir_q.load) begin
       step = WAIT;
     end else begin
       step = RUN;
     end
 
+    state_next = state_q;
     case (state_q)
-      IDLE:    state_next = start ? step : IDLE;
-      RUN:     state_next = step;
-      WAIT:    state_next = (load_write_a || load_write_x) ? RUN : WAIT;
-      default: state_next = verdict_grant ? IDLE : DONE;
+      IDLE: begin
+        if (start) begin
+          state_next = step;
+        end
+      end
+      RUN: state_next = step;
+      WAIT: begin
+        if (load_write_a || load_write_x) begin
+          state_next = RUN;
+        end
+      end
+      default: begin
+        if (verdict_grant) begin
+          state_next = IDLE;
+        end
+      end
     endcase
   end
 

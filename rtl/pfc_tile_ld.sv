@@ -50,7 +50,8 @@ module pfc_tile_ld
   // Written when an engine presents a load, whether or not it is granted, and
   // kept until its data returns.
   logic [ENGINES_PER_TILE-1:0]                pending_q;
-  logic [ENGINES_PER_TILE-1:0][OFFSET_W-1:0]  address_q;
+  logic [ENGINES_PER_TILE-1:0][WORD_W-1:0]    word_q;
+  logic [ENGINES_PER_TILE-1:0][2:0]           offset_q;
   logic [ENGINES_PER_TILE-1:0][1:0]           size_q;
   logic [ENGINES_PER_TILE-1:0]                msh_q;
   logic [ENGINES_PER_TILE-1:0]                to_x_q;
@@ -58,7 +59,8 @@ module pfc_tile_ld
   for (genvar e = 0; e < ENGINES_PER_TILE; e++) begin : g_record
     always_ff @(posedge clk) begin
       if (load_request[e]) begin
-        address_q[e] <= load_address[e];
+        word_q[e] <= load_address[e][OFFSET_W-1:3];
+        offset_q[e] <= load_address[e][2:0];
         size_q[e] <= load_size[e];
         msh_q[e] <= load_msh[e];
         to_x_q[e] <= load_to_x[e];
@@ -87,7 +89,7 @@ module pfc_tile_ld
   assign want = load_request | pending_q;
 
   for (genvar e = 0; e < ENGINES_PER_TILE; e++) begin : g_bid
-    assign address[e] = load_request[e] ? load_address[e] : address_q[e];
+    assign address[e] = load_request[e] ? load_address[e] : {word_q[e], offset_q[e]};
     assign size[e] = load_request[e] ? load_size[e] : size_q[e];
   end
 
@@ -173,7 +175,7 @@ module pfc_tile_ld
     byte_to_x = 1'b0;
     for (int e = 0; e < ENGINES_PER_TILE; e++) begin
       if (response_engine == ENGINE_W'(e)) begin
-        byte_offset = address_q[e][2:0];
+        byte_offset = offset_q[e];
         byte_size = size_q[e];
         byte_msh = msh_q[e];
         byte_to_x = to_x_q[e];

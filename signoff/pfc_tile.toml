@@ -1,0 +1,56 @@
+# =============================================================================
+# pfc_tile.toml
+# Sign-off configuration of the hardened tile
+# =============================================================================
+
+include = "signoff/pfc_tile.limits.toml"
+design  = "designs/pfc_tile.json"
+
+[files]
+synth = "build/pfc_tile/1_synth.v"
+odb   = "build/pfc_tile/5_place.odb"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/pfc_tile.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/pfc_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pfc_tile.sdc"]
+
+# Port budgets
+# The data ports are registered on both sides of the boundary. The top's
+# register and its wire to the pin take 600 ps of the 1,176 ps period, and
+# the tile keeps the rest for its pin-to-register path.
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["shift"]
+input_ns = [0.0, 5.0]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 10
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 2.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and lock-up latches are added after synthesis"
