@@ -1,0 +1,98 @@
+# =============================================================================
+# pfc_cluster_func.sdc
+# Cluster constraints in functional mode
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+# Every clock mux selects its functional clock
+set_case_analysis 0 [get_ports scan_en]
+# The control clock gate follows ctrl_clk_en
+set_case_analysis 0 [get_ports test_mode]
+
+# -----------------------------------------------------------------------------
+# core_clk
+# -----------------------------------------------------------------------------
+set core_period 1176
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+
+# -----------------------------------------------------------------------------
+# ctrl_clk
+# -----------------------------------------------------------------------------
+# The control gate passes every other core_clk pulse, so ctrl_clk divides
+# core_clk by 2 and keeps the gate's high phase of half a core cycle.
+set ctrl_gate [get_cells -hierarchical -filter "ref_name =~ ICG*" u_ctrl_clock_gate*]
+create_generated_clock -name ctrl_clk \
+    -source [get_ports core_clk] \
+    -edges {1 2 5} \
+    [get_pins -of_objects $ctrl_gate -filter "direction == output"]
+
+# -----------------------------------------------------------------------------
+# test_clk
+# -----------------------------------------------------------------------------
+# The phase counter runs on test_clk in every mode. scan_en = 0 holds it at
+# phase 0, so no path joins it to core_clk.
+create_clock -name test_clk -period 2500 [get_ports test_clk]
+
+# scan_en = 0 selects clk0 at all 13 clock muxes, but the timer's clock
+# search ignores the constant and would take test_clk through the phase
+# gates to every register, so the shift input of each mux is cut
+set clock_muxes [get_cells -hierarchical -filter "ref_name =~ AO22*" *clock_mux*]
+set_disable_timing -from B1 -to Y $clock_muxes
+
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+source [file join [file dirname [info script]] pfc_cluster_common.sdc]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+# Delays count from the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set ctrl_outside [at_mean_arrival ctrl_clk]
+
+set ingest_in        [get_ports {s_axis_tvalid s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tuser*}]
+set ingest_out       [get_ports s_axis_tready]
+set verdict_in       [get_ports m_verdict_tready]
+set verdict_out      [get_ports {m_verdict_tvalid m_verdict_tdata*}]
+set control_in       [get_ports {s_axil_awvalid s_axil_awaddr* s_axil_wvalid s_axil_wdata* s_axil_wstrb*
+                                 s_axil_bready s_axil_arvalid s_axil_araddr* s_axil_rready}]
+set control_out      [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp*
+                                 s_axil_arready s_axil_rvalid s_axil_rdata* s_axil_rresp*}]
+
+# Ingest, core_clk
+set_input_delay  {*}$core_outside -max 590 $ingest_in
+set_input_delay  {*}$core_outside -min 0   $ingest_in
+set_output_delay {*}$core_outside -max 590 $ingest_out
+set_output_delay {*}$core_outside -min 0   $ingest_out
+
+# Verdicts, core_clk
+set_input_delay  {*}$core_outside -max 530 $verdict_in
+set_input_delay  {*}$core_outside -min 0   $verdict_in
+set_output_delay {*}$core_outside -max 530 $verdict_out
+set_output_delay {*}$core_outside -min 0   $verdict_out
+
+# AXI4-Lite, ctrl_clk
+set_input_delay  {*}$ctrl_outside -max 940 $control_in
+set_input_delay  {*}$ctrl_outside -min 0   $control_in
+set_output_delay {*}$ctrl_outside -max 940 $control_out
+set_output_delay {*}$ctrl_outside -min 0   $control_out
+
+# Control gate enable from the clock generator
+set_input_delay  -clock core_clk 0 [get_ports ctrl_clk_en]
+# The enable has no port budget, so its path to the gate is bounded to half
+# a core cycle from the clock edge at the port
+set_max_delay 588 -from [get_ports ctrl_clk_en]
+
+# Resets, timed by the bound in the common file
+set_input_delay  -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay  -clock ctrl_clk 0 [get_ports ctrl_rst_n]
+
+# Scan ports, half a core cycle (they carry data in shift only)
+set_input_delay  {*}$core_outside -max 588 [get_ports scan_in*]
+set_input_delay  {*}$core_outside -min 0   [get_ports scan_in*]
+set_output_delay {*}$core_outside -max 588 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0   [get_ports scan_out*]

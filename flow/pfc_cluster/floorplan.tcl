@@ -1,0 +1,224 @@
+# =============================================================================
+# floorplan.tcl
+# Cluster die, tiles, memories, TSV keep-out and pins
+# =============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_platform_lef
+foreach lef $macro_lefs { read_lef $lef }
+read_platform_liberty $corner
+foreach lib $macro_libs { read_liberty $lib }
+read_verilog $build/1_synth.v
+link_design pfc_cluster
+read_sdc $sdc_file
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Instances of a master by the first index in their names (u_bank[3])
+proc instances_by_index {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        if {![regexp {\[([0-9]+)\\?\]} [$inst getName] -> index]} {
+            error "floorplan: no index in [$inst getName] of $master"
+        }
+        dict set found $index $inst
+    }
+    return $found
+}
+
+proc snap {value grid} {
+    return [expr {round($value / $grid) * $grid}]
+}
+
+# =============================================================================
+# Die
+# =============================================================================
+# Two rows of four tiles with the spine between them. Every size follows from
+# the tile's abstract, whose pins face the spine.
+set tile_master [[ord::get_db] findMaster pfc_tile]
+set tile_w      [expr {[$tile_master getWidth]  / double($dbu)}]
+set tile_h      [expr {[$tile_master getHeight] / double($dbu)}]
+
+set channel     12.0
+set edge        6.0
+set spine_h     60.0
+set row_h       0.27
+set x_grid      0.432
+set core_margin 1.08
+
+set die_w       [snap [expr {4 * $tile_w + 3 * $channel + 2 * $edge}] $x_grid]
+set die_h       [snap [expr {2 * $tile_h + $spine_h + 2 * $edge}] [expr {2 * $row_h}]]
+set edge_x      [expr {($die_w - 4 * $tile_w - 3 * $channel) / 2}]
+set spine_y0    [expr {$edge + $tile_h}]
+set spine_y1    [expr {$die_h - $edge - $tile_h}]
+
+# The core keeps a small margin, so that the outer rails get their vias
+initialize_floorplan -die_area [list 0 0 $die_w $die_h] \
+                     -core_area [list $core_margin $core_margin \
+                                      [expr {$die_w - $core_margin}] [expr {$die_h - $core_margin}]] \
+                     -site $site
+source $platform/openRoad/make_tracks.tcl
+puts "floorplan: die $die_w x $die_h um, tile $tile_w x $tile_h um, spine $spine_y0 to $spine_y1 um"
+
+# =============================================================================
+# Tiles
+# =============================================================================
+# Tile t sits in column t mod 4, north for t below 4. The north row is R0 and
+# the south row MX, so both pin edges face the spine.
+proc column_x {column} {
+    global edge_x tile_w channel
+    return [expr {$edge_x + $column * ($tile_w + $channel)}]
+}
+
+set tiles [instances_by_index pfc_tile]
+dict for {index inst} $tiles {
+    set column [expr {$index % 4}]
+    if {$index < 4} {
+        place_macro -macro_name [$inst getName] -orientation R0 \
+                    -location [list [column_x $column] $spine_y1]
+    } else {
+        place_macro -macro_name [$inst getName] -orientation MX \
+                    -location [list [column_x $column] $edge]
+    }
+}
+
+# Channel edges as placed, on the track grid
+proc tile_edge {index side} {
+    global tiles dbu
+    set box [[dict get $tiles $index] getBBox]
+    return [expr {[$box $side] / double($dbu)}]
+}
+
+# =============================================================================
+# Spine memories
+# =============================================================================
+# From the west: ingest, the packet banks, the program memories, the dispatch
+# logic, the TSV field and the reorder stage. Pins of both macro kinds lie on
+# one side edge, so each pair is mirrored (MY, R0) about a shared gap that
+# holds its logic: bank pairs keep the crossbar arbiters and read registers
+# there, program pairs the loader's memory ports. The banks stay together,
+# so the request FIFOs, arbiters and read registers close locally and only
+# the request and return legs (cycles 1 and 4) cross the spine.
+set ingest_w    34.0
+set bank_gap    14.0
+set pgm_gap     10.0
+set pair_space  3.0
+set pgm_space   8.0
+
+set bank_master [[ord::get_db] findMaster fakeregfile_128x64]
+set bank_w      [expr {[$bank_master getWidth]  / double($dbu)}]
+set bank_h      [expr {[$bank_master getHeight] / double($dbu)}]
+set pgm_master  [[ord::get_db] findMaster fakeram_256x64]
+set pgm_w       [expr {[$pgm_master getWidth]  / double($dbu)}]
+set pgm_h       [expr {[$pgm_master getHeight] / double($dbu)}]
+
+# Banks centred in the spine, bank 2k west and 2k+1 east of gap k
+set bank_y      [expr {$spine_y0 + ($spine_h - $bank_h) / 2}]
+set x           [expr {$edge_x + $ingest_w}]
+set banks       [instances_by_index fakeregfile_128x64]
+for {set pair 0} {$pair < [dict size $banks] / 2} {incr pair} {
+    place_macro -macro_name [[dict get $banks [expr {2 * $pair}]] getName] \
+                -orientation MY -location [list $x $bank_y]
+    set x [expr {$x + $bank_w + $bank_gap}]
+    place_macro -macro_name [[dict get $banks [expr {2 * $pair + 1}]] getName] \
+                -orientation R0 -location [list $x $bank_y]
+    set x [expr {$x + $bank_w + $pair_space}]
+}
+
+# Program memories against the north row, control logic below them
+set pgm_y       [expr {$spine_y1 - 1.0 - $pgm_h}]
+set x           [expr {$x + $pgm_space}]
+set pgms        [instances_by_index fakeram_256x64]
+for {set pair 0} {$pair < [dict size $pgms] / 2} {incr pair} {
+    place_macro -macro_name [[dict get $pgms [expr {2 * $pair}]] getName] \
+                -orientation MY -location [list $x $pgm_y]
+    set x [expr {$x + $pgm_w + $pgm_gap}]
+    place_macro -macro_name [[dict get $pgms [expr {2 * $pair + 1}]] getName] \
+                -orientation R0 -location [list $x $pgm_y]
+    set x [expr {$x + $pgm_w + $pair_space}]
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+
+# =============================================================================
+# TSV field
+# =============================================================================
+# 40 x 40 um over the channel between columns 2 and 3, against the north
+# row, which leaves a strip for the spine's buses along its south side. No
+# cell and no wire below M8 may enter it.
+set tsv_size    40.0
+set tsv_x0      [expr {([tile_edge 2 xMax] + [tile_edge 3 xMin]) / 2 - $tsv_size / 2}]
+set tsv_y0      [expr {$spine_y1 - $tsv_size}]
+set tsv_x1      [expr {$tsv_x0 + $tsv_size}]
+set tsv_y1      $spine_y1
+set tsv_box     [lmap value [list $tsv_x0 $tsv_y0 $tsv_x1 $tsv_y1] {expr {round($value * $dbu)}}]
+puts "floorplan: TSV field $tsv_x0 $tsv_y0 $tsv_x1 $tsv_y1 um"
+
+odb::dbBlockage_create $block {*}$tsv_box
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] {*}$tsv_box
+}
+
+# Rows are split around the field, so no rail or tap lands in it
+lassign $tsv_box box_x0 box_y0 box_x1 box_y1
+foreach row [$block getRows] {
+    set origin [$row getOrigin]
+    set bbox   [$row getBBox]
+    if {[$bbox yMax] <= $box_y0 || [$bbox yMin] >= $box_y1} continue
+    set row_site  [$row getSite]
+    set site_w    [$row_site getWidth]
+    set name      [$row getName]
+    set orient    [$row getOrient]
+    set row_x0    [$bbox xMin]
+    set row_x1    [$bbox xMax]
+    set row_y     [lindex $origin 1]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($box_x0 - $row_x0) / $site_w}]
+    set east_x     [expr {$row_x0 + (($box_x1 - $row_x0 + $site_w - 1) / $site_w) * $site_w}]
+    set east_sites [expr {($row_x1 - $east_x) / $site_w}]
+    odb::dbRow_create $block ${name}_west $row_site $row_x0 $row_y $orient HORIZONTAL $west_sites $site_w
+    odb::dbRow_create $block ${name}_east $row_site $east_x $row_y $orient HORIZONTAL $east_sites $site_w
+}
+
+# =============================================================================
+# Rows and taps
+# =============================================================================
+tapcell -distance 25 \
+        -tapcell_master $tap_cell \
+        -endcap_master $tap_cell \
+        -halo_width_x 2 \
+        -halo_width_y 2
+
+# =============================================================================
+# Pins
+# =============================================================================
+# Ingest enters on the west edge across the spine and verdicts leave on the
+# east edge. Control, clocks, resets and test sit on the south edge in the
+# middle channel, between tiles 5 and 6.
+set ingest_pins   [get_ports s_axis_*]
+set verdict_pins  [get_ports m_verdict_*]
+set south_pins    {}
+foreach port [get_ports *] {
+    if {[string match s_axis_* [get_name $port]]} continue
+    if {[string match m_verdict_* [get_name $port]]} continue
+    lappend south_pins $port
+}
+
+set middle_x0     [tile_edge 5 xMax]
+set middle_x1     [tile_edge 6 xMin]
+set spine_in0     [expr {$spine_y0 + 2}]
+set spine_in1     [expr {$spine_y1 - 2}]
+
+set_io_pin_constraint -pin_names $ingest_pins  -region left:$spine_in0-$spine_in1
+set_io_pin_constraint -pin_names $verdict_pins -region right:$spine_in0-$spine_in1
+set_io_pin_constraint -pin_names $south_pins   -region bottom:$middle_x0-$middle_x1
+place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -min_distance 1 -min_distance_in_tracks
+
+write_db $build/2_floorplan.odb
+report_design_area

@@ -1,0 +1,87 @@
+# =============================================================================
+# rules.mk
+# pfc_cluster flow stages
+# =============================================================================
+
+FLOW_HOME          ?= /opt/orfs/flow
+CLUSTER_BUILD      := $(BUILD)/pfc_cluster
+CLUSTER_FLOW       := flow/pfc_cluster
+CLUSTER_STAMP      := $(CLUSTER_BUILD)/stamps
+CLUSTER_LOG        := $(CLUSTER_BUILD)/logs
+CLUSTER_ORFS       := $(abspath $(CLUSTER_BUILD)/orfs)
+CLUSTER_RTL        ?= rtl/pfc_pkg.sv $(filter-out rtl/pfc_pkg.sv rtl/pfc_tile.sv rtl/pfc_engine.sv \
+                        rtl/pfc_tile_pgm.sv rtl/pfc_tile_ld.sv,$(sort $(wildcard rtl/*.sv)))
+CLUSTER_SDC        := $(sort $(wildcard constraints/pfc_cluster*.sdc))
+CLUSTER_VIEWS      ?= $(BUILD)/pfc_tile/views
+CLUSTER_MACROS     := $(CLUSTER_VIEWS)/pfc_tile.lef $(CLUSTER_VIEWS)/pfc_tile_SS.lib
+CLUSTER_SETUP      := $(CLUSTER_FLOW)/settings.tcl flow/common/platform.tcl $(CLUSTER_SDC) \
+                      $(CLUSTER_MACROS)
+
+# Threshold voltages, first one for flops, ties and clock buffers
+CLUSTER_VT         ?= LVT RVT SLVT
+
+# The platform's list is replaced whole on the command line. DFFHQx4 has no
+# scan twin, so flops map to DFFHQN.
+CLUSTER_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+CLUSTER_ENV         = CLUSTER_BUILD=$(CLUSTER_BUILD) CLUSTER_VIEWS=$(CLUSTER_VIEWS) \
+                      CLUSTER_VT="$(CLUSTER_VT)" CLUSTER_DONT_USE="$(CLUSTER_DONT_USE)" \
+                      FLOW_HOME=$(FLOW_HOME)
+CLUSTER_OPENROAD    = env $(CLUSTER_ENV) openroad -exit -no_init -threads $(THREADS)
+
+.PHONY: cluster-synth cluster-floorplan cluster-pdn cluster-place cluster-check
+
+# The tile is hardened first, unless its views are given
+ifeq ($(CLUSTER_VIEWS),$(BUILD)/pfc_tile/views)
+cluster-synth: tile-views
+endif
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+cluster-synth:
+	flow/run_stage.sh $(CLUSTER_STAMP)/synth --out $(CLUSTER_BUILD)/1_synth.v \
+	    $(CLUSTER_RTL) $(CLUSTER_SDC) $(CLUSTER_MACROS) $(CLUSTER_FLOW)/config.mk -- \
+	    bash -c 'set -o pipefail && rm -rf $(CLUSTER_ORFS) && mkdir -p $(CLUSTER_LOG) && \
+	    $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(CLUSTER_FLOW)/config.mk \
+	        FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(CLUSTER_ORFS) NUM_CORES=$(THREADS) \
+	        CLUSTER_RTL="$(abspath $(CLUSTER_RTL))" CLUSTER_TILE_VIEWS=$(abspath $(CLUSTER_VIEWS)) \
+	        ASAP7_USE_VT="$(CLUSTER_VT)" DONT_USE_CELLS="$(CLUSTER_DONT_USE)" \
+	        $(CLUSTER_ORFS)/results/asap7/pfc_cluster/base/1_2_yosys.v \
+	        2>&1 | tee $(CLUSTER_LOG)/1_synth.log && \
+	    mkdir -p $(CLUSTER_BUILD)/reports && \
+	    cp $(CLUSTER_ORFS)/reports/asap7/pfc_cluster/base/synth_stat.txt \
+	        $(CLUSTER_BUILD)/reports/1_synth_stat.txt && \
+	    cp $(CLUSTER_ORFS)/results/asap7/pfc_cluster/base/1_2_yosys.v $(CLUSTER_BUILD)/1_synth.v'
+
+# -----------------------------------------------------------------------------
+# Own stages
+# -----------------------------------------------------------------------------
+cluster-floorplan: cluster-synth
+	flow/run_stage.sh $(CLUSTER_STAMP)/floorplan --out $(CLUSTER_BUILD)/2_floorplan.odb \
+	    $(CLUSTER_BUILD)/1_synth.v $(CLUSTER_SETUP) $(CLUSTER_FLOW)/floorplan.tcl -- \
+	    bash -c 'set -o pipefail && mkdir -p $(CLUSTER_LOG) && \
+	    $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/floorplan.tcl 2>&1 | tee $(CLUSTER_LOG)/2_floorplan.log'
+
+# The bump list is written beside the scripts for the sign-off configuration
+cluster-pdn: cluster-floorplan
+	flow/run_stage.sh $(CLUSTER_STAMP)/pdn --out $(CLUSTER_BUILD)/3_pdn.odb \
+	    $(CLUSTER_BUILD)/2_floorplan.odb $(CLUSTER_SETUP) $(CLUSTER_FLOW)/pdn.tcl \
+	    $(CLUSTER_FLOW)/bumps.py -- \
+	    bash -c 'set -o pipefail && mkdir -p $(CLUSTER_LOG) && \
+	    $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/pdn.tcl 2>&1 | tee $(CLUSTER_LOG)/3_pdn.log && \
+	    env $(CLUSTER_ENV) openroad -exit -no_init -python $(CLUSTER_FLOW)/bumps.py \
+	        $(CLUSTER_BUILD)/3_pdn.odb $(CLUSTER_FLOW)/bumps.toml 2>&1 | tee -a $(CLUSTER_LOG)/3_pdn.log'
+
+cluster-place: cluster-pdn
+	flow/run_stage.sh $(CLUSTER_STAMP)/place --out $(CLUSTER_BUILD)/4_place.odb \
+	    $(CLUSTER_BUILD)/3_pdn.odb $(CLUSTER_SETUP) $(CLUSTER_FLOW)/place.tcl \
+	    $(CLUSTER_FLOW)/report.tcl -- \
+	    bash -c 'set -o pipefail && mkdir -p $(CLUSTER_LOG) && \
+	    $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/place.tcl 2>&1 | tee $(CLUSTER_LOG)/4_place.log'
+
+# -----------------------------------------------------------------------------
+# Floorplan check
+# -----------------------------------------------------------------------------
+cluster-check: cluster-place
+	$(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/check_floorplan.tcl

@@ -1,0 +1,39 @@
+# =============================================================================
+# settings.tcl
+# Kit, views and layers shared by the cluster stages
+# =============================================================================
+
+source [file join [file dirname [info script]] .. common platform.tcl]
+
+set build      $::env(CLUSTER_BUILD)
+set views      $::env(CLUSTER_VIEWS)
+set platform   $platform_dir
+set lib_dir    $platform/lib/NLDM
+
+# -----------------------------------------------------------------------------
+# Libraries
+# -----------------------------------------------------------------------------
+# The kit's cells come from the common readers, standard cells first, so
+# that the SDC is read in their units (ps, fF)
+set corner       SS
+set macro_libs   [list $lib_dir/fakeregfile_128x64.lib \
+                       $lib_dir/fakeram_256x64.lib \
+                       $views/pfc_tile_${corner}.lib]
+set macro_lefs   [list $platform/lef/fakeregfile_128x64.lef \
+                       $platform/lef/fakeram_256x64.lef \
+                       $views/pfc_tile.lef]
+
+# -----------------------------------------------------------------------------
+# Cells and layers
+# -----------------------------------------------------------------------------
+set primary_vt   [string map {VT ""} [lindex $::env(CLUSTER_VT) 0]]
+set site         asap7sc7p5t
+set tap_cell     TAPCELL_ASAP7_75t_$primary_vt
+set dont_use     $::env(CLUSTER_DONT_USE)
+
+set signal_min   M2
+set signal_max   M7
+set clock_min    M4
+
+# Functional mode is the one placed and repaired
+set sdc_file     constraints/pfc_cluster_func.sdc

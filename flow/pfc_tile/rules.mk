@@ -1,0 +1,75 @@
+# =============================================================================
+# rules.mk
+# pfc_tile flow stages
+# =============================================================================
+
+FLOW_HOME  ?= /opt/orfs/flow
+TILE_BUILD := $(BUILD)/pfc_tile
+TILE_FLOW  := flow/pfc_tile
+TILE_STAMP := $(TILE_BUILD)/stamps
+TILE_RTL   ?= rtl/pfc_pkg.sv rtl/pfc_engine.sv rtl/pfc_tile_pgm.sv rtl/pfc_tile_ld.sv rtl/pfc_tile.sv
+TILE_SDC   := constraints/pfc_tile.sdc
+TILE_SETUP := $(TILE_FLOW)/settings.tcl flow/common/platform.tcl flow/common/stage_report.tcl $(TILE_SDC)
+TILE_ORFS  := $(abspath $(TILE_BUILD)/orfs)
+
+# The platform's list is replaced whole on the command line. DFFHQx4 has no
+# scan twin, so flops map to DFFHQN.
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TILE_OPENROAD = openroad -exit -no_init -threads $(THREADS)
+
+.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-views tile-check
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+tile-synth:
+	flow/run_stage.sh $(TILE_STAMP)/synth --out $(TILE_BUILD)/1_synth.v \
+	    $(TILE_RTL) $(TILE_SDC) $(TILE_FLOW)/config.mk $(TILE_FLOW)/synth.tcl -- \
+	    bash -c 'rm -rf $(TILE_ORFS) && \
+	    $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(TILE_FLOW)/config.mk \
+	        FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(TILE_ORFS) NUM_CORES=$(THREADS) \
+	        TILE_RTL="$(TILE_RTL)" DONT_USE_CELLS="$(TILE_DONT_USE)" synth && \
+	    cp $(TILE_ORFS)/results/asap7/pfc_tile/base/1_2_yosys.v $(TILE_BUILD)/1_synth.v && \
+	    mkdir -p $(TILE_BUILD)/reports && \
+	    cp $(TILE_ORFS)/reports/asap7/pfc_tile/base/synth_stat.txt $(TILE_BUILD)/reports/1_synth_stat.txt'
+
+# -----------------------------------------------------------------------------
+# Own stages
+# -----------------------------------------------------------------------------
+tile-floorplan: tile-synth
+	flow/run_stage.sh $(TILE_STAMP)/floorplan --out $(TILE_BUILD)/2_floorplan.odb \
+	    $(TILE_BUILD)/1_synth.v $(TILE_SETUP) $(TILE_FLOW)/floorplan.tcl -- \
+	    env TILE_BUILD=$(TILE_BUILD) $(TILE_OPENROAD) $(TILE_FLOW)/floorplan.tcl
+
+tile-pdn: tile-floorplan
+	flow/run_stage.sh $(TILE_STAMP)/pdn --out $(TILE_BUILD)/3_pdn.odb \
+	    $(TILE_BUILD)/2_floorplan.odb $(TILE_SETUP) $(TILE_FLOW)/pdn.tcl -- \
+	    env TILE_BUILD=$(TILE_BUILD) $(TILE_OPENROAD) $(TILE_FLOW)/pdn.tcl
+
+tile-scan: tile-pdn
+	flow/run_stage.sh $(TILE_STAMP)/scan --out $(TILE_BUILD)/4_scan.odb \
+	    $(TILE_BUILD)/3_pdn.odb $(TILE_SETUP) $(TILE_FLOW)/scan.tcl -- \
+	    env TILE_BUILD=$(TILE_BUILD) $(TILE_OPENROAD) $(TILE_FLOW)/scan.tcl
+
+tile-place: tile-scan
+	flow/run_stage.sh $(TILE_STAMP)/place --out $(TILE_BUILD)/5_place.odb \
+	    $(TILE_BUILD)/4_scan.odb $(TILE_SETUP) $(TILE_FLOW)/place.tcl -- \
+	    env TILE_BUILD=$(TILE_BUILD) $(TILE_OPENROAD) $(TILE_FLOW)/place.tcl
+
+# -----------------------------------------------------------------------------
+# Abstract views
+# -----------------------------------------------------------------------------
+tile-views: tile-place
+	flow/run_stage.sh $(TILE_STAMP)/views --out $(TILE_BUILD)/views/pfc_tile.lef \
+	    $(TILE_BUILD)/5_place.odb $(TILE_SETUP) $(TILE_FLOW)/views.tcl -- \
+	    bash -c 'for corner in SS FF; do \
+	        env TILE_BUILD=$(TILE_BUILD) TILE_CORNER=$$corner \
+	            $(TILE_OPENROAD) $(TILE_FLOW)/views.tcl || exit 1; done'
+
+# -----------------------------------------------------------------------------
+# Floorplan and scan check
+# -----------------------------------------------------------------------------
+tile-check: tile-place
+	env TILE_DB=$(TILE_BUILD)/5_place.odb TILE_SETTINGS=$(TILE_FLOW)/settings.tcl \
+	    $(TILE_OPENROAD) $(TILE_FLOW)/check_floorplan.tcl
