@@ -269,11 +269,13 @@ idle. A copy takes 32 instructions in 32 cycles over a bus shared by all tiles,
 and fills every tile that it targets at once. Copies follow these rules:
 
 1. When every tile that holds the program of a window packet is busy, the
-   program is copied into each idle tile whose program no window packet has
-   needed for the last 64 cycles, or that holds no valid program. With one
-   class, every tile therefore comes to hold that class's program. The
-   64-cycle age keeps a tile whose program leaves the window only briefly,
-   as it does under mixed classes, from being overwritten and copied back.
+   program is copied into each idle tile whose program no window packet
+   needs, provided that the tile holds no valid program, or another tile
+   holds its program with an engine running, or it has been idle for the
+   last 64 cycles while no window packet needed its program. With one class,
+   every tile therefore comes to hold that class's program. The 64-cycle age
+   keeps a tile whose program leaves the window only briefly, as it does
+   under mixed classes, from being overwritten and copied back.
 2. When the program of the oldest window packet is held by no tile, one tile
    is reserved for it. The reserved tile is an idle one if possible, and is
    chosen among tiles whose program no window packet needs or that hold a

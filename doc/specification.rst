@@ -34,7 +34,16 @@ reorder stage, the AXI4-Lite control block and the test clock generator.
 ``ENGINES_PER_TILE`` is planned at 2 and may be 1 to 3. It is set once in the
 package, from the first synthesis, to bring the tile nearest 26,000 cells. It
 is never overridden at an instance, because the hardened tile must match its
-RTL.
+RTL. The first synthesis of the tile gave the counts below, so the package
+sets 3 engines a tile and the cluster has 24 engines.
+
+================  ===============
+Engines a tile    Tile cells
+================  ===============
+1                 11,620
+2                 19,049
+3                 28,357
+================  ===============
 
 1.2 Throughput
 --------------
@@ -410,7 +419,8 @@ The tile outline is set by its cell area, a utilization of 58% and an aspect
 of 2 to 1. For N cells of mean area a at utilization u, the width is
 W = sqrt(2 N a / u) and the height is W / 2. With the planned 26,000 cells and
 a mean cell area of about 0.13 um\ :sup:`2`, the tile is about 108 x 54 um.
-The cell area of the first synthesis replaces this figure.
+The flow sizes the outline from the synthesised cell area instead. With three
+engines the tile is 121.4 x 60.5 um.
 
 The tile routes signals on M1 to M6. Its pins lie on the south edge within the
 middle 60% of its length. That is about 65 um, or about 290 nm of edge a pin.
@@ -421,6 +431,10 @@ middle 60% of its length. That is about 65 um, or about 290 nm of edge a pin.
 The die is about 480 x 180 um. Four tiles and three 12 um channels take
 4 x 108 + 3 x 12 = 468 um across. Two rows of 54 um and a 60 um spine take
 168 um up, and a margin of about 6 um at each edge completes the outline.
+The floorplan script derives the die from the tile's abstract in the same way.
+With three engines a tile it is 533.5 x 192.8 um, and the TSV field moves
+with the channel between columns 2 and 3 to x 380.2 to 420.2 um and y 86.3 to
+126.3 um, against the north row.
 
 Tiles 0 to 3 form the north row, placed R0, and tiles 4 to 7 the south row,
 placed MX, so that the pins of both rows face the spine. Column k holds tiles

@@ -6,7 +6,8 @@
 module pfc_dispatch
   import pfc_pkg::*;
 #(
-  localparam int TABLE_GROUPS = NUM_SLOTS / 16
+  localparam int TABLE_GROUPS = NUM_SLOTS / 16,
+  localparam int AGE_W        = 6
 ) (
   input  logic                                    clk,
   input  logic                                    rst_n,
@@ -69,6 +70,7 @@ module pfc_dispatch
   logic [NUM_TILES-1:0]        tile_valid_q;
   logic [NUM_TILES-1:0]        tile_loading_q;
   logic [NUM_TILES-1:0]        reserved_q;
+  logic [AGE_W-1:0]            spare_age_q [NUM_TILES];
   logic [ENGINES_PER_TILE-1:0] engine_busy_q [NUM_TILES];
   logic [PROG_W-1:0]           engine_prog_q [NUM_TILES][ENGINES_PER_TILE];
 
@@ -152,8 +154,11 @@ module pfc_dispatch
   logic [NUM_TILES-1:0]        needed;
   logic [NUM_TILES-1:0]        spare;
   logic [NUM_TILES-1:0]        duplicate;
+  logic [NUM_TILES-1:0]        busy_duplicate;
   logic                        engine_seen;
+  logic                        same_copy;
   logic                        copy_seen;
+  logic                        busy_copy_seen;
 
   // Engines and commits
   always_comb begin
@@ -201,13 +206,17 @@ module pfc_dispatch
     end
 
     for (int t = 0; t < NUM_TILES; t++) begin
-      copy_seen = 1'b0;
+      copy_seen      = 1'b0;
+      busy_copy_seen = 1'b0;
       for (int u = 0; u < NUM_TILES; u++) begin
         if (u != t) begin
-          copy_seen = copy_seen | (tile_valid_q[u] & (tile_prog_q[u] == tile_prog_q[t]));
+          same_copy      = tile_valid_q[u] & (tile_prog_q[u] == tile_prog_q[t]);
+          copy_seen      = copy_seen | same_copy;
+          busy_copy_seen = busy_copy_seen | (same_copy & ~idle[u]);
         end
       end
-      duplicate[t] = tile_valid_q[t] & copy_seen;
+      duplicate[t]      = tile_valid_q[t] & copy_seen;
+      busy_duplicate[t] = busy_copy_seen;
     end
   end
 
@@ -353,6 +362,7 @@ module pfc_dispatch
   logic [DISPATCH_WINDOW-1:0] want;
   logic [DISPATCH_WINDOW-1:0] want_first;
   logic [PROG_W-1:0]          want_prog;
+  logic [NUM_TILES-1:0]       stale;
   logic [NUM_TILES-1:0]       target;
   logic [NUM_TILES-1:0]       candidate;
   logic [NUM_TILES-1:0]       reserve_from;
@@ -363,9 +373,15 @@ module pfc_dispatch
   logic                       reserve_copy;
 
   // Replication targets and wanted programs. The reserved tile is kept out
-  // of the targets so that only the head's program is copied into it.
+  // of the targets so that only the head's program is copied into it. A
+  // valid copy that no busy tile shares is replaced only after 64 cycles idle
+  // and unneeded, because under mixed classes a program leaves the window
+  // briefly and would otherwise be copied straight back.
   always_comb begin
-    target = idle & spare & ~reserved_q;
+    for (int t = 0; t < NUM_TILES; t++) begin
+      stale[t] = &spare_age_q[t];
+    end
+    target = idle & spare & ~reserved_q & (stale | busy_duplicate | ~tile_valid_q);
 
     for (int i = 0; i < DISPATCH_WINDOW; i++) begin
       holder_open[i] = |(window_match[i] & tile_valid_q & some_free);
@@ -471,6 +487,19 @@ module pfc_dispatch
         copy_poison_q <= 1'b0;
       end else if (copy_active_q && copy_commit) begin
         copy_poison_q <= 1'b1;
+      end
+    end
+  end
+
+  // Cycles idle and unneeded. The count stops at 63 and the decision cycle
+  // makes the 64th. It has no reset, being read only for a valid copy, and
+  // every copy first makes its tile busy loading.
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < NUM_TILES; t++) begin
+      if (needed[t] || !idle[t]) begin
+        spare_age_q[t] <= '0;
+      end else if (!stale[t]) begin
+        spare_age_q[t] <= spare_age_q[t] + 1'b1;
       end
     end
   end

@@ -6,7 +6,7 @@
 package pfc_pkg;
 
   // Size
-  parameter int ENGINES_PER_TILE = 2;
+  parameter int ENGINES_PER_TILE = 3;
   parameter int NUM_TILES        = 8;
   parameter int NUM_ENGINES      = NUM_TILES * ENGINES_PER_TILE;
   parameter int NUM_SLOTS        = 64;
