@@ -30,3 +30,20 @@ lint:
 	    -v $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(KIT_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v \
 	    -v $(KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
 	    rtl/pfc_pkg.sv $(filter-out rtl/pfc_pkg.sv,$(wildcard rtl/*.sv)) macros/*.sv
+
+# Layout pictures of the placed levels, committed under runs/
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef,$(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef,$(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef,$(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+.PHONY: pictures
+pictures: tile-place cluster-place
+	mkdir -p $(BUILD)/pictures runs
+	env LAYOUT_DB=$(BUILD)/pfc_tile/5_place.odb LAYOUT_DEF=$(BUILD)/pictures/pfc_tile.def \
+	    openroad -exit -no_init flow/common/write_def.tcl > $(BUILD)/pictures/pfc_tile.log
+	klayout -zz -r flow/common/layout_png.py -rd def=$(BUILD)/pictures/pfc_tile.def \
+	    -rd lefs=$(PICTURE_LEFS) -rd png=runs/pfc_tile_place.png -rd width=900
+	env LAYOUT_DB=$(BUILD)/pfc_cluster/4_place.odb LAYOUT_DEF=$(BUILD)/pictures/pfc_cluster.def \
+	    openroad -exit -no_init flow/common/write_def.tcl > $(BUILD)/pictures/pfc_cluster.log
+	klayout -zz -r flow/common/layout_png.py -rd def=$(BUILD)/pictures/pfc_cluster.def \
+	    -rd lefs=$(PICTURE_LEFS),$(BUILD)/pfc_tile/views/pfc_tile.lef,$(KIT_LEF)/fakeregfile_128x64.lef,$(KIT_LEF)/fakeram_256x64.lef \
+	    -rd png=runs/pfc_cluster_place.png -rd width=1200

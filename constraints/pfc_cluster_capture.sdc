@@ -11,7 +11,7 @@ set_case_analysis 0 [get_ports scan_en]
 # test_mode holds the control clock gate open, so the control block runs on
 # core_clk like its quarter. OpenSTA passes no rising edge through a gate
 # whose SE is tied high, so a flow session shows the control registers as
-# unclocked in this mode; sign-off times them.
+# unclocked in this mode. Sign-off times them.
 set_case_analysis 1 [get_ports test_mode]
 
 # -----------------------------------------------------------------------------
@@ -24,10 +24,10 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 # phase 0, so no path joins it to core_clk.
 create_clock -name test_clk -period 2500 [get_ports test_clk]
 
+set clock_muxes [get_cells -hierarchical -filter "ref_name =~ AO22*" *clock_mux*]
 # scan_en = 0 selects clk0 at all 13 clock muxes, but the timer's clock
 # search ignores the constant and would take test_clk through the phase
 # gates to every register, so the shift input of each mux is cut
-set clock_muxes [get_cells -hierarchical -filter "ref_name =~ AO22*" *clock_mux*]
 set_disable_timing -from B1 -to Y $clock_muxes
 
 set_clock_uncertainty -setup 35 [all_clocks]

@@ -20,9 +20,9 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 # -----------------------------------------------------------------------------
 # ctrl_clk
 # -----------------------------------------------------------------------------
-# The control gate passes every other core_clk pulse, so ctrl_clk divides
-# core_clk by 2 and keeps the gate's high phase of half a core cycle.
 set ctrl_gate [get_cells -hierarchical -filter "ref_name =~ ICG*" u_ctrl_clock_gate*]
+# The control gate passes every other core_clk pulse, so ctrl_clk divides
+# core_clk by 2 and keeps the gate's high phase of half a core cycle
 create_generated_clock -name ctrl_clk \
     -source [get_ports core_clk] \
     -edges {1 2 5} \
@@ -35,10 +35,10 @@ create_generated_clock -name ctrl_clk \
 # phase 0, so no path joins it to core_clk.
 create_clock -name test_clk -period 2500 [get_ports test_clk]
 
+set clock_muxes [get_cells -hierarchical -filter "ref_name =~ AO22*" *clock_mux*]
 # scan_en = 0 selects clk0 at all 13 clock muxes, but the timer's clock
 # search ignores the constant and would take test_clk through the phase
 # gates to every register, so the shift input of each mux is cut
-set clock_muxes [get_cells -hierarchical -filter "ref_name =~ AO22*" *clock_mux*]
 set_disable_timing -from B1 -to Y $clock_muxes
 
 set_clock_uncertainty -setup 35 [all_clocks]

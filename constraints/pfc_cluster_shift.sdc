@@ -27,15 +27,18 @@ create_clock -name test_clk -period 2500 [get_ports test_clk]
 # The one-hot counter opens gate k for one test_clk pulse in every four, so
 # phase k rises at test_clk edge 2k+1 and repeats every 10 ns. The gates
 # sort by name in phase order.
-set phase_gates [get_cells -hierarchical -filter "ref_name =~ ICG*" u_test_clkgen*]
-set phase_names [lsort [lmap gate $phase_gates {get_full_name $gate}]]
-for {set phase 0} {$phase < 4} {incr phase} {
-    set gate [get_cells [lindex $phase_names $phase]]
+set phase_gates {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" u_test_clkgen*] {
+    dict set phase_gates [get_full_name $gate] $gate
+}
+set phase 0
+foreach name [lsort [dict keys $phase_gates]] {
     # Phase clock at the output of its gate
     create_generated_clock -name shift_ph$phase \
         -source [get_ports test_clk] \
         -edges [list [expr {2 * $phase + 1}] [expr {2 * $phase + 2}] [expr {2 * $phase + 9}]] \
-        [get_pins -of_objects $gate -filter "direction == output"]
+        [get_pins -of_objects [dict get $phase_gates $name] -filter "direction == output"]
+    incr phase
 }
 
 set_clock_uncertainty -setup 35 [all_clocks]

@@ -80,10 +80,11 @@ def main():
         out.write("# bumps.toml\n")
         out.write("# Cluster bump feed points, written by bumps.py\n")
         out.write("# " + "=" * 77 + "\n")
-        out.write("# %d bump columns and %d rows at %.3f um pitch; %d site(s) over the\n"
-                  % (len(columns), len(rows), columns[1][0] - columns[0][0], len(skipped)))
-        out.write("# TSV field carry no bump. Points lie on the bump's own M9 strap under\n")
-        out.write("# its %.0f um pad.\n\n" % PAD)
+        out.write("# %d bump columns and %d rows at a %.3f um pitch, less %d site%s over\n"
+                  % (len(columns), len(rows), columns[1][0] - columns[0][0], len(skipped),
+                     "" if len(skipped) == 1 else "s"))
+        out.write("# the TSV field. Each point lies on the M9 strap of its bump's net,\n")
+        out.write("# under the %.0f um pad.\n\n" % PAD)
         out.write("[power]\n")
         for net in NETS:
             out.write("sources.%s = [\n" % net)

@@ -23,7 +23,7 @@ export SDC_FILE               = $(CLUSTER_ROOT)/constraints/pfc_cluster_func.sdc
 # -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
-# Tile views come from the tile flow, or from a stand-in of the planned size
+# Tile views come from the tile flow
 CLUSTER_TILE_VIEWS           ?= $(CLUSTER_ROOT)/build/pfc_tile/views
 export ADDITIONAL_LEFS        = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
                                 $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
@@ -41,11 +41,14 @@ export GDS_ALLOW_EMPTY        = fake.*
 # -----------------------------------------------------------------------------
 export SYNTH_HDL_FRONTEND     = slang
 export CORNER                 = WC
-export ASAP7_USE_VT          ?= LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 
-# The stock adder map and the area script leave the crossbar and dispatch
-# paths slow at 1176 ps, so adders go through ABC and the speed script.
+# LVT first, so flops and ties are LVT. SLVT stays a small share, well under
+# the chip's 32% leakage limit.
+export ASAP7_USE_VT          ?= LVT RVT SLVT
+
+# The kit's adder map (FAx1, HAxp5) makes slow carry chains at this clock,
+# so ABC maps the adders with its speed script
 export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
 export ABC_AREA               = 0

@@ -11,12 +11,14 @@ estimate_parasitics -placement
 # =============================================================================
 # Summary
 # =============================================================================
-# Cells are the logic cells: no tap, tile or memory
+# Cells are the logic cells: no tap, tile or memory. The second figure of
+# utilization counts taps and macros too, as the sign-off does.
 set block       [ord::get_db_block]
 set dbu         [$block getDbUnitsPerMicron]
 set cells       0
 set slvt        0
 set cell_area   0.0
+set tap_area    0.0
 set macro_area  0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -25,7 +27,11 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
         continue
     }
-    if {![string match CORE* [$master getType]] || [$master getType] eq "CORE_WELLTAP"} continue
+    if {[$master getType] eq "CORE_WELLTAP"} {
+        set tap_area [expr {$tap_area + $area}]
+        continue
+    }
+    if {![string match CORE* [$master getType]]} continue
     incr cells
     set cell_area [expr {$cell_area + $area}]
     if {[string match *_SL [$master getName]]} { incr slvt }
@@ -41,12 +47,12 @@ foreach blockage [$block getBlockages] {
 set free_area   [expr {$core_area - $macro_area - $keep_out}]
 
 set summary [open $reports/${stage}_summary.rpt w]
-puts $summary [format "%-28s %12.1f ps" "worst setup slack (SS)" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-puts $summary [format "%-28s %12.1f ps" "total negative slack (SS)" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $summary [format "%-28s %12.1f ps" "worst setup slack (SS)" [worst_slack -max]]
+puts $summary [format "%-28s %12.1f ps" "total negative slack (SS)" [total_negative_slack -max]]
 puts $summary [format "%-28s %12d" "standard cells" $cells]
 puts $summary [format "%-28s %12.1f um2" "standard cell area" $cell_area]
 puts $summary [format "%-28s %12.1f %%" "utilization of free core" [expr {100 * $cell_area / $free_area}]]
-puts $summary [format "%-28s %12.1f %%" "utilization with macros" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+puts $summary [format "%-28s %12.1f %%" "utilization with taps, macros" [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 puts $summary [format "%-28s %12.1f %%" "SLVT share" [expr {100.0 * $slvt / $cells}]]
 close $summary
 puts [exec cat $reports/${stage}_summary.rpt]
@@ -78,7 +84,7 @@ proc tile_pins {tile pattern} {
             return [get_pins -of_objects $inst -filter "name =~ $pattern"]
         }
     }
-    error "place: no tile $tile"
+    error "report: no tile $tile"
 }
 
 set legs $reports/${stage}_column3.rpt
