@@ -82,8 +82,7 @@
   "flow": {
     "config": "flow/pfc_cluster/config.mk",
     "sdc": [
-      "constraints/pfc_cluster_func.sdc",
-      "constraints/pfc_cluster_common.sdc"
+      "constraints/pfc_cluster_func.sdc"
     ]
   },
   "goal": {

@@ -24,7 +24,7 @@ model = ["macros/fakeram_256x64.sv"]
 name  = "pfc_tile"
 lef   = "build/pfc_tile/views/pfc_tile.lef"
 gds   = "build/pfc_tile/final.gds"
-lib   = { slow = "build/pfc_tile/views/pfc_tile_SS.lib", fast = "build/pfc_tile/views/pfc_tile_FF.lib" }
+lib   = { slow = "build/pfc_tile/views/pfc_tile_SS.lib", typical = "build/pfc_tile/views/pfc_tile_TT.lib", fast = "build/pfc_tile/views/pfc_tile_FF.lib" }
 
 # Modes
 [[mode]]
@@ -45,3 +45,31 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and lock-up latches are added after synthesis"
+
+# Port budgets in the test modes
+# The functional budgets are kept in capture and shift, where the ports run
+# at the tester's slower clocks, so the SDC of every mode states one figure.
+
+[[timing.port]]
+name      = "s_axis_*"
+modes     = ["capture", "shift"]
+input_ns  = [0.0, 0.59]
+output_ns = [0.0, 0.59]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "m_verdict_*"
+modes     = ["capture", "shift"]
+input_ns  = [0.0, 0.53]
+output_ns = [0.0, 0.53]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "s_axil_*"
+modes     = ["capture", "shift"]
+input_ns  = [0.0, 0.94]
+output_ns = [0.0, 0.94]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10

@@ -63,7 +63,7 @@ tile-place: tile-scan
 tile-views: tile-place
 	flow/run_stage.sh $(TILE_STAMP)/views --out $(TILE_BUILD)/views/pfc_tile.lef \
 	    $(TILE_BUILD)/5_place.odb $(TILE_SETUP) $(TILE_FLOW)/views.tcl -- \
-	    bash -c 'for corner in SS FF; do \
+	    bash -c 'for corner in SS TT FF; do \
 	        env TILE_BUILD=$(TILE_BUILD) TILE_CORNER=$$corner \
 	            $(TILE_OPENROAD) $(TILE_FLOW)/views.tcl || exit 1; done'
 
