@@ -317,10 +317,7 @@ module pfc_cluster_tb;
   int       source_gap_percent;
   longint   packet_counter;
   longint   arrival_cycle [longint];
-  longint   first_beat_cycle [longint];
   longint   verdict_cycle [longint];
-  longint   last_arrival_cycle;
-  longint   source_first_cycle;
   longint   rare_number;
   int       stall_streak;
   int       stall_worst;
@@ -370,8 +367,6 @@ module pfc_cluster_tb;
     source_beats = 0;
     source_gap_percent = 0;
     packet_counter = 0;
-    last_arrival_cycle = 0;
-    source_first_cycle = NEVER;
     stall_streak = 0;
     stall_worst = 0;
     rare_number = 0;
@@ -403,16 +398,11 @@ module pfc_cluster_tb;
       // Beat taken at the coming edge
       #(quarter_ns);
       if (s_axis_tvalid && s_axis_tready && core_rst_n) begin
-        if (source_beat == 0) begin
-          first_beat_cycle[source_packet.number] = cycle;
-          if (source_first_cycle == NEVER) source_first_cycle = cycle;
-          if (first_beat_after_reset == NEVER) first_beat_after_reset = cycle;
-        end
+        if (source_beat == 0 && first_beat_after_reset == NEVER) first_beat_after_reset = cycle;
         if (s_axis_tlast) begin
           void'(model.arrive(source_packet.class_id, source_packet.slice, source_packet.length,
                              source_packet.number, cycle));
           arrival_cycle[source_packet.number] = cycle;
-          last_arrival_cycle = cycle;
           source_busy = 1'b0;
         end
         source_beat++;
@@ -731,6 +721,17 @@ module pfc_cluster_tb;
     end
   endtask
 
+  // Busy bits of TILE_STATE, one an engine from bit 16
+  function automatic logic [31:0] engines_busy(logic [31:0] state);
+    return (state >> 16) & ((32'h1 << engines_per_tile) - 1);
+  endfunction
+
+  task automatic read_tile_states(output logic [31:0] states [8]);
+    for (int t = 0; t < 8; t++) begin
+      read_value(ADDR_TILE_STATE + 14'(4 * t), states[t]);
+    end
+  endtask
+
   // Unmapped address for program writes while classes still hold reset values
   task automatic park_classes(int program_id);
     for (int c = 0; c < CLASSES; c++) begin
@@ -780,10 +781,20 @@ module pfc_cluster_tb;
     read_config();
   endtask
 
+  // Idle state after the last verdict
   task automatic end_run();
+    logic [31:0] data;
     wait_verdicts();
     wait_cycles(40);
     if (model.expected.size() != 0) fail("verdicts outstanding at the end");
+    read_expect(ADDR_STATUS, 32'h0000_0040, RESP_OKAY);
+    read_expect(ADDR_PACKET_COUNT, 32'(model.packets), RESP_OKAY);
+    read_expect(ADDR_VERDICT_COUNT, 32'(model.verdicts), RESP_OKAY);
+    for (int p = 0; p < PROGRAMS; p++) read_expect(ADDR_USE_COUNT + 14'(4 * p), 32'h0, RESP_OKAY);
+    for (int t = 0; t < 8; t++) begin
+      read_value(ADDR_TILE_STATE + 14'(4 * t), data);
+      if (engines_busy(data) != 0 || data[9]) fail($sformatf("TILE_STATE[%0d] reads %08h at the end", t, data));
+    end
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     $finish;
@@ -795,6 +806,8 @@ module pfc_cluster_tb;
 
   task automatic test_workload();
     longint numbers [$];
+    logic [31:0] states [8];
+    logic [7:0]  used;
     packet_t sample;
     filter_result_t result;
     real cpp;
@@ -809,6 +822,17 @@ module pfc_cluster_tb;
     for (int i = 0; i < 420; i++) begin
       numbers.push_back(send_new(0, 64));
     end
+
+    // With one class every tile holds the program and takes packets
+    while (verdicts_taken < 100) @(negedge core_clk);
+    used = '0;
+    for (int round = 0; round < 6 && used != 8'hff; round++) begin
+      read_tile_states(states);
+      for (int t = 0; t < 8; t++) begin
+        if (states[t][4:0] == 5'd9 && states[t][8] && engines_busy(states[t]) != 0) used[t] = 1'b1;
+      end
+    end
+    if (used != 8'hff) fail($sformatf("tiles %08b never seen busy with the only program", used));
     wait_verdicts();
 
     cpp = cycles_per_packet(numbers, 100, 400);
@@ -867,66 +891,76 @@ module pfc_cluster_tb;
   // Run: isa
   // ===========================================================================
 
-  task automatic send_isa(int class_id, int count, bit selector);
+  // Packets of one filter kind, long and jumbo frames among them
+  function automatic packet_t isa_packet(int class_id, int kind, int index);
     packet_t packet;
-    for (int i = 0; i < count; i++) begin
-      packet = random_packet(next_number(), class_id, random_length());
-      if (selector) packet.slice[0] = 8'(i);
-      if (i == 0) packet.length = 14;
-      if (i == 1) packet.length = 1500;
-      if (i == 2 && class_id % 2 == 0) packet.length = 9000;
-      if (i == 3) packet.length = 60;
-      send(packet);
+    case (kind)
+      1, 5:    packet = compare_packet(next_number(), class_id, COMPARE_CONSTANT[kind == 5]);
+      2, 6:    packet = random_packet(next_number(), class_id, ($urandom_range(0, 3) == 0) ? random_length() : 128);
+      3:       packet = random_packet(next_number(), class_id, ($urandom_range(0, 3) == 0) ? random_length() : 32);
+      4:       packet = random_packet(next_number(), class_id, 32);
+      default: packet = random_packet(next_number(), class_id, random_length());
+    endcase
+    if (kind == 3) packet.slice[0] = 8'($urandom_range(0, 7));
+    if (kind == 4) begin
+      packet.slice[0] = 8'(3 - index % 4);
+      packet.slice[1] = ($urandom_range(0, 3) == 0) ? 8'($urandom_range(128, 255)) :
+                        ($urandom_range(0, 7) == 0) ? 8'($urandom_range(0, 7)) : 8'($urandom_range(8, 127));
+    end
+    if (kind == 0 && index % 16 == 0) packet.length = 14;
+    if (kind == 0 && index % 16 == 1) packet.length = 1500;
+    if (kind == 0 && index % 16 == 2) packet.length = 60;
+    if (kind == 0 && index == 3 && class_id % 2 == 0) packet.length = 9000;
+    if (packet.length > 2000 && !(kind == 0 && index == 3)) packet.length = 100 + index;
+    return packet;
+  endfunction
+
+  // One burst a class, so that each filter spreads over every engine
+  task automatic send_bursts(int kinds [CLASSES], int counts [CLASSES]);
+    for (int c = 0; c < CLASSES; c++) begin
+      for (int i = 0; i < counts[c]; i++) send(isa_packet(c, kinds[c], i));
     end
   endtask
 
-  task automatic test_isa();
-    int base;
+  task automatic map_classes(int base);
+    for (int c = 0; c < CLASSES; c++) set_class(c, base + c);
+  endtask
 
-    // Directed filters
+  task automatic test_isa();
+    int kinds [CLASSES];
+    int counts [CLASSES];
+
+    // Directed filters and the verdict-zero tables
     write_program(8, alu_constant_program(), DEPTH);
     write_program(9, alu_index_program(), 25);
     write_program(10, load_program(), DEPTH);
     write_program(11, jump_program(), DEPTH);
-    for (int t = 0; t < 4; t++) begin
-      write_program(12 + t, zero_program(t), DEPTH);
-    end
-    for (int c = 0; c < CLASSES; c++) begin
-      set_class(c, 8 + c);
-    end
-    for (int c = 0; c < 4; c++) begin
-      send_isa(c, 10, 1'b0);
-    end
-    for (int c = 4; c < CLASSES; c++) begin
-      send_isa(c, 8, 1'b1);
-    end
+    for (int t = 0; t < 4; t++) write_program(12 + t, zero_program(t), DEPTH);
+    map_classes(8);
+    kinds = '{0, 0, 0, 0, 3, 3, 3, 3};
+    counts = '{64, 64, 64, 64, 240, 240, 240, 240};
+    send_bursts(kinds, counts);
+    send(random_packet(next_number(), 1, 66000));
 
-    // Saturated wire length
-    begin
-      packet_t packet;
-      packet = random_packet(next_number(), 1, 66000);
-      send(packet);
-    end
+    // Compares, index hazards, far jumps and finish ties, random filters
+    write_program(16, compare_program(COMPARE_CONSTANT[0]), 31);
+    write_program(17, compare_program(COMPARE_CONSTANT[1]), 31);
+    write_program(18, index_hazard_program(), 31);
+    write_program(19, finish_tie_program(), TIE_WORDS);
+    for (int c = 4; c < CLASSES; c++) write_program(16 + c, random_program(), DEPTH);
+    wait_verdicts();
+    map_classes(16);
+    kinds = '{1, 5, 2, 4, 6, 6, 6, 6};
+    counts = '{480, 480, 160, 240, 60, 60, 60, 60};
+    send_bursts(kinds, counts);
 
-    // Random filters, written while the previous set runs
-    for (int round = 0; round < 2; round++) begin
-      base = (round == 0) ? 16 : 24;
-      for (int c = 0; c < CLASSES; c++) begin
-        write_program(base + c, random_program(), DEPTH);
-      end
-      wait_verdicts();
-      for (int c = 0; c < CLASSES; c++) begin
-        set_class(c, base + c);
-      end
-      for (int c = 0; c < CLASSES; c++) begin
-        for (int i = 0; i < 8; i++) begin
-          packet_t packet;
-          packet = random_packet(next_number(), c, random_length());
-          if (packet.length > 2000) packet.length = 100 + i;
-          send(packet);
-        end
-      end
-    end
+    // Random filters only
+    for (int c = 0; c < CLASSES; c++) write_program(24 + c, random_program(), DEPTH);
+    wait_verdicts();
+    map_classes(24);
+    kinds = '{6, 6, 6, 6, 0, 0, 0, 0};
+    counts = '{60, 60, 60, 60, 24, 24, 24, 24};
+    send_bursts(kinds, counts);
   endtask
 
   // ===========================================================================
@@ -950,6 +984,10 @@ module pfc_cluster_tb;
   // Run: classes
   // ===========================================================================
 
+  function automatic int eight_class_program(int class_id);
+    return 8 + class_id / 2 + 16 * (class_id % 2);
+  endfunction
+
   task automatic test_classes();
     longint numbers [$];
     real    cpp;
@@ -963,13 +1001,14 @@ module pfc_cluster_tb;
       void'(send_new($urandom_range(0, 1), 64));
     end
 
-    // Eight classes, written while the two-class traffic runs
+    // Eight classes, written while the two-class traffic runs. Pairs of
+    // programs differ only in bit 4 of their number.
     for (int c = 0; c < CLASSES; c++) begin
-      write_program(8 + c, workload_program(32'h0100_0000 * c + 32'h77), WORKLOAD_WORDS);
+      write_program(eight_class_program(c), workload_program(32'h0100_0000 * c + 32'h77), WORKLOAD_WORDS);
     end
     wait_verdicts();
     for (int c = 0; c < CLASSES; c++) begin
-      set_class(c, 8 + c);
+      set_class(c, eight_class_program(c));
     end
     for (int i = 0; i < 320; i++) begin
       numbers.push_back(send_new($urandom_range(0, CLASSES - 1), 64));
@@ -1000,12 +1039,6 @@ module pfc_cluster_tb;
     end
   end
 
-  task automatic read_tile_states(output logic [31:0] states [8]);
-    for (int t = 0; t < 8; t++) begin
-      read_value(ADDR_TILE_STATE + 14'(4 * t), states[t]);
-    end
-  endtask
-
   task automatic test_rewrite();
     logic [31:0] data;
     logic [31:0] states [8];
@@ -1015,7 +1048,6 @@ module pfc_cluster_tb;
     int          commits;
     int          copies_seen;
     logic [31:0] value;
-    logic [31:0] status_before;
     logic [31:0] status_after;
     logic [1:0]  read_response;
     bit          busy;
@@ -1056,17 +1088,21 @@ module pfc_cluster_tb;
     read_expect(ADDR_USE_COUNT + 14'(4 * 22), 32'h0, RESP_OKAY);
 
     // Program write during a copy of that program, swept over its timing.
-    // Classes 0 and 1 share the tiles first, so that a burst of class 0 finds
-    // its tiles busy and starts a copy into the idle tiles of class 1.
+    // Long filters of class 1 hold every engine while the first class 0
+    // packet arrives, so program 25 lands in one reserved tile. A burst of
+    // class 0 then finds that tile busy and starts a copy into the others,
+    // and the burst ends before the copy does.
     write_instruction(25, 0, ret_k(32'h0000_2500), RESP_OKAY);
-    write_program(26, short_program(32'h0026_0000), SHORT_WORDS);
     write_program(27, short_program(32'h0027_0000), SHORT_WORDS);
-    set_class(1, 26);
+    set_class(1, 22);
     commits = 0;
     copies_seen = 0;
     for (int trial = 0; trial < 12; trial++) begin
       set_class(0, 25);
-      for (int i = 0; i < 2 * engines; i++) void'(send_new(i % 2, 32));
+      for (int i = 0; i < engines; i++) void'(send_new(1, 128));
+      wait_source_idle();
+      wait_cycles(20);
+      void'(send_new(0, 32));
       wait_verdicts();
       read_tile_states(states);
       holders = 0;
@@ -1080,13 +1116,12 @@ module pfc_cluster_tb;
       wait_source_idle();
       set_class(0, 27);
       wait_cycles(trial);
-      read_value(ADDR_STATUS, status_before);
       axil_access(1'b1, program_address(25, 0, 1), 32'h0006_0000, 4'hf, response,
                   1'b1, ADDR_STATUS, status_after, read_response, 0, 0);
       if (response == RESP_OKAY) begin
         model.write_high(25, 0, 32'h0006_0000);
         commits++;
-        if (status_before[16] && status_after[16]) copies_seen++;
+        if (status_after[16]) copies_seen++;
       end else if (response != RESP_ERROR) begin
         fail($sformatf("program write answered %0d", response));
       end
@@ -1536,8 +1571,8 @@ module pfc_cluster_tb;
     read_tile_states(states);
     found = 1'b0;
     for (int t = 0; t < 8; t++) begin
-      if (states[t][4:0] == 5'd22 && states[t][8] && states[t][17:16] != 0) found = 1'b1;
-      if (states[t][31:18] != 0 || states[t][15:10] != 0 || states[t][7:5] != 0) begin
+      if (states[t][4:0] == 5'd22 && states[t][8] && engines_busy(states[t]) != 0) found = 1'b1;
+      if ((states[t] >> (16 + engines_per_tile)) != 0 || states[t][15:10] != 0 || states[t][7:5] != 0) begin
         fail($sformatf("TILE_STATE[%0d] reads %08h", t, states[t]));
       end
     end
@@ -1549,7 +1584,7 @@ module pfc_cluster_tb;
     read_expect(ADDR_STATUS, 32'd59, RESP_OKAY);
     read_tile_states(states);
     for (int t = 0; t < 8; t++) begin
-      if (states[t][17:16] != 0 || states[t][9]) fail($sformatf("TILE_STATE[%0d] reads %08h when idle", t, states[t]));
+      if (engines_busy(states[t]) != 0 || states[t][9]) fail($sformatf("TILE_STATE[%0d] reads %08h when idle", t, states[t]));
     end
     sink_ready_percent = 100;
     wait_verdicts();

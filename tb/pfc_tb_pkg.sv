@@ -362,6 +362,116 @@ package pfc_tb_pkg;
     return code;
   endfunction
 
+
+  // Unsigned compares of A (bytes 4..7) against X (bytes 8..11) and a
+  // constant; each true compare sets one bit of the verdict. The two
+  // constants are complements, so every bit position is once zero.
+  localparam logic [31:0] COMPARE_CONSTANT [2] = '{32'h3c5a_0f96, 32'hc3a5_f069};
+
+  function automatic program_t compare_program(logic [31:0] constant);
+    program_t    code;
+    logic [15:0] tests [5];
+    tests = '{OP_JGT_X, OP_JGE_X, OP_JGT_K, OP_JGE_K, OP_JEQ_X};
+    program_fill(code, ret_k(32'hdead_0006));
+    code[0] = ld_w(8);
+    code[1] = bpf_stmt(OP_TAX, 0);
+    code[2] = ld_w(4);
+    code[3] = bpf_stmt(OP_ST, 0);
+    for (int i = 0; i < 5; i++) begin
+      code[4 + 5 * i] = bpf_jump(tests[i], constant, 0, 4);
+      code[5 + 5 * i] = bpf_stmt(OP_LD_MEM, 1);
+      code[6 + 5 * i] = bpf_stmt(OP_OR_K, 32'h1 << i);
+      code[7 + 5 * i] = bpf_stmt(OP_ST, 1);
+      code[8 + 5 * i] = bpf_stmt(OP_LD_MEM, 0);
+    end
+    code[29] = bpf_stmt(OP_LD_MEM, 1);
+    code[30] = ret_a();
+    return code;
+  endfunction
+
+  // Operands whose first difference lies at one bit, or that differ by one
+  function automatic logic [31:0] near(logic [31:0] value);
+    int unsigned pick;
+    pick = $urandom_range(0, 19);
+    if (pick < 14) return value ^ (32'h1 << $urandom_range(0, 31));
+    if (pick < 16) return value + 1;
+    if (pick < 18) return value - 1;
+    if (pick < 19) return value;
+    return $urandom();
+  endfunction
+
+  function automatic packet_t compare_packet(longint number, int class_id, logic [31:0] constant);
+    packet_t     packet;
+    logic [31:0] a;
+    logic [31:0] x;
+    packet = make_packet(number, class_id, 64);
+    a = near(constant);
+    x = near(($urandom_range(0, 3) == 0) ? $urandom() : a);
+    for (int i = 0; i < 4; i++) begin
+      packet.slice[4 + i] = 8'(a >> (24 - 8 * i));
+      packet.slice[8 + i] = 8'(x >> (24 - 8 * i));
+    end
+    return packet;
+  endfunction
+
+  // Every reader of X right behind the instruction that wrote it
+  function automatic program_t index_hazard_program();
+    program_t code;
+    program_fill(code, ret_k(32'hdead_0007));
+    code[0]  = ld_w(0);
+    code[1]  = bpf_stmt(OP_LDX_MSH, 5);
+    code[2]  = bpf_stmt(OP_ADD_X, 0);
+    code[3]  = bpf_stmt(OP_LDX_MSH, 6);
+    code[4]  = bpf_jump(OP_JGT_X, 0, 0, 1);
+    code[5]  = bpf_stmt(OP_XOR_K, 32'h0001_0000);
+    code[6]  = bpf_stmt(OP_LDX_MSH, 7);
+    code[7]  = bpf_stmt(OP_STX, 1);
+    code[8]  = bpf_stmt(OP_LDX_MSH, 9);
+    code[9]  = bpf_stmt(OP_SUB_X, 0);
+    code[10] = bpf_stmt(OP_ST, 0);
+    code[11] = bpf_stmt(OP_LDX_MSH, 10);
+    code[12] = bpf_stmt(OP_LD_W_IND, 20);
+    code[13] = bpf_stmt(OP_LDX_MEM, 0);
+    code[14] = bpf_stmt(OP_ADD_X, 0);
+    code[15] = bpf_stmt(OP_LDX_MEM, 1);
+    code[16] = bpf_stmt(OP_XOR_X, 0);
+    code[17] = bpf_stmt(OP_LDX_IMM, 32'h3);
+    code[18] = bpf_stmt(OP_LSH_X, 0);
+    code[19] = bpf_stmt(OP_LDX_LEN, 0);
+    code[20] = bpf_jump(OP_JGE_X, 0, 1, 0);
+    code[21] = bpf_stmt(OP_ADD_K, 32'h0100_0000);
+    code[22] = bpf_stmt(OP_TAX, 0);
+    code[23] = bpf_jump(OP_JEQ_X, 0, 1, 0);
+    code[24] = ret_k(32'hbad0_0007);
+    code[25] = bpf_stmt(OP_LDX_MSH, 11);
+    code[26] = bpf_jump(OP_JSET_X, 0, 0, 1);
+    code[27] = bpf_stmt(OP_ADD_X, 0);
+    code[28] = bpf_stmt(OP_LDX_MSH, 12);
+    code[29] = bpf_stmt(OP_ADD_X, 0);
+    code[30] = ret_a();
+    return code;
+  endfunction
+
+  // Byte 1 takes far jumps out of the store on either branch. Byte 0
+  // selects a path of six to nine instructions, so that engines dispatched
+  // on consecutive cycles finish together.
+  function automatic program_t finish_tie_program();
+    program_t code;
+    program_fill(code, ret_k(32'hdead_0008));
+    code[0] = ld_b(1);
+    code[1] = bpf_jump(OP_JSET_K, 32'h80, 250, 0);
+    code[2] = bpf_jump(OP_JGE_K, 32'h08, 0, 220);
+    code[3] = ld_b(0);
+    code[4] = bpf_jump(OP_JEQ_K, 0, 3, 0);
+    code[5] = bpf_jump(OP_JEQ_K, 1, 2, 0);
+    code[6] = bpf_jump(OP_JEQ_K, 2, 1, 0);
+    code[7] = bpf_stmt(OP_ADD_K, 32'h10);
+    code[8] = ret_a();
+    return code;
+  endfunction
+
+  localparam int TIE_WORDS = 9;
+
   // ===========================================================================
   // Random filters
   // ===========================================================================
