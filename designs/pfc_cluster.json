@@ -76,7 +76,8 @@
   "model": "model/pfc_model_pkg.sv",
   "macros": [
     "fakeregfile_128x64",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "pfc_tile"
   ],
   "platform": "asap7",
   "flow": {

@@ -74,7 +74,21 @@ cycle 1, tile pin to crossbar FIFO          ~300 um    +526 ps         +566 ps
 cycle 4, bank 0 data to return register     ~460 um    +252 ps         +349 ps
 ==========================================  =========  ==============  ==============
 
-3 Not Checked
+3 Floorplan Checks
+==================
+
+``make tile-check`` passes 16 of 16 items on T2. Given a copy of the tile
+settings whose signal layers read M2 to M7, it printed ``FAIL
+settings_signal_layers M2-M7, highest allowed M6`` and exited 1. It also fails
+on the database before the scan stage, on a missing database and on a file
+that is not a database.
+
+``make cluster-check`` passes on C2. On a copy of C2 with tile 2 moved by
+4 um, bank 0 turned to R0 and one cell moved into the TSV field, it printed
+four FAIL lines (tile 2 not fixed, a 16 um channel, bank 0 R0 where MY is
+planned, a cell in the TSV field) and exited 1.
+
+4 Not Checked
 =============
 
 No clock tree was built, so hold (worst -10.7 ps at the cluster with ideal

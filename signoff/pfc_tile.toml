@@ -10,6 +10,15 @@ design  = "designs/pfc_tile.json"
 synth = "build/pfc_tile/1_synth.v"
 odb   = "build/pfc_tile/5_place.odb"
 
+# Memories of the rest of the cluster, which the bench simulates
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
 # Modes
 [[mode]]
 name = "func"
