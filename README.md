@@ -35,9 +35,9 @@ are estimates.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Cycles a packet x engines, sustained 64-byte workload | at most 80 | 2.357 x 24 = 56.6 | bench `workload`, dc67d36 | met |
-| Load latency, uncontended | at most 9 cycles | 7 (8 spanning) | bench `latency`, dc67d36 | met |
-| Eight-class traffic, cycles a packet | above a 100GbE port's rate (5.7) | 3.83 | bench `classes`, dc67d36 | met |
+| Cycles a packet x engines, sustained 64-byte workload | at most 80 | 2.357 x 24 = 56.6 | bench `workload`, 7a214ac | met |
+| Load latency, uncontended | at most 9 cycles | 7 (8 spanning) | bench `latency`, 7a214ac | met |
+| Eight-class traffic, cycles a packet | above a 100GbE port's rate (5.7) | 3.83 | bench `classes`, 7a214ac | met |
 | Tile cells (plan) | about 26,000 | 28,357 synthesised | T2, dc67d36 | 3 engines chosen |
 | Cluster cells (plan) | about 17,000; bar 51,000 | 49,183 synthesised | C2, 5d3a236 | within bar, over plan |
 | Tile WNS / TNS, SS func, placed | no worse than -59 ps | +17.5 / 0 ps | T2, dc67d36 | met at placement |
