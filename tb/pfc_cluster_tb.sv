@@ -892,26 +892,43 @@ module pfc_cluster_tb;
   // ===========================================================================
 
   // Packets of one filter kind, long and jumbo frames among them
+  localparam int KIND_DIRECTED  = 0;
+  localparam int KIND_COMPARE_0 = 1;
+  localparam int KIND_HAZARD    = 2;
+  localparam int KIND_ZERO      = 3;
+  localparam int KIND_TIE       = 4;
+  localparam int KIND_COMPARE_1 = 5;
+  localparam int KIND_RANDOM    = 6;
+  localparam int KIND_SHORT     = 7;
+  localparam int KIND_FORWARD   = 8;
+  localparam int KIND_INDEX     = 9;
+
   function automatic packet_t isa_packet(int class_id, int kind, int index);
     packet_t packet;
     case (kind)
-      1, 5:    packet = compare_packet(next_number(), class_id, COMPARE_CONSTANT[kind == 5]);
-      2, 6:    packet = random_packet(next_number(), class_id, ($urandom_range(0, 3) == 0) ? random_length() : 128);
-      3:       packet = random_packet(next_number(), class_id, ($urandom_range(0, 3) == 0) ? random_length() : 32);
-      4:       packet = random_packet(next_number(), class_id, 32);
-      default: packet = random_packet(next_number(), class_id, random_length());
+      KIND_COMPARE_0: packet = compare_constant_packet(next_number(), class_id, COMPARE_CONSTANT[0]);
+      KIND_COMPARE_1: packet = compare_constant_packet(next_number(), class_id, COMPARE_CONSTANT[1]);
+      KIND_INDEX:     packet = compare_index_packet(next_number(), class_id);
+      KIND_FORWARD:   packet = forward_packet(next_number(), class_id);
+      KIND_HAZARD, KIND_RANDOM: begin
+        packet = random_packet(next_number(), class_id, ($urandom_range(0, 3) == 0) ? random_length() : 128);
+      end
+      KIND_ZERO:      packet = random_packet(next_number(), class_id, ($urandom_range(0, 3) == 0) ? random_length() : 32);
+      KIND_SHORT:     packet = random_packet(next_number(), class_id, ($urandom_range(0, 2) == 0) ? random_length() : 32);
+      KIND_TIE:       packet = random_packet(next_number(), class_id, 32);
+      default:        packet = random_packet(next_number(), class_id, random_length());
     endcase
-    if (kind == 3) packet.slice[0] = 8'($urandom_range(0, 7));
-    if (kind == 4) begin
+    if (kind == KIND_ZERO) packet.slice[0] = 8'($urandom_range(0, 7));
+    if (kind == KIND_TIE) begin
       packet.slice[0] = 8'(3 - index % 4);
       packet.slice[1] = ($urandom_range(0, 3) == 0) ? 8'($urandom_range(128, 255)) :
                         ($urandom_range(0, 7) == 0) ? 8'($urandom_range(0, 7)) : 8'($urandom_range(8, 127));
     end
-    if (kind == 0 && index % 16 == 0) packet.length = 14;
-    if (kind == 0 && index % 16 == 1) packet.length = 1500;
-    if (kind == 0 && index % 16 == 2) packet.length = 60;
-    if (kind == 0 && index == 3 && class_id % 2 == 0) packet.length = 9000;
-    if (packet.length > 2000 && !(kind == 0 && index == 3)) packet.length = 100 + index;
+    if (kind == KIND_DIRECTED && index % 16 == 0) packet.length = 14;
+    if (kind == KIND_DIRECTED && index % 16 == 1) packet.length = 1500;
+    if (kind == KIND_DIRECTED && index % 16 == 2) packet.length = 60;
+    if (kind == KIND_DIRECTED && index == 3) packet.length = 9000;
+    if (packet.length > 2000 && !(kind == KIND_DIRECTED && index == 3)) packet.length = 100 + index;
     return packet;
   endfunction
 
@@ -937,29 +954,47 @@ module pfc_cluster_tb;
     write_program(11, jump_program(), DEPTH);
     for (int t = 0; t < 4; t++) write_program(12 + t, zero_program(t), DEPTH);
     map_classes(8);
-    kinds = '{0, 0, 0, 0, 3, 3, 3, 3};
-    counts = '{64, 64, 64, 64, 240, 240, 240, 240};
+    kinds = '{KIND_SHORT, KIND_SHORT, KIND_DIRECTED, KIND_SHORT, KIND_ZERO, KIND_ZERO, KIND_ZERO, KIND_ZERO};
+    counts = '{160, 120, 64, 120, 200, 200, 200, 200};
     send_bursts(kinds, counts);
     send(random_packet(next_number(), 1, 66000));
 
-    // Compares, index hazards, far jumps and finish ties, random filters
-    write_program(16, compare_program(COMPARE_CONSTANT[0]), 31);
-    write_program(17, compare_program(COMPARE_CONSTANT[1]), 31);
-    write_program(18, index_hazard_program(), 31);
-    write_program(19, finish_tie_program(), TIE_WORDS);
-    for (int c = 4; c < CLASSES; c++) write_program(16 + c, random_program(), DEPTH);
+    // Compares, with and without a store between load and jump, and
+    // writers of A right before a jump
+    write_program(16, compare_constant_program(COMPARE_CONSTANT[0], 1'b0), DEPTH);
+    write_program(17, compare_constant_program(COMPARE_CONSTANT[1], 1'b0), DEPTH);
+    write_program(18, compare_constant_program(COMPARE_CONSTANT[0], 1'b1), DEPTH);
+    write_program(19, compare_constant_program(COMPARE_CONSTANT[1], 1'b1), DEPTH);
+    write_program(20, compare_index_program(1'b0), DEPTH);
+    write_program(21, compare_index_program(1'b1), DEPTH);
+    write_program(22, forward_program(0), DEPTH);
+    write_program(23, forward_program(1), DEPTH);
     wait_verdicts();
     map_classes(16);
-    kinds = '{1, 5, 2, 4, 6, 6, 6, 6};
-    counts = '{480, 480, 160, 240, 60, 60, 60, 60};
+    kinds = '{KIND_COMPARE_0, KIND_COMPARE_1, KIND_COMPARE_0, KIND_COMPARE_1, KIND_INDEX, KIND_INDEX,
+              KIND_FORWARD, KIND_FORWARD};
+    counts = '{160, 160, 160, 160, 200, 200, 100, 100};
+    send_bursts(kinds, counts);
+
+    // Writers of X, index hazards, far jumps and finish ties, random filters
+    write_program(24, forward_program(2), DEPTH);
+    write_program(25, forward_program(3), DEPTH);
+    write_program(26, index_hazard_program(), 31);
+    write_program(27, finish_tie_program(), TIE_WORDS);
+    for (int c = 4; c < CLASSES; c++) write_program(24 + c, random_program(), DEPTH);
+    wait_verdicts();
+    map_classes(24);
+    kinds = '{KIND_FORWARD, KIND_FORWARD, KIND_HAZARD, KIND_TIE, KIND_RANDOM, KIND_RANDOM, KIND_RANDOM, KIND_RANDOM};
+    counts = '{100, 100, 160, 240, 60, 60, 60, 60};
     send_bursts(kinds, counts);
 
     // Random filters only
-    for (int c = 0; c < CLASSES; c++) write_program(24 + c, random_program(), DEPTH);
+    for (int c = 0; c < CLASSES; c++) write_program(c, random_program(), DEPTH);
     wait_verdicts();
-    map_classes(24);
-    kinds = '{6, 6, 6, 6, 0, 0, 0, 0};
-    counts = '{60, 60, 60, 60, 24, 24, 24, 24};
+    map_classes(0);
+    kinds = '{KIND_RANDOM, KIND_RANDOM, KIND_RANDOM, KIND_RANDOM, KIND_DIRECTED, KIND_DIRECTED, KIND_DIRECTED,
+              KIND_DIRECTED};
+    counts = '{40, 40, 40, 40, 24, 24, 24, 24};
     send_bursts(kinds, counts);
   endtask
 

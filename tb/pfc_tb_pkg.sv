@@ -335,27 +335,29 @@ package pfc_tb_pkg;
     case (table_id)
       0: cases = '{bpf_stmt(OP_MUL_K, 3), bpf_stmt(OP_MUL_X, 0), bpf_stmt(OP_DIV_K, 3), bpf_stmt(OP_DIV_X, 0),
                    bpf_stmt(OP_MOD_K, 3), bpf_stmt(OP_MOD_X, 0), bpf_stmt(16'h008c, 0)};
-      1: cases = '{bpf_stmt(16'h000d, 1), bpf_stmt(16'h0106, 5), bpf_stmt(16'hffff, 5), bpf_stmt(OP_LD_MEM, 16),
+      1: cases = '{bpf_stmt(16'h000d, 1), bpf_stmt(16'h0106, 5), bpf_stmt(16'h0010, 0), bpf_stmt(OP_LD_MEM, 16),
                    bpf_stmt(OP_LDX_MEM, 255), bpf_stmt(OP_ST, 16), bpf_stmt(OP_STX, 32'h8000_0003)};
       2: cases = '{ld_w(125), ld_h(32'hffff_ffff), bpf_stmt(OP_LD_W_IND, 32'hffff_fffe), ja(32'hffff_fff0),
-                   bpf_jump(OP_JSET_K, 4, 255, 0), bpf_stmt(OP_LDX_MSH, 32'h1_0000), bpf_stmt(16'h0010, 0)};
-      default: cases = '{bpf_stmt(16'h0018, 0), bpf_stmt(16'h0041, 0), bpf_stmt(16'h008e, 0), bpf_stmt(16'h0017, 0),
-                         bpf_stmt(16'h00b0, 0), bpf_stmt(16'h0070, 0), bpf_stmt(16'h8006, 0),
-                         bpf_jump(OP_JEQ_K, 99, 0, 200)};
+                   bpf_jump(OP_JSET_K, 4, 192, 0), bpf_stmt(OP_LDX_MSH, 32'h1_0000), bpf_jump(OP_JEQ_K, 99, 0, 128)};
+      default: cases = '{bpf_stmt(16'hffff, 5), bpf_stmt(16'h0041, 0), bpf_stmt(16'h008e, 0), bpf_stmt(16'h0017, 0),
+                         bpf_stmt(16'h00b0, 0), bpf_stmt(16'h0070, 0), bpf_stmt(16'h8006, 0)};
     endcase
 
-    // Selector chain, then one body of two words per case
+    // Two spanning loads keep a burst long enough to fill every engine,
+    // then the selector chain and one body of two words per case
     program_fill(code, ret_k(32'hdead_0005));
-    code[0] = ld_b(0);
-    code[1] = bpf_stmt(OP_AND_K, 32'h7);
-    body = 2 + cases.size() + 1;
+    code[0] = ld_w(6);
+    code[1] = ld_w(13);
+    code[2] = ld_b(0);
+    code[3] = bpf_stmt(OP_AND_K, 32'h7);
+    body = 4 + cases.size() + 1;
     for (int i = 0; i < cases.size(); i++) begin
-      position = 2 + i;
+      position = 4 + i;
       code[position] = bpf_jump(OP_JEQ_K, i, 8'(body + 2 * i - position - 1), 0);
       code[body + 2 * i] = cases[i];
       code[body + 2 * i + 1] = ret_k(32'hbad0_0100 + i);
     end
-    code[2 + cases.size()] = ja(32'(29 - (2 + cases.size()) - 1));
+    code[4 + cases.size()] = ja(32'(29 - (4 + cases.size()) - 1));
     code[29] = ld_imm(32'h0000_0077);
     code[30] = bpf_stmt(OP_LDX_IMM, 32'hffff_ffff);
     code[31] = bpf_stmt(OP_ADD_X, 0);
@@ -363,29 +365,49 @@ package pfc_tb_pkg;
   endfunction
 
 
-  // Unsigned compares of A (bytes 4..7) against X (bytes 8..11) and a
-  // constant; each true compare sets one bit of the verdict. The two
-  // constants are complements, so every bit position is once zero.
+  // Unsigned compares of six words (bytes 4..27) against a constant; each
+  // true compare sets one bit of X. With a gap, a store sits between load
+  // and jump. The two constants are complements, so every bit position is
+  // once zero.
   localparam logic [31:0] COMPARE_CONSTANT [2] = '{32'h3c5a_0f96, 32'hc3a5_f069};
 
-  function automatic program_t compare_program(logic [31:0] constant);
-    program_t    code;
-    logic [15:0] tests [5];
-    tests = '{OP_JGT_X, OP_JGE_X, OP_JGT_K, OP_JGE_K, OP_JEQ_X};
+  function automatic program_t compare_constant_program(logic [31:0] constant, bit gap);
+    program_t code;
+    int       position;
     program_fill(code, ret_k(32'hdead_0006));
-    code[0] = ld_w(8);
-    code[1] = bpf_stmt(OP_TAX, 0);
-    code[2] = ld_w(4);
-    code[3] = bpf_stmt(OP_ST, 0);
-    for (int i = 0; i < 5; i++) begin
-      code[4 + 5 * i] = bpf_jump(tests[i], constant, 0, 4);
-      code[5 + 5 * i] = bpf_stmt(OP_LD_MEM, 1);
-      code[6 + 5 * i] = bpf_stmt(OP_OR_K, 32'h1 << i);
-      code[7 + 5 * i] = bpf_stmt(OP_ST, 1);
-      code[8 + 5 * i] = bpf_stmt(OP_LD_MEM, 0);
+    position = 0;
+    for (int i = 0; i < (gap ? 5 : 6); i++) begin
+      code[position++] = ld_w(4 + 4 * i);
+      if (gap) code[position++] = bpf_stmt(OP_ST, 5);
+      code[position++] = bpf_jump(i % 2 ? OP_JGE_K : OP_JGT_K, constant, 0, 3);
+      code[position++] = bpf_stmt(OP_TXA, 0);
+      code[position++] = bpf_stmt(OP_OR_K, 32'h1 << i);
+      code[position++] = bpf_stmt(OP_TAX, 0);
     end
-    code[29] = bpf_stmt(OP_LD_MEM, 1);
-    code[30] = ret_a();
+    code[position] = bpf_stmt(OP_RET_X, 0);
+    return code;
+  endfunction
+
+  // Compares of four pairs of words, A at 8i+4 against X at 8i+8
+  function automatic program_t compare_index_program(bit gap);
+    program_t    code;
+    logic [15:0] tests [4];
+    int          position;
+    tests = '{OP_JGT_X, OP_JGE_X, OP_JEQ_X, OP_JGT_X};
+    program_fill(code, ret_k(32'hdead_0009));
+    position = 0;
+    for (int i = 0; i < (gap ? 3 : 4); i++) begin
+      code[position++] = ld_w(8 + 8 * i);
+      code[position++] = bpf_stmt(OP_TAX, 0);
+      code[position++] = ld_w(4 + 8 * i);
+      if (gap) code[position++] = bpf_stmt(OP_ST, 5);
+      code[position++] = bpf_jump(tests[i], 0, 0, 3);
+      code[position++] = bpf_stmt(OP_LD_MEM, 1);
+      code[position++] = bpf_stmt(OP_OR_K, 32'h1 << i);
+      code[position++] = bpf_stmt(OP_ST, 1);
+    end
+    code[position++] = bpf_stmt(OP_LD_MEM, 1);
+    code[position] = ret_a();
     return code;
   endfunction
 
@@ -393,24 +415,102 @@ package pfc_tb_pkg;
   function automatic logic [31:0] near(logic [31:0] value);
     int unsigned pick;
     pick = $urandom_range(0, 19);
-    if (pick < 14) return value ^ (32'h1 << $urandom_range(0, 31));
-    if (pick < 16) return value + 1;
-    if (pick < 18) return value - 1;
-    if (pick < 19) return value;
-    return $urandom();
+    if (pick < 15) return value ^ (32'h1 << $urandom_range(0, 31));
+    if (pick < 17) return value + 1;
+    if (pick < 19) return value - 1;
+    return value;
   endfunction
 
-  function automatic packet_t compare_packet(longint number, int class_id, logic [31:0] constant);
+  function automatic void put_word(ref packet_t packet, input int offset, input logic [31:0] value);
+    for (int i = 0; i < 4; i++) begin
+      packet.slice[offset + i] = 8'(value >> (24 - 8 * i));
+    end
+  endfunction
+
+  function automatic packet_t compare_constant_packet(longint number, int class_id, logic [31:0] constant);
+    packet_t packet;
+    packet = make_packet(number, class_id, 32);
+    for (int i = 0; i < 6; i++) put_word(packet, 4 + 4 * i, near(constant));
+    return packet;
+  endfunction
+
+  function automatic packet_t compare_index_packet(longint number, int class_id);
     packet_t     packet;
     logic [31:0] a;
-    logic [31:0] x;
-    packet = make_packet(number, class_id, 64);
-    a = near(constant);
-    x = near(($urandom_range(0, 3) == 0) ? $urandom() : a);
+    packet = make_packet(number, class_id, 40);
     for (int i = 0; i < 4; i++) begin
-      packet.slice[4 + i] = 8'(a >> (24 - 8 * i));
-      packet.slice[8 + i] = 8'(x >> (24 - 8 * i));
+      a = $urandom();
+      put_word(packet, 4 + 8 * i, a);
+      put_word(packet, 8 + 8 * i, near(a));
     end
+    return packet;
+  endfunction
+
+  // Each writer of A or X right before a jump whose outcome tells the new
+  // value from the old; a stale value jumps to the return of 0xbad at 31.
+  // Packet bytes 4..31 are nonzero.
+  function automatic program_t forward_program(int variant);
+    program_t code;
+    insn_t    steps [$];
+    program_fill(code, ret_k(32'hdead_000a));
+    case (variant)
+      0: steps = '{ld_imm(0), ld_w(4), bpf_jump(OP_JEQ_K, 0, 0, 0),
+                   ld_imm(0), ld_h(8), bpf_jump(OP_JEQ_K, 0, 0, 0),
+                   ld_imm(0), ld_b(10), bpf_jump(OP_JEQ_K, 0, 0, 0),
+                   ld_imm(0), bpf_stmt(OP_LD_W_IND, 12), bpf_jump(OP_JEQ_K, 0, 0, 0),
+                   ld_imm(0), bpf_stmt(OP_LD_LEN, 0), bpf_jump(OP_JEQ_K, 0, 0, 0),
+                   ld_imm(0), bpf_stmt(OP_ADD_K, 5), bpf_jump(OP_JEQ_K, 0, 0, 0),
+                   ld_imm(1), bpf_stmt(OP_NEG, 0), bpf_jump(OP_JEQ_K, 1, 0, 0),
+                   ld_imm(1), bpf_stmt(OP_LSH_K, 1), bpf_jump(OP_JEQ_K, 1, 0, 0),
+                   ld_imm(1), bpf_stmt(OP_AND_K, 2), bpf_jump(OP_JEQ_K, 1, 0, 0),
+                   ld_imm(0), bpf_stmt(OP_OR_K, 4), bpf_jump(OP_JEQ_K, 0, 0, 0)};
+      1: steps = '{bpf_stmt(OP_LDX_IMM, 9), ld_imm(7), bpf_stmt(OP_ST, 2),
+                   ld_imm(0), bpf_stmt(OP_LD_MEM, 2), bpf_jump(OP_JEQ_K, 0, 0, 0),
+                   ld_imm(0), bpf_stmt(OP_LD_H_IND, 8), bpf_jump(OP_JEQ_K, 0, 0, 0),
+                   ld_imm(0), bpf_stmt(OP_LD_B_IND, 1), bpf_jump(OP_JEQ_K, 0, 0, 0),
+                   ld_imm(0), bpf_stmt(OP_SUB_K, 1), bpf_jump(OP_JEQ_K, 0, 0, 0),
+                   ld_imm(0), bpf_stmt(OP_XOR_K, 3), bpf_jump(OP_JEQ_K, 0, 0, 0),
+                   ld_imm(2), bpf_stmt(OP_RSH_K, 1), bpf_jump(OP_JEQ_K, 2, 0, 0),
+                   ld_imm(0), bpf_stmt(OP_TXA, 0), bpf_jump(OP_JEQ_K, 0, 0, 0),
+                   ld_imm(0), bpf_stmt(OP_ADD_X, 0), bpf_jump(OP_JEQ_K, 0, 0, 0),
+                   ld_imm(0), bpf_stmt(OP_OR_X, 0), bpf_jump(OP_JEQ_K, 0, 0, 0)};
+      2: steps = '{ld_imm(7), bpf_stmt(OP_ST, 2), ld_imm(0),
+                   bpf_stmt(OP_LDX_IMM, 0), bpf_stmt(OP_LDX_IMM, 6), bpf_jump(OP_JEQ_X, 0, 0, 0),
+                   bpf_stmt(OP_LDX_IMM, 0), bpf_stmt(OP_LDX_LEN, 0), bpf_jump(OP_JEQ_X, 0, 0, 0),
+                   bpf_stmt(OP_LDX_IMM, 0), bpf_stmt(OP_LDX_MEM, 2), bpf_jump(OP_JEQ_X, 0, 0, 0),
+                   bpf_stmt(OP_LDX_IMM, 0), bpf_stmt(OP_LDX_MSH, 20), bpf_jump(OP_JEQ_X, 0, 0, 0),
+                   ld_imm(0), bpf_stmt(OP_SUB_X, 0), bpf_jump(OP_JEQ_K, 0, 0, 0),
+                   ld_imm(0), bpf_stmt(OP_XOR_X, 0), bpf_jump(OP_JEQ_K, 0, 0, 0),
+                   ld_imm(1), bpf_stmt(OP_LSH_X, 0), bpf_jump(OP_JEQ_K, 1, 0, 0),
+                   ld_imm(32'hffff_ffff), bpf_stmt(OP_RSH_X, 0), bpf_jump(OP_JEQ_K, 32'hffff_ffff, 0, 0),
+                   ld_imm(3), bpf_stmt(OP_AND_X, 0), bpf_jump(OP_JEQ_K, 3, 0, 0)};
+      default: steps = '{ld_imm(5), bpf_stmt(OP_LDX_IMM, 0), bpf_stmt(OP_TAX, 0), bpf_jump(OP_JEQ_X, 0, 1, 0),
+                         ret_k(32'hbad), ld_imm(0), bpf_stmt(OP_LDX_IMM, 6), bpf_stmt(OP_SUB_X, 0),
+                         bpf_jump(OP_JEQ_K, 0, 0, 0), ld_imm(32'h100), bpf_stmt(OP_LDX_IMM, 32'h1000),
+                         bpf_stmt(OP_LDX_MSH, 21), bpf_jump(OP_JGT_X, 0, 0, 0),
+                         ld_imm(0), ld_b(11), bpf_jump(OP_JSET_K, 32'hff, 0, 0)};
+    endcase
+
+    // Every test jumps to 31 on the stale value; variant 3 also on the true
+    // branch of its JGT and JSET tests
+    foreach (steps[i]) begin
+      code[i] = steps[i];
+      if (steps[i][63:48] inside {OP_JEQ_K, OP_JEQ_X} && steps[i][47:40] == 0 && steps[i][39:32] == 0) begin
+        code[i] = {steps[i][63:48], 8'(31 - i - 1), 8'h00, steps[i][31:0]};
+      end
+      if (steps[i][63:48] inside {OP_JGT_X, OP_JSET_K}) begin
+        code[i] = {steps[i][63:48], 8'h00, 8'(31 - i - 1), steps[i][31:0]};
+      end
+    end
+    code[steps.size()] = ret_a();
+    code[31] = ret_k(32'h0000_0bad);
+    return code;
+  endfunction
+
+  function automatic packet_t forward_packet(longint number, int class_id);
+    packet_t packet;
+    packet = random_packet(number, class_id, 32);
+    for (int i = 4; i < 32; i++) packet.slice[i] = packet.slice[i] | 8'h01;
     return packet;
   endfunction
 
@@ -452,25 +552,29 @@ package pfc_tb_pkg;
     return code;
   endfunction
 
-  // Byte 1 takes far jumps out of the store on either branch. Byte 0
+  // Byte 1 takes jumps out of the store on either branch, to targets 69
+  // and 134 that fall inside the store modulo 32 and 64. Byte 0
   // selects a path of six to nine instructions, so that engines dispatched
   // on consecutive cycles finish together.
   function automatic program_t finish_tie_program();
     program_t code;
     program_fill(code, ret_k(32'hdead_0008));
-    code[0] = ld_b(1);
-    code[1] = bpf_jump(OP_JSET_K, 32'h80, 250, 0);
-    code[2] = bpf_jump(OP_JGE_K, 32'h08, 0, 220);
-    code[3] = ld_b(0);
-    code[4] = bpf_jump(OP_JEQ_K, 0, 3, 0);
-    code[5] = bpf_jump(OP_JEQ_K, 1, 2, 0);
-    code[6] = bpf_jump(OP_JEQ_K, 2, 1, 0);
-    code[7] = bpf_stmt(OP_ADD_K, 32'h10);
-    code[8] = ret_a();
+    code[0]  = ld_w(5);
+    code[1]  = ld_w(14);
+    code[2]  = ld_w(22);
+    code[3]  = ld_b(1);
+    code[4]  = bpf_jump(OP_JSET_K, 32'h80, 64, 0);
+    code[5]  = bpf_jump(OP_JGE_K, 32'h08, 0, 128);
+    code[6]  = ld_b(0);
+    code[7]  = bpf_jump(OP_JEQ_K, 0, 3, 0);
+    code[8]  = bpf_jump(OP_JEQ_K, 1, 2, 0);
+    code[9]  = bpf_jump(OP_JEQ_K, 2, 1, 0);
+    code[10] = bpf_stmt(OP_ADD_K, 32'h10);
+    code[11] = ret_a();
     return code;
   endfunction
 
-  localparam int TIE_WORDS = 9;
+  localparam int TIE_WORDS = 12;
 
   // ===========================================================================
   // Random filters

@@ -47,7 +47,7 @@ are estimates.
 | SLVT share | at most 32% | tile 0%, cluster 6.8% | T2, C2 | met |
 | Setup and hold at SS and FF, every mode | closed | not measured (no clock tree) | | open |
 | Static IR drop | 0.48% tile, 1.92% top | not measured | | open |
-| Mutants | 85% of 30, 70% of 20 | 70% of 30 | `signoff --only mutants`, dc67d36 | open |
+| Mutants | 85% of 30, 70% of 20 | 23 of 30 (77%); control draw passed | `signoff --only mutants` on the bench of this commit | open |
 | Coverage | 90% lines and branches | passed on a trial run | not in CI yet | open |
 
 The open items are listed in `signoff/pending`.
