@@ -293,9 +293,22 @@ Every register sits behind exactly one clock mux, which ``scan_en`` switches
 between its functional clock and the shift phase of its region. There are
 thirteen muxes, one for each tile, one for each quarter of the top and one for
 the control block after its clock gate. The tiles of column k (north and
-south) and quarter k of the top take ``shift_ph<k>``. The quarters are
-balanced by register count within 10%. Each phase then clocks about a quarter
-of the flip-flops, which cuts the peak current that the tester must supply.
+south) and quarter k of the top take ``shift_ph<k>``. The register count of
+each quarter is within 10% of the mean of the four. Each phase then clocks
+about a quarter of the flip-flops, which cuts the peak current that the
+tester must supply. The quarters hold the units below, and the reset
+register at each tile's edge is in the quarter of the tile's column.
+
+=======  =============================================================
+Quarter  Registers of the top
+=======  =============================================================
+0        ingest, dispatcher control, crossbar column 0
+1        dispatch and reorder table groups 0 and 1, program loader,
+         crossbar column 1
+2        dispatch and reorder table groups 2 and 3, crossbar column 2
+3        reorder control, control block, core reset synchroniser,
+         crossbar column 3
+=======  =============================================================
 
 5.3 Shift Phases
 ----------------

@@ -62,7 +62,7 @@ module pfc_cluster
   // Crossbar column k is always on quarter k.
   localparam int INGEST_QUARTER   = 0;
   localparam int DISPATCH_QUARTER = 0;
-  localparam int LOADER_QUARTER   = 3;
+  localparam int LOADER_QUARTER   = 1;
   localparam int CTRL_QUARTER     = 3;
   localparam int REORDER_QUARTER  = 3;
   localparam int RESET_QUARTER    = 3;
@@ -141,7 +141,10 @@ module pfc_cluster
   );
 
   // One reset register per quarter
+  // keep stops synthesis from merging the registers that share a clock and
+  // an input, so each quarter and each tile edge has its own.
   for (genvar k = 0; k < QUARTERS; k++) begin : g_quarter_rst
+    (* keep *)
     always_ff @(posedge clk_q[k]) begin
       quarter_rst_n[k] <= core_rst_sync_n;
     end
@@ -149,6 +152,7 @@ module pfc_cluster
 
   // One reset register at each tile edge
   for (genvar t = 0; t < NUM_TILES; t++) begin : g_tile_rst
+    (* keep *)
     always_ff @(posedge clk_q[t % QUARTERS]) begin
       tile_rst_n[t] <= core_rst_sync_n;
     end
