@@ -6,6 +6,11 @@
 SHELL   := /bin/bash
 BUILD   ?= build
 THREADS ?= 4
+
+# Each level's flow runs at a fixed thread count, so that its results repeat
+# and a stage is redone only when its inputs change. Both fit side by side.
+TILE_THREADS    ?= 6
+CLUSTER_THREADS ?= 8
 export TMPDIR := /tmp
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
@@ -42,7 +47,7 @@ pictures: tile-place cluster-place
 	    openroad -exit -no_init flow/common/write_def.tcl > $(BUILD)/pictures/pfc_tile.log
 	klayout -zz -r flow/common/layout_png.py -rd def=$(BUILD)/pictures/pfc_tile.def \
 	    -rd lefs=$(PICTURE_LEFS) -rd png=runs/pfc_tile_place.png -rd width=900
-	env LAYOUT_DB=$(BUILD)/pfc_cluster/4_place.odb LAYOUT_DEF=$(BUILD)/pictures/pfc_cluster.def \
+	env LAYOUT_DB=$(BUILD)/pfc_cluster/5_place.odb LAYOUT_DEF=$(BUILD)/pictures/pfc_cluster.def \
 	    openroad -exit -no_init flow/common/write_def.tcl > $(BUILD)/pictures/pfc_cluster.log
 	klayout -zz -r flow/common/layout_png.py -rd def=$(BUILD)/pictures/pfc_cluster.def \
 	    -rd lefs=$(PICTURE_LEFS),$(BUILD)/pfc_tile/views/pfc_tile.lef,$(KIT_LEF)/fakeregfile_128x64.lef,$(KIT_LEF)/fakeram_256x64.lef \

@@ -6,9 +6,13 @@
 include = ["signoff/pfc_cluster.limits.toml", "flow/pfc_cluster/bumps.toml"]
 design  = "designs/pfc_cluster.json"
 
+# The routed tile's views; CI gives the placed tile's
+[vars]
+tile_views = "build/pfc_tile/views"
+
 [files]
 synth = "build/pfc_cluster/1_synth.v"
-odb   = "build/pfc_cluster/4_place.odb"
+odb   = "build/pfc_cluster/8_final.odb"
 gds   = "build/pfc_cluster/final.gds"
 
 # Macros
@@ -22,9 +26,9 @@ model = ["macros/fakeram_256x64.sv"]
 
 [[macro]]
 name  = "pfc_tile"
-lef   = "build/pfc_tile/views/pfc_tile.lef"
+lef   = "$tile_views/pfc_tile.lef"
 gds   = "build/pfc_tile/final.gds"
-lib   = { slow = "build/pfc_tile/views/pfc_tile_SS.lib", typical = "build/pfc_tile/views/pfc_tile_TT.lib", fast = "build/pfc_tile/views/pfc_tile_FF.lib" }
+lib   = { slow = "$tile_views/pfc_tile_SS.lib", typical = "$tile_views/pfc_tile_TT.lib", fast = "$tile_views/pfc_tile_FF.lib" }
 
 # Modes
 [[mode]]
@@ -45,6 +49,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and lock-up latches are added after synthesis"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "each chain ends in a lock-up latch on shift_ph0 at its scan_out"
 
 # Port budgets in the test modes
 # The functional budgets are kept in capture and shift, where the ports run

@@ -8,7 +8,8 @@ design  = "designs/pfc_tile.json"
 
 [files]
 synth = "build/pfc_tile/1_synth.v"
-odb   = "build/pfc_tile/5_place.odb"
+odb   = "build/pfc_tile/8_final.odb"
+gds   = "build/pfc_tile/final.gds"
 
 # Memories of the rest of the cluster, which the bench simulates
 [[macro]]
@@ -63,3 +64,8 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and lock-up latches are added after synthesis"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "each scan segment ends in a lock-up latch on the tile clock"

@@ -30,6 +30,27 @@ proc read_platform_liberty {corner} {
     }
 }
 
+# Timing views of several corners in one session, for repair
+# Views and figures of one corner are written in sessions of their own,
+# because a session with several gives the fast corner slow clock arrivals.
+proc read_platform_corners {corners {macro_libs {}}} {
+    define_corners {*}$corners
+    source $::platform_dir/liberty_suppressions.tcl
+    set lib_dir $::platform_dir/lib/NLDM
+    foreach corner $corners {
+        foreach vt $::platform_vts {
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        }
+        foreach lib $macro_libs {
+            read_liberty -corner $corner [string map [list @CORNER@ $corner] $lib]
+        }
+    }
+}
+
 # Wire parasitics and cell choice, once the design is linked
 # The sub-unit drives crowd the pins, DFFHQx4 has no scan twin, and clock
 # gates stay as synthesis chose them. SLVT counts against the chip's leakage

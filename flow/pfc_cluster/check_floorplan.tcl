@@ -7,7 +7,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-set database $build/4_place.odb
+set database $build/5_place.odb
 if {[info exists ::env(CLUSTER_CHECK_DB)]} {
     set database $::env(CLUSTER_CHECK_DB)
 }

@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db $build/3_pdn.odb
+read_db $build/4_scan.odb
 read_platform_liberty $corner
 foreach lib $macro_libs { read_liberty $lib }
 read_sdc $sdc_file
@@ -84,17 +84,17 @@ detailed_placement
 estimate_parasitics -placement
 file mkdir $build/reports
 report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -digits 1 \
-              > $build/reports/4_place_before_repair.rpt
+              > $build/reports/5_place_before_repair.rpt
 repair_timing -setup -repair_tns 100
 repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-write_db $build/4_place.odb
+write_db $build/5_place.odb
 
 # =============================================================================
 # Reports
 # =============================================================================
-set stage 4_place
+set stage 5_place
 source [file join [file dirname [info script]] report.tcl]

@@ -3,10 +3,17 @@
 # Timing, size and column 3 load legs of a stage
 # =============================================================================
 # Sourced at the end of a stage, with the design loaded and `stage` set.
+# Before routing the wires are estimated from placement; later stages set
+# `parasitics` to global_routing, or to spef once extracted.
 
 set reports $build/reports
 file mkdir $reports
-estimate_parasitics -placement
+if {![info exists parasitics]} {
+    set parasitics placement
+}
+if {$parasitics ne "spef"} {
+    estimate_parasitics -$parasitics
+}
 
 # =============================================================================
 # Summary

@@ -16,6 +16,7 @@ CLUSTER_VIEWS      ?= $(BUILD)/pfc_tile/views
 CLUSTER_MACROS     := $(CLUSTER_VIEWS)/pfc_tile.lef $(CLUSTER_VIEWS)/pfc_tile_SS.lib
 CLUSTER_SETUP      := $(CLUSTER_FLOW)/settings.tcl flow/common/platform.tcl $(CLUSTER_SDC) \
                       $(CLUSTER_MACROS)
+CLUSTER_ROUTE_SETUP := $(CLUSTER_SETUP) $(CLUSTER_FLOW)/settings_route.tcl
 
 # Threshold voltages, first one for flops, ties and clock buffers
 CLUSTER_VT         ?= LVT RVT SLVT
@@ -27,9 +28,9 @@ CLUSTER_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 CLUSTER_ENV         = CLUSTER_BUILD=$(CLUSTER_BUILD) CLUSTER_VIEWS=$(CLUSTER_VIEWS) \
                       CLUSTER_VT="$(CLUSTER_VT)" CLUSTER_DONT_USE="$(CLUSTER_DONT_USE)" \
                       FLOW_HOME=$(FLOW_HOME)
-CLUSTER_OPENROAD    = env $(CLUSTER_ENV) openroad -exit -no_init -threads $(THREADS)
+CLUSTER_OPENROAD    = env $(CLUSTER_ENV) openroad -exit -no_init -threads $(CLUSTER_THREADS)
 
-.PHONY: cluster-synth cluster-floorplan cluster-pdn cluster-place cluster-check
+.PHONY: cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-place cluster-cts cluster-route cluster-final cluster-chains cluster-gds cluster-check
 
 # The tile is hardened first, unless its views are given
 ifeq ($(CLUSTER_VIEWS),$(BUILD)/pfc_tile/views)
@@ -44,7 +45,7 @@ cluster-synth:
 	    $(CLUSTER_RTL) $(CLUSTER_SDC) $(CLUSTER_MACROS) $(CLUSTER_FLOW)/config.mk -- \
 	    bash -c 'set -o pipefail && rm -rf $(CLUSTER_ORFS) && mkdir -p $(CLUSTER_LOG) && \
 	    $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(CLUSTER_FLOW)/config.mk \
-	        FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(CLUSTER_ORFS) NUM_CORES=$(THREADS) \
+	        FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(CLUSTER_ORFS) NUM_CORES=$(CLUSTER_THREADS) \
 	        CLUSTER_RTL="$(abspath $(CLUSTER_RTL))" CLUSTER_TILE_VIEWS=$(abspath $(CLUSTER_VIEWS)) \
 	        ASAP7_USE_VT="$(CLUSTER_VT)" DONT_USE_CELLS="$(CLUSTER_DONT_USE)" \
 	        $(CLUSTER_ORFS)/results/asap7/pfc_cluster/base/1_2_yosys.v \
@@ -73,12 +74,58 @@ cluster-pdn: cluster-floorplan
 	    env $(CLUSTER_ENV) openroad -exit -no_init -python $(CLUSTER_FLOW)/bumps.py \
 	        $(CLUSTER_BUILD)/3_pdn.odb $(CLUSTER_FLOW)/bumps.toml 2>&1 | tee -a $(CLUSTER_LOG)/3_pdn.log'
 
-cluster-place: cluster-pdn
-	flow/run_stage.sh $(CLUSTER_STAMP)/place --out $(CLUSTER_BUILD)/4_place.odb \
-	    $(CLUSTER_BUILD)/3_pdn.odb $(CLUSTER_SETUP) $(CLUSTER_FLOW)/place.tcl \
+cluster-scan: cluster-pdn
+	flow/run_stage.sh $(CLUSTER_STAMP)/scan --out $(CLUSTER_BUILD)/4_scan.odb \
+	    $(CLUSTER_BUILD)/3_pdn.odb $(CLUSTER_SETUP) $(CLUSTER_FLOW)/scan.tcl \
+	    $(CLUSTER_VIEWS)/../reports/4_scan_chains.txt -- \
+	    bash -c 'set -o pipefail && mkdir -p $(CLUSTER_LOG) && \
+	    $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/scan.tcl 2>&1 | tee $(CLUSTER_LOG)/4_scan.log'
+
+cluster-place: cluster-scan
+	flow/run_stage.sh $(CLUSTER_STAMP)/place --out $(CLUSTER_BUILD)/5_place.odb \
+	    $(CLUSTER_BUILD)/4_scan.odb $(CLUSTER_SETUP) $(CLUSTER_FLOW)/place.tcl \
 	    $(CLUSTER_FLOW)/report.tcl -- \
 	    bash -c 'set -o pipefail && mkdir -p $(CLUSTER_LOG) && \
-	    $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/place.tcl 2>&1 | tee $(CLUSTER_LOG)/4_place.log'
+	    $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/place.tcl 2>&1 | tee $(CLUSTER_LOG)/5_place.log'
+
+cluster-cts: cluster-place
+	flow/run_stage.sh $(CLUSTER_STAMP)/cts --out $(CLUSTER_BUILD)/6_cts.odb \
+	    $(CLUSTER_BUILD)/5_place.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_VIEWS)/pfc_tile_FF.lib \
+	    $(CLUSTER_VIEWS)/pfc_tile_latency.txt $(CLUSTER_FLOW)/cts.tcl $(CLUSTER_FLOW)/report.tcl -- \
+	    bash -c 'set -o pipefail && mkdir -p $(CLUSTER_LOG) && \
+	    $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/cts.tcl 2>&1 | tee $(CLUSTER_LOG)/6_cts.log'
+
+cluster-route: cluster-cts
+	flow/run_stage.sh $(CLUSTER_STAMP)/route --out $(CLUSTER_BUILD)/7_route.odb \
+	    $(CLUSTER_BUILD)/6_cts.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_VIEWS)/pfc_tile_FF.lib \
+	    $(CLUSTER_FLOW)/route.tcl $(CLUSTER_FLOW)/report.tcl -- \
+	    bash -c 'set -o pipefail && mkdir -p $(CLUSTER_LOG) && \
+	    $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/route.tcl 2>&1 | tee $(CLUSTER_LOG)/7_route.log'
+
+cluster-final: cluster-route
+	flow/run_stage.sh $(CLUSTER_STAMP)/final --out $(CLUSTER_BUILD)/8_final.odb \
+	    --out $(CLUSTER_BUILD)/final.spef --out $(CLUSTER_BUILD)/final.v \
+	    $(CLUSTER_BUILD)/7_route.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_VIEWS)/pfc_tile_FF.lib \
+	    $(CLUSTER_FLOW)/final.tcl flow/common/final_files.tcl $(CLUSTER_FLOW)/report.tcl -- \
+	    bash -c 'set -o pipefail && mkdir -p $(CLUSTER_LOG) && \
+	    $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/final.tcl 2>&1 | tee $(CLUSTER_LOG)/8_final.log'
+
+# Chain definitions of the final netlist, with the tile's segments
+cluster-chains: cluster-final tile-chains
+	flow/run_stage.sh $(CLUSTER_STAMP)/chains --out $(CLUSTER_BUILD)/pfc_cluster_chains.txt \
+	    $(CLUSTER_BUILD)/8_final.odb $(TILE_BUILD)/pfc_tile_chains.txt flow/common/write_chains.tcl -- \
+	    env CHAIN_DB=$(CLUSTER_BUILD)/8_final.odb CHAIN_FILE=$(CLUSTER_BUILD)/pfc_cluster_chains.txt \
+	        CHAIN_TILE_FILE=$(TILE_BUILD)/pfc_tile_chains.txt \
+	        openroad -exit -no_init -threads 1 flow/common/write_chains.tcl
+
+# The tile's layout goes in whole, the register files have none
+cluster-gds: cluster-final tile-gds
+	flow/run_stage.sh $(CLUSTER_STAMP)/gds --out $(CLUSTER_BUILD)/final.gds \
+	    $(CLUSTER_BUILD)/final.def $(TILE_BUILD)/final.gds flow/common/gds.sh -- \
+	    flow/common/gds.sh pfc_cluster $(CLUSTER_BUILD)/final.def $(CLUSTER_BUILD)/final.gds \
+	        --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+	        --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+	        --lef $(CLUSTER_VIEWS)/pfc_tile.lef --gds $(TILE_BUILD)/final.gds
 
 # -----------------------------------------------------------------------------
 # Floorplan check

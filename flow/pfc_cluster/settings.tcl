@@ -37,3 +37,15 @@ set clock_min    M4
 
 # Functional mode is the one placed and repaired
 set sdc_file     constraints/pfc_cluster_func.sdc
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+set scan_chains         6
+set scan_ctrl_quarter   3           ;# control block shifts on phase 3
+set scan_place_density  0.55        ;# as in placement
+set scan_strip_width    1.62        ;# column width of the serpentine order
+set scan_length_spread  0.05        ;# chain lengths, (max - min) / max
+set scan_head_cell      DFFHQNx1_ASAP7_75t_$primary_vt
+set scan_lockup_cell    DLLx1_ASAP7_75t_$primary_vt
+set tile_chain_report   [file join [file dirname $views] reports 4_scan_chains.txt]

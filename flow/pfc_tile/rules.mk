@@ -10,15 +10,16 @@ TILE_STAMP := $(TILE_BUILD)/stamps
 TILE_RTL   ?= rtl/pfc_pkg.sv rtl/pfc_engine.sv rtl/pfc_tile_pgm.sv rtl/pfc_tile_ld.sv rtl/pfc_tile.sv
 TILE_SDC   := constraints/pfc_tile.sdc
 TILE_SETUP := $(TILE_FLOW)/settings.tcl flow/common/platform.tcl flow/common/stage_report.tcl $(TILE_SDC)
+TILE_ROUTE_SETUP := $(TILE_SETUP) $(TILE_FLOW)/settings_route.tcl
 TILE_ORFS  := $(abspath $(TILE_BUILD)/orfs)
 
 # The platform's list is replaced whole on the command line. DFFHQx4 has no
 # scan twin, so flops map to DFFHQN.
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-TILE_OPENROAD = openroad -exit -no_init -threads $(THREADS)
+TILE_OPENROAD = openroad -exit -no_init -threads $(TILE_THREADS)
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-views tile-check
+.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-cts tile-route tile-final tile-chains tile-gds tile-views tile-views-place tile-check
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -28,7 +29,7 @@ tile-synth:
 	    $(TILE_RTL) $(TILE_SDC) $(TILE_FLOW)/config.mk $(TILE_FLOW)/synth.tcl -- \
 	    bash -c 'rm -rf $(TILE_ORFS) && \
 	    $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(TILE_FLOW)/config.mk \
-	        FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(TILE_ORFS) NUM_CORES=$(THREADS) \
+	        FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(TILE_ORFS) NUM_CORES=$(TILE_THREADS) \
 	        TILE_RTL="$(TILE_RTL)" DONT_USE_CELLS="$(TILE_DONT_USE)" synth && \
 	    cp $(TILE_ORFS)/results/asap7/pfc_tile/base/1_2_yosys.v $(TILE_BUILD)/1_synth.v && \
 	    mkdir -p $(TILE_BUILD)/reports && \
@@ -57,15 +58,51 @@ tile-place: tile-scan
 	    $(TILE_BUILD)/4_scan.odb $(TILE_SETUP) $(TILE_FLOW)/place.tcl -- \
 	    env TILE_BUILD=$(TILE_BUILD) $(TILE_OPENROAD) $(TILE_FLOW)/place.tcl
 
+tile-cts: tile-place
+	flow/run_stage.sh $(TILE_STAMP)/cts --out $(TILE_BUILD)/6_cts.odb \
+	    $(TILE_BUILD)/5_place.odb $(TILE_ROUTE_SETUP) $(TILE_FLOW)/cts.tcl flow/common/leaf_balance.tcl -- \
+	    env TILE_BUILD=$(TILE_BUILD) $(TILE_OPENROAD) $(TILE_FLOW)/cts.tcl
+
+tile-route: tile-cts
+	flow/run_stage.sh $(TILE_STAMP)/route --out $(TILE_BUILD)/7_route.odb \
+	    $(TILE_BUILD)/6_cts.odb $(TILE_ROUTE_SETUP) $(TILE_FLOW)/route.tcl -- \
+	    env TILE_BUILD=$(TILE_BUILD) $(TILE_OPENROAD) $(TILE_FLOW)/route.tcl
+
+tile-final: tile-route
+	flow/run_stage.sh $(TILE_STAMP)/final --out $(TILE_BUILD)/8_final.odb \
+	    --out $(TILE_BUILD)/final.spef --out $(TILE_BUILD)/final.v \
+	    $(TILE_BUILD)/7_route.odb $(TILE_ROUTE_SETUP) $(TILE_FLOW)/final.tcl flow/common/final_files.tcl -- \
+	    env TILE_BUILD=$(TILE_BUILD) $(TILE_OPENROAD) $(TILE_FLOW)/final.tcl
+
+tile-gds: tile-final
+	flow/run_stage.sh $(TILE_STAMP)/gds --out $(TILE_BUILD)/final.gds \
+	    $(TILE_BUILD)/final.def flow/common/gds.sh -- \
+	    flow/common/gds.sh pfc_tile $(TILE_BUILD)/final.def $(TILE_BUILD)/final.gds
+
+tile-chains: tile-final
+	flow/run_stage.sh $(TILE_STAMP)/chains --out $(TILE_BUILD)/pfc_tile_chains.txt \
+	    $(TILE_BUILD)/8_final.odb flow/common/write_chains.tcl -- \
+	    env CHAIN_DB=$(TILE_BUILD)/8_final.odb CHAIN_FILE=$(TILE_BUILD)/pfc_tile_chains.txt \
+	        openroad -exit -no_init -threads 1 flow/common/write_chains.tcl
+
 # -----------------------------------------------------------------------------
 # Abstract views
 # -----------------------------------------------------------------------------
-tile-views: tile-place
-	flow/run_stage.sh $(TILE_STAMP)/views --out $(TILE_BUILD)/views/pfc_tile.lef \
+# One session a corner. The routed views serve the top; the placed ones let
+# CI synthesise the top without routing the tile.
+TILE_VIEWS_FROM = for corner in SS TT FF; do \
+	    env TILE_BUILD=$(TILE_BUILD) TILE_CORNER=$$corner $(1) \
+	        $(TILE_OPENROAD) $(TILE_FLOW)/views.tcl || exit 1; done
+
+tile-views: tile-final
+	flow/run_stage.sh $(TILE_STAMP)/views --out $(TILE_BUILD)/views/pfc_tile.lef --out $(TILE_BUILD)/views/pfc_tile_latency.txt \
+	    $(TILE_BUILD)/8_final.odb $(TILE_BUILD)/final.spef $(TILE_SETUP) $(TILE_FLOW)/views.tcl -- \
+	    bash -c '$(call TILE_VIEWS_FROM,TILE_VIEW_DB=$(TILE_BUILD)/8_final.odb TILE_VIEW_SPEF=$(TILE_BUILD)/final.spef TILE_VIEW_DIR=$(TILE_BUILD)/views)'
+
+tile-views-place: tile-place
+	flow/run_stage.sh $(TILE_STAMP)/views_place --out $(TILE_BUILD)/views_place/pfc_tile.lef \
 	    $(TILE_BUILD)/5_place.odb $(TILE_SETUP) $(TILE_FLOW)/views.tcl -- \
-	    bash -c 'for corner in SS TT FF; do \
-	        env TILE_BUILD=$(TILE_BUILD) TILE_CORNER=$$corner \
-	            $(TILE_OPENROAD) $(TILE_FLOW)/views.tcl || exit 1; done'
+	    bash -c '$(call TILE_VIEWS_FROM,TILE_VIEW_DB=$(TILE_BUILD)/5_place.odb TILE_VIEW_DIR=$(TILE_BUILD)/views_place)'
 
 # -----------------------------------------------------------------------------
 # Floorplan and scan check

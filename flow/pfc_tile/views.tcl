@@ -8,26 +8,38 @@
 source flow/pfc_tile/settings.tcl
 source flow/common/platform.tcl
 
-# Latest stage database
-set stages [lsort -dictionary [glob -nocomplain $tile_build/\[0-9\]_*.odb]]
-if {![llength $stages]} {
-    error "views: no stage database in $tile_build"
-}
-set source_db [lindex $stages end]
-puts "views: from $source_db"
+set corner    $::env(TILE_CORNER)
+set source_db $::env(TILE_VIEW_DB)
+set view_dir  $::env(TILE_VIEW_DIR)
 
-set corner $::env(TILE_CORNER)
 read_db $source_db
 read_platform_liberty $corner
 set_platform_rules $allow_slvt
 set mode func
 set abstract_view 1
-read_sdc $tile_sdc
-estimate_parasitics -placement
 
-file mkdir $tile_build/views
+# A routed tile is timed with its own tree and extracted wires
+if {[info exists ::env(TILE_VIEW_SPEF)]} {
+    set ::clock_tree_built 1
+    read_sdc $tile_sdc
+    set_propagated_clock [all_clocks]
+    read_spef $::env(TILE_VIEW_SPEF)
+} else {
+    read_sdc $tile_sdc
+    estimate_parasitics -placement
+}
+
+file mkdir $view_dir
 write_timing_model -library_name pfc_tile_$corner -cell_name pfc_tile \
-    $tile_build/views/pfc_tile_$corner.lib
+    $view_dir/pfc_tile_$corner.lib
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $tile_build/views/pfc_tile.lef
+    write_abstract_lef -bloat_occupied_layers $view_dir/pfc_tile.lef
+}
+
+# Mean clock arrival at the tile's registers, for the top's clock balance
+if {$corner eq "SS"} {
+    source /opt/signoff/sdc.tcl
+    set handle [open $view_dir/pfc_tile_latency.txt w]
+    puts $handle [format "%.1f" [mean_clock_arrival core_clk]]
+    close $handle
 }

@@ -1,0 +1,34 @@
+# =============================================================================
+# final_files.tcl
+# Extraction, corner slacks and hand-off netlist of a routed level
+# =============================================================================
+# Sourced with the routed design, its corners and its SDC loaded, and with
+# `out` set to the level's build folder.
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/final.spef
+read_spef $out/final.spef
+
+set report [open $out/reports/8_final_slack.txt w]
+foreach corner [sta::corner_names] {
+    puts $report [format "%-22s %10.1f ps" setup_$corner [worst_slack -corner $corner -max]]
+    puts $report [format "%-22s %10.1f ps" hold_$corner [worst_slack -corner $corner -min]]
+    report_checks -path_delay max -corner $corner -digits 1 -group_path_count 5 \
+        > $out/reports/8_final_setup_$corner.txt
+    report_checks -path_delay min -corner $corner -digits 1 -group_path_count 5 \
+        > $out/reports/8_final_hold_$corner.txt
+}
+close $report
+
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_db $out/8_final.odb
+write_def $out/final.def
+write_verilog -remove_cells $physical_only $out/final.v

@@ -1,0 +1,338 @@
+# =============================================================================
+# cts.tcl
+# Cluster clock structure, trees and repair at SS and FF
+# =============================================================================
+
+source [file join [file dirname [info script]] settings_route.tcl]
+
+read_db $build/$place_db
+read_platform_corners $repair_corners [list $lib_dir/fakeregfile_128x64.lib \
+                                            $lib_dir/fakeram_256x64.lib \
+                                            $views/pfc_tile_@CORNER@.lib]
+read_sdc $sdc_file
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_min-$signal_max -clock $clock_min-$signal_max
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# =============================================================================
+# Clock muxes and gates
+# =============================================================================
+# Each tile's mux sits beside the tile's clock pin, so the tile clock is one
+# short net. Each quarter's mux sits at the centre of its registers, and the
+# control mux with its gate at the centre of the control block. The phase
+# generator stays where placement put it, near test_clk.
+proc sinks_centre {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [centre [[$iterm getInst] getBBox]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} { error "cts: net [$net getName] has no sinks" }
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                 [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+proc move_cell {inst x y} {
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] \
+                      [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
+# Instances under a name; odb keeps the escapes of indexed names
+proc cells_under {prefix} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string first $prefix [$inst getName]] == 0} { lappend found $inst }
+    }
+    if {![llength $found]} { error "cts: nothing under $prefix" }
+    return $found
+}
+
+proc indexed {name index} {
+    return "$name\\\[$index\\\]"
+}
+
+set clock_structure [open $build/reports/6_cts_structure.rpt w]
+fconfigure $clock_structure -buffering line
+for {set tile 0} {$tile < 8} {incr tile} {
+    set pin [[$block findInst "[indexed g_tile $tile].u_tile"] findITerm clk]
+    lassign [centre [$pin getBBox]] x y
+    # Beside the pin, on the spine side
+    set mux_y [expr {$tile < 4 ? $y - 3 * $dbu : $y + 3 * $dbu}]
+    foreach inst [cells_under "[indexed u_tile_clock_mux $tile]."] {
+        move_cell $inst $x $mux_y
+    }
+    puts $clock_structure [format "tile mux %d at %.1f %.1f um" $tile [expr {$x / double($dbu)}] [expr {$mux_y / double($dbu)}]]
+}
+
+for {set quarter 0} {$quarter < 4} {incr quarter} {
+    set mux [$block findInst "[indexed u_quarter_clock_mux $quarter].u_mux"]
+    set net [[$mux findITerm Y] getNet]
+    lassign [sinks_centre $net] x y
+    foreach inst [cells_under "[indexed u_quarter_clock_mux $quarter]."] {
+        move_cell $inst $x $y
+    }
+    puts $clock_structure [format "quarter mux %d at %.1f %.1f um, %d loads" $quarter \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength [$net getITerms]]]
+}
+
+set ctrl_net [[[$block findInst u_ctrl_clock_mux.u_mux] findITerm Y] getNet]
+lassign [sinks_centre $ctrl_net] x y
+foreach inst [concat [cells_under u_ctrl_clock_mux.] [cells_under u_ctrl_clock_gate.]] {
+    move_cell $inst $x $y
+}
+puts $clock_structure [format "control mux and gate at %.1f %.1f um" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+detailed_placement
+
+# =============================================================================
+# Memory clock pins
+# =============================================================================
+# The builder would give the memories a tree of their own, clocked well
+# ahead of the registers that they talk to. Their pins are taken off the
+# quarter nets here and joined to the quarter's register tree afterwards.
+set memory_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {fakeregfile_128x64 fakeram_256x64}} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+        lappend memory_pins [list $iterm [$iterm getNet]]
+        $iterm disconnect
+    }
+}
+
+# =============================================================================
+# Trees
+# =============================================================================
+# Each clock net gets a tree of its own: the core_clk trunk to the thirteen
+# muxes and the control gate, one tree below each quarter mux and below the
+# control mux, and the test clock and phase nets to their muxes. The
+# builder's own balancing between trees is left out, because it padded the
+# whole top by over a nanosecond; the trees are balanced below instead.
+# Indexed names are replaced by plain ones, which the builder can look up.
+proc mux_output {name} {
+    return [[[[ord::get_db_block] findInst "$name.u_mux"] findITerm Y] getNet]
+}
+
+proc mux_input {name pin} {
+    return [[[[ord::get_db_block] findInst "$name.u_mux"] findITerm $pin] getNet]
+}
+
+set tree_nets [list core_clk test_clk]
+for {set quarter 0} {$quarter < 4} {incr quarter} {
+    set net [mux_output [indexed u_quarter_clock_mux $quarter]]
+    $net rename clk_quarter_$quarter
+    lappend tree_nets clk_quarter_$quarter
+    set net [mux_input [indexed u_quarter_clock_mux $quarter] B1]
+    $net rename shift_phase_$quarter
+    lappend tree_nets shift_phase_$quarter
+}
+[mux_output u_ctrl_clock_mux] rename clk_control
+lappend tree_nets clk_control
+for {set tile 0} {$tile < 8} {incr tile} {
+    [mux_output [indexed u_tile_clock_mux $tile]] rename clk_tile_$tile
+}
+puts $clock_structure "trees on [join $tree_nets {, }]"
+
+# Wires are estimated on M5, where the tree is routed
+set_wire_rc -clock -layer $clock_wire_layer
+repair_clock_inverters
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -clk_nets $tree_nets \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_um \
+    -repair_clock_nets -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+
+# Each memory joins the register tree of its quarter at the leaf buffer
+# nearest its clock pin
+proc quarter_leaves {root} {
+    set leaves {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set has_register 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[string match BUF* [$master getName]] || [string match CLKBUF* [$master getName]]} {
+                lappend queue [[[$iterm getInst] findITerm Y] getNet]
+            } elseif {[$master isSequential]} {
+                set has_register 1
+            }
+        }
+        if {$has_register} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+foreach entry $memory_pins {
+    lassign $entry iterm root
+    set inst [$iterm getInst]
+    lassign [centre [$iterm getBBox]] px py
+    set best ""
+    set best_distance 0
+    foreach leaf [quarter_leaves $root] {
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [centre [[$driver getInst] getBBox]] dx dy
+        set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "cts: no register leaf on [$root getName] for [$inst getName]" }
+    $iterm connect $best
+    puts $clock_structure [format "memory %s/%s on leaf %s, %.1f um away" [$inst getName] \
+        [[$iterm getMTerm] getName] [$best getName] \
+        [expr {$best_distance / double($dbu)}]]
+}
+estimate_parasitics -placement
+
+# =============================================================================
+# Balance
+# =============================================================================
+# Every register group of the top and every tile should see the same clock
+# arrival at SS. A tile's registers are clocked its internal latency after
+# its pin. The latest group sets the target, and the others get delay
+# buffers at their mux's functional input, so the shift clocks keep their
+# own timing. The control tree is delayed after its gate, which keeps the
+# gate's enable timed against the trunk.
+source /opt/signoff/sdc.tcl
+set latency_file $views/pfc_tile_latency.txt
+if {![file exists $latency_file]} { error "cts: no tile latency in $latency_file" }
+set handle [open $latency_file]
+set tile_latency [string trim [read $handle]]
+close $handle
+puts $clock_structure [format "tile internal latency %.1f ps at SS" $tile_latency]
+
+# Mean arrival at SS, in ps, of the registers on a net's tree. Buffers and
+# clock gates are followed; memories and tiles are left out.
+proc tree_arrival {root} {
+    sta::worst_slack_cmd max
+    set times {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            if {[regexp {^(BUF|ICG|INV)} [$master getName]]} {
+                set output [$inst getFirstOutput]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            } elseif {[$master isSequential]} {
+                lappend times [pin_arrival "[$inst getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+    if {![llength $times]} { error "cts: no registers below [$root getName]" }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc pin_arrival {pin} {
+    set vertex [lindex [[sta::find_pin $pin] vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex rise 1]
+    set values {}
+    dict for {clock corners} $times {
+        if {[dict exists $corners SS]} { lappend values [dict get $corners SS] }
+    }
+    if {![llength $values]} { error "cts: no clock arrival at $pin" }
+    return [expr {1e12 * [tcl::mathfunc::max {*}$values]}]
+}
+
+# Groups: name, mux, and how its arrival is measured
+proc group_arrivals {} {
+    global tile_latency
+    set block [ord::get_db_block]
+    set arrivals {}
+    for {set quarter 0} {$quarter < 4} {incr quarter} {
+        dict set arrivals [list [indexed u_quarter_clock_mux $quarter] A1] \
+            [tree_arrival [$block findNet clk_quarter_$quarter]]
+    }
+    dict set arrivals [list u_ctrl_clock_mux A1] [tree_arrival [$block findNet clk_control]]
+    sta::worst_slack_cmd max
+    for {set tile 0} {$tile < 8} {incr tile} {
+        set tile_inst [$block findInst "[indexed g_tile $tile].u_tile"]
+        dict set arrivals [list [indexed u_tile_clock_mux $tile] A1] \
+            [expr {[pin_arrival "[$tile_inst getName]/clk"] + $tile_latency}]
+    }
+    return $arrivals
+}
+
+set added [dict create]
+for {set round 0} {$round < $balance_rounds} {incr round} {
+    set arrivals [group_arrivals]
+    set target   [tcl::mathfunc::max {*}[dict values $arrivals]]
+    puts $clock_structure [format "round %d, target %.1f ps" $round $target]
+    set changed 0
+    dict for {key arrival} $arrivals {
+        lassign $key mux pin
+        set count [expr {int(($target - $arrival) / $balance_step)}]
+        puts $clock_structure [format "  %-28s %7.1f ps, %d buffers more" $mux $arrival [expr {max($count, 0)}]]
+        if {$count < 1} continue
+        set changed 1
+        set mux_cell [$block findInst "$mux.u_mux"]
+        set iterm    [$mux_cell findITerm $pin]
+        lassign [centre [$mux_cell getBBox]] x y
+        for {set buffer 0} {$buffer < $count} {incr buffer} {
+            set index [expr {[dict exists $added $mux] ? [dict get $added $mux] : 0}]
+            set tag   [string map {\\ "" \[ _ \] ""} $mux]
+            insert_buffer -buffer_cell $balance_buffer -net [[$iterm getNet] getName] \
+                -load_pins [list "[$mux_cell getName]/$pin"] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name "clock_delay_${tag}_$index" -net_name "clock_delay_${tag}_$index"
+            dict set added $mux [expr {$index + 1}]
+        }
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
+}
+dict for {mux count} $added {
+    puts $clock_structure [format "%-28s %d delay buffers" $mux $count]
+}
+detailed_placement
+close $clock_structure
+
+# =============================================================================
+# Repair
+# =============================================================================
+# Port budgets follow the built tree. Repair frees the mode pins so that
+# shift paths get hold repair too.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_db $build/6_cts.odb
+
+# =============================================================================
+# Reports
+# =============================================================================
+set stage 6_cts
+source [file join [file dirname [info script]] report.tcl]
+report_clock_skew -digits 1 > $build/reports/6_cts_skew.rpt

@@ -1,0 +1,72 @@
+# =============================================================================
+# route.tcl
+# Cluster global and detailed routing
+# =============================================================================
+
+source [file join [file dirname [info script]] settings_route.tcl]
+
+read_db $build/6_cts.odb
+read_platform_corners $repair_corners [list $lib_dir/fakeregfile_128x64.lib \
+                                            $lib_dir/fakeram_256x64.lib \
+                                            $views/pfc_tile_@CORNER@.lib]
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_min-$signal_max -clock $clock_min-$signal_max
+
+# =============================================================================
+# Global route
+# =============================================================================
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations 50 \
+    -congestion_report_file $build/reports/7_route_congestion.rpt
+estimate_parasitics -global_routing
+
+# Repair on routed wires
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+repair_antennas -iterations $antenna_iterations
+check_placement
+estimate_parasitics -global_routing
+write_guides $build/7_route.guide
+write_db $build/7_groute.odb
+set stage 7_groute
+set parasitics global_routing
+source [file join [file dirname [info script]] report.tcl]
+
+# =============================================================================
+# Detailed route
+# =============================================================================
+detailed_route -output_drc $build/reports/7_route_drc.rpt -droute_end_iter 64 \
+    -or_seed 1 -verbose 1
+set iteration 1
+while {[check_antennas] && $iteration < $antenna_iterations} {
+    repair_antennas
+    detailed_route -output_drc $build/reports/7_route_drc.rpt -droute_end_iter 64 \
+        -or_seed 1 -verbose 1
+    incr iteration
+}
+check_antennas -report_file $build/reports/7_route_antennas.rpt
+
+# Fill and supplies
+filler_placement $fill_cells
+check_placement
+global_connect
+
+write_db $build/7_route.odb

@@ -1,0 +1,73 @@
+# =============================================================================
+# route.tcl
+# Tile global and detailed routing
+# =============================================================================
+
+source flow/pfc_tile/settings.tcl
+source flow/pfc_tile/settings_route.tcl
+source flow/common/platform.tcl
+source flow/common/stage_report.tcl
+
+read_db $tile_build/6_cts.odb
+read_platform_corners $repair_corners
+set_platform_rules $allow_slvt
+set mode func
+set ::clock_tree_built 1
+read_sdc $tile_sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+# Lower layers carry the pin access of dense cells, so they keep more room.
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations 50 \
+    -congestion_report_file $tile_build/reports/7_route_congestion.rpt
+estimate_parasitics -global_routing
+
+# Repair on routed wires
+unset_case_analysis [get_ports scan_en]
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+set_case_analysis 0 [get_ports scan_en]
+
+repair_antennas -iterations $antenna_iterations
+check_placement
+estimate_parasitics -global_routing
+write_stage_report $tile_build/reports/7_groute.txt
+report_checks -path_delay min_max -digits 1 > $tile_build/reports/7_groute_checks.txt
+write_guides $tile_build/7_route.guide
+write_db $tile_build/7_groute.odb
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+detailed_route -output_drc $tile_build/reports/7_route_drc.rpt -droute_end_iter 64 \
+    -or_seed 1 -verbose 1
+set iteration 1
+while {[check_antennas] && $iteration < $antenna_iterations} {
+    repair_antennas
+    detailed_route -output_drc $tile_build/reports/7_route_drc.rpt -droute_end_iter 64 \
+        -or_seed 1 -verbose 1
+    incr iteration
+}
+check_antennas -report_file $tile_build/reports/7_route_antennas.txt
+
+# Fill and supplies
+filler_placement $fill_cells
+check_placement
+global_connect
+
+write_db $tile_build/7_route.odb
