@@ -19,9 +19,10 @@ KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 .PHONY: all test lint help
 all: test
 
-# Flow stages of each level
+# Flow stages of each level, and the project's own checks
 include flow/pfc_tile/rules.mk
 include flow/pfc_cluster/rules.mk
+include scripts/rules.mk
 
 # Bench on the RTL
 test:
@@ -52,3 +53,22 @@ pictures: tile-place cluster-place
 	klayout -zz -r flow/common/layout_png.py -rd def=$(BUILD)/pictures/pfc_cluster.def \
 	    -rd lefs=$(PICTURE_LEFS),$(BUILD)/pfc_tile/views/pfc_tile.lef,$(KIT_LEF)/fakeregfile_128x64.lef,$(KIT_LEF)/fakeram_256x64.lef \
 	    -rd png=runs/pfc_cluster_place.png -rd width=1200
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+# Both levels to GDS, the sign-off command on each (the tile first, since the
+# top reads its verdict), then the project's own checks. Every step runs even
+# when an earlier one fails, and the target fails if any did.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff signoff-build signoff-run
+signoff: signoff-build
+	@failed=0; \
+	for level in pfc_tile pfc_cluster; do \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed=1; \
+	done; \
+	$(MAKE) -k analysis || failed=1; \
+	exit $$failed
+
+signoff-build: tile-gds tile-views tile-chains cluster-gds cluster-chains

@@ -41,6 +41,11 @@ foreach name [lsort [dict keys $phase_gates]] {
     incr phase
 }
 
+# test_clk itself stops at the phase gates, so each register is timed on its
+# phase alone and not also on every test_clk edge
+set_sense -stop_propagation -clocks [get_clocks test_clk] \
+    [get_pins -of_objects [dict values $phase_gates] -filter "direction == output"]
+
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
@@ -50,11 +55,11 @@ source [file join [file dirname [info script]] pfc_cluster_common.sdc]
 # Port budgets
 # -----------------------------------------------------------------------------
 # Each interface counts from the phase of the quarter that holds its port
-# registers: ingest and the scan heads in quarter 0, control in quarter 2,
-# the reorder stage in quarter 3. The functional budgets hold.
+# registers: ingest and the scan heads in quarter 0, control and the
+# reorder stage in quarter 3. The functional budgets hold.
 source /opt/signoff/sdc.tcl
 set ingest_outside  [at_mean_arrival shift_ph0]
-set control_outside [at_mean_arrival shift_ph2]
+set control_outside [at_mean_arrival shift_ph3]
 set verdict_outside [at_mean_arrival shift_ph3]
 
 set ingest_in        [get_ports {s_axis_tvalid s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tuser*}]

@@ -321,8 +321,9 @@ read_sdc $sdc_file
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
+    -max_iterations $repair_iterations -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose

@@ -91,6 +91,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Supplies of the repair buffers
+global_connect
+
 write_db $build/5_place.odb
 
 # =============================================================================

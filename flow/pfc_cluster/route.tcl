@@ -34,8 +34,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+repair_timing -setup -setup_margin 0 -repair_tns $repair_tns_percent \
+    -max_iterations $repair_iterations -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -374,12 +374,20 @@ global_connect
 # =============================================================================
 # Reports
 # =============================================================================
-# Lengths count flops, the head and the tiles' flops included. Balance is
-# (max - min) / max. The wire is the Manhattan sum from pin to pin at the
-# global placement.
+# Lengths count flops, the head and the tiles' flops included. Chain balance
+# is (max - min) / max, quarter balance the largest distance from the mean
+# over the mean. The wire is the Manhattan sum from pin to pin at the global
+# placement.
 proc spread {values} {
     set top [tcl::mathfunc::max {*}$values]
     return [expr {100.0 * ($top - [tcl::mathfunc::min {*}$values]) / $top}]
+}
+
+proc from_mean {values} {
+    set mean [expr {double([tcl::mathop::+ {*}$values]) / [llength $values]}]
+    set far 0.0
+    foreach value $values { set far [expr {max($far, abs($value - $mean))}] }
+    return [expr {100.0 * $far / $mean}]
 }
 
 set report [open $build/reports/4_scan_segments.txt w]
@@ -389,7 +397,7 @@ foreach quarter $quarters {
     lappend registers $count
     puts $report [format "%-24s %10d" "quarter_$quarter registers" $count]
 }
-puts $report [format "%-24s %10.1f %%" "quarter spread" [spread $registers]]
+puts $report [format "%-24s %10.1f %%" "quarter from mean" [from_mean $registers]]
 puts $report [format "%-24s %10d" "phase counter flops" [dict size $counter_flops]]
 puts $report ""
 dict for {segment length} $tile_segments {

@@ -24,6 +24,11 @@ set balance_rounds     4
 set setup_margin       10          ;# ps
 set hold_margin        10          ;# ps
 
+# Each repair move takes seconds once the clocks are propagated, so setup
+# repair is bounded and works on the worst paths first
+set repair_iterations  150
+set repair_tns_percent 20
+
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------

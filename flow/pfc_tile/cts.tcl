@@ -53,8 +53,9 @@ estimate_parasitics -placement
 # scan_en is released, so shift paths get hold repair too.
 unset_case_analysis [get_ports scan_en]
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
+    -max_iterations $repair_iterations -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement

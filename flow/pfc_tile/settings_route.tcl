@@ -14,11 +14,16 @@ set clock_root_buffer  BUFx12f_ASAP7_75t_R
 set clock_buffers      {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_cluster_size 20
 set clock_cluster_um   30
-set leaf_buffer        BUFx2_ASAP7_75t_R
+set leaf_buffer        BUFx4_ASAP7_75t_R
 set leaf_step          25          ;# ps, a little over one buffer at SS
 set leaf_rounds        4
 set leaf_limit         12
 set hold_margin        15          ;# ps, flat timing reads hold worse inside a block
+
+# Each repair move takes seconds once the clocks are propagated, so setup
+# repair is bounded and works on the worst paths first
+set repair_iterations  300
+set repair_tns_percent 20
 set hold_buffer        BUFx2_ASAP7_75t_R
 
 # -----------------------------------------------------------------------------
