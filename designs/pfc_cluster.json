@@ -31,7 +31,7 @@
     },
     {
       "port": "test_clk",
-      "period_ns": null,
+      "period_ns": 2.5,
       "target_ns": 2.5
     }
   ],
@@ -60,7 +60,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=isa +seed=1",
+      "+test=isa,compare +seed=1",
       "+test=contention +seed=2",
       "+test=classes +seed=3",
       "+test=rewrite +seed=4",
@@ -68,8 +68,8 @@
       "+test=reset_ctrl +seed=6",
       "+test=backpressure +seed=7",
       "+test=window_deadlock",
-      "+test=rare_class",
-      "+test=registers"
+      "+test=rare_class,copies",
+      "+test=registers,shift"
     ]
   },
   "spec": "doc/interface.rst",

@@ -145,8 +145,13 @@ module pfc_cluster_tb;
   // ===========================================================================
 
   // The control clock enable changes with the falling core edge, so it is
-  // stable through the low phase in which the clock gate samples it
+  // stable through the low phase in which the clock gate samples it.
+  // core_clk_stop holds the clock low from the next period on, for the test
+  // modes, and keeps the enable pattern for the restart.
+  bit core_clk_stop;
+
   initial begin
+    bit running;
     core_clk = 1'b0;
     ctrl_clk_en = 1'b0;
     cycle = 0;
@@ -157,11 +162,14 @@ module pfc_cluster_tb;
     quarter_ns = period_ns / 4.0;
     eighth_ns = period_ns / 8.0;
     forever begin
+      running = !core_clk_stop;
       #(period_ns / 2.0);
-      core_clk = 1'b1;
-      cycle = cycle + 1;
+      if (running) begin
+        core_clk = 1'b1;
+        cycle = cycle + 1;
+      end
       #(period_ns / 2.0);
-      ctrl_clk_en = ~ctrl_clk_en;
+      if (running) ctrl_clk_en = ~ctrl_clk_en;
       core_clk = 1'b0;
     end
   end
@@ -1629,10 +1637,466 @@ module pfc_cluster_tb;
   endtask
 
   // ===========================================================================
+  // Run: compare
+  // ===========================================================================
+
+  // Every engine runs each filter, which the busy bits of TILE_STATE show
+  task automatic test_compare();
+    logic [31:0] states [8];
+    logic [31:0] seen [8];
+    logic [31:0] all_busy;
+    bit          complete;
+    int          group;
+    bit          above;
+
+    for (int c = 0; c < CLASSES; c++) begin
+      write_program(16 + c, single_bit_program(c % 4, c < 4), SINGLE_BIT_WORDS);
+    end
+    map_classes(16);
+    all_busy = (32'h1 << engines_per_tile) - 1;
+
+    for (int c = 0; c < CLASSES; c++) begin
+      group = c % 4;
+      above = (c < 4);
+      for (int i = 0; i < 160; i++) send(single_bit_packet(next_number(), c, group, above));
+      for (int t = 0; t < 8; t++) seen[t] = '0;
+      complete = 1'b0;
+      while (!complete && !(source_idle() && model.expected.size() == 0)) begin
+        read_tile_states(states);
+        complete = 1'b1;
+        for (int t = 0; t < 8; t++) begin
+          if (states[t][4:0] == 5'(16 + c) && states[t][8]) seen[t] |= engines_busy(states[t]);
+          if (seen[t] != all_busy) complete = 1'b0;
+        end
+      end
+      if (!complete) fail($sformatf("filter of class %0d not seen on every engine", c));
+      wait_verdicts();
+      wait_cycles(70);
+    end
+  endtask
+
+  // ===========================================================================
+  // Run: copies
+  // ===========================================================================
+
+  localparam int COPY_PROGRAM  = 26;
+  localparam int OTHER_PROGRAM = 27;
+
+  // No copy starts while a tile that holds the program has an idle engine.
+  // Tiles below the holder run long filters of the same program, and the
+  // tiles above it hold no valid program, so that any copy would find them.
+  task automatic test_copies();
+    logic [31:0] states [8];
+    logic [31:0] data;
+
+    write_program(COPY_PROGRAM, long_program(32'h11), LONG_WORDS);
+    write_program(OTHER_PROGRAM, short_program(32'h0027_0000), SHORT_WORDS);
+
+    for (int holder = 0; holder < 7; holder++) begin
+
+      // After a core reset the first packet's program fills every tile
+      core_reset(RESET_CYCLES, 1'b0);
+      wait_cycles(ACCEPT_CYCLES);
+      set_class(0, COPY_PROGRAM);
+      set_class(1, OTHER_PROGRAM);
+      void'(send_new(0, 14));
+      wait_verdicts();
+      read_tile_states(states);
+      for (int t = 0; t < 8; t++) begin
+        if (states[t][4:0] != 5'(COPY_PROGRAM) || !states[t][8]) begin
+          fail($sformatf("TILE_STATE[%0d] reads %08h after the first packet", t, states[t]));
+        end
+      end
+
+      // Tiles up to the holder busy, and the other program copied above it
+      for (int i = 0; i < engines_per_tile * (holder + 1); i++) void'(send_new(0, 128));
+      wait_source_idle();
+      wait_cycles(20);
+      void'(send_new(1, 14));
+      wait_source_idle();
+      set_class(1, COPY_PROGRAM);
+      do begin
+        read_value(ADDR_USE_COUNT + 14'(4 * OTHER_PROGRAM), data);
+      end while (data != 0);
+
+      // Rewriting it drops those copies
+      write_instruction(OTHER_PROGRAM, 0, model.programs[OTHER_PROGRAM][0], RESP_OKAY);
+      wait_verdicts();
+      read_tile_states(states);
+      for (int t = holder + 1; t < 8; t++) begin
+        if (states[t][4:0] != 5'(OTHER_PROGRAM) || states[t][8] || states[t][9]) begin
+          fail($sformatf("holder %0d: TILE_STATE[%0d] reads %08h after the rewrite", holder, t, states[t]));
+        end
+      end
+
+      // The tiles below the holder fill, then three packets reach the holder
+      for (int i = 0; i < engines_per_tile * holder; i++) void'(send_new(0, 128));
+      for (int i = 0; i < engines_per_tile; i++) void'(send_new(0, 14));
+      wait_source_idle();
+      read_value(ADDR_STATUS, data);
+      if (data[16]) fail($sformatf("holder %0d: copy started while the holder had an idle engine", holder));
+      wait_verdicts();
+      read_tile_states(states);
+      for (int t = holder + 1; t < 8; t++) begin
+        if (states[t][4:0] == 5'(COPY_PROGRAM)) begin
+          fail($sformatf("holder %0d: tile %0d took a copy while the holder had an idle engine", holder, t));
+        end
+      end
+    end
+  endtask
+
+  // ===========================================================================
+  // Run: shift
+  // ===========================================================================
+
+  localparam real TEST_HALF_NS  = 1.25;
+  localparam int  SHIFT_PROGRAM = 28;
+  localparam int  SHIFT_BURST   = 40;
+  localparam int  SHIFT_TIMEOUT = 600;
+
+  // Filter without packet loads, because the bank enables are off in shift
+  function automatic program_t shift_program();
+    program_t code;
+    program_fill(code, ret_k(32'h0));
+    code[0]  = bpf_stmt(OP_LD_LEN, 0);
+    code[1]  = bpf_stmt(OP_TAX, 0);
+    code[2]  = bpf_stmt(OP_ADD_K, 32'h9e37_79b9);
+    code[3]  = bpf_stmt(OP_LSH_K, 7);
+    code[4]  = bpf_stmt(OP_XOR_X, 0);
+    code[5]  = bpf_stmt(OP_ST, 1);
+    code[6]  = bpf_stmt(OP_RSH_K, 3);
+    code[7]  = bpf_stmt(OP_OR_K, 32'h100);
+    code[8]  = bpf_stmt(OP_SUB_X, 0);
+    code[9]  = bpf_stmt(OP_AND_K, 32'h7fff_ffff);
+    code[10] = bpf_stmt(OP_LDX_MEM, 1);
+    code[11] = bpf_stmt(OP_ADD_X, 0);
+    code[12] = bpf_stmt(OP_NEG, 0);
+    for (int i = 13; i < 30; i++) begin
+      code[i] = bpf_stmt((i % 2 == 0) ? OP_ADD_K : OP_XOR_K, 32'h0101_0101 * i);
+    end
+    code[30] = ret_a();
+    return code;
+  endfunction
+
+  // Edges of test_clk, counted from 1 at the first edge after scan_en rises
+  int      test_edges;
+  realtime test_edge_time;
+  bit      shift_watch;
+  bit      quiet_watch;
+
+  initial begin
+    test_edges = 0;
+    test_edge_time = 0;
+    forever begin
+      @(posedge test_clk);
+      test_edges++;
+      test_edge_time = $realtime;
+    end
+  end
+
+  // Every output comes from a register of quarter 0 (ingest) or quarter 3
+  // (verdicts, control). In shift it may move only on an edge of its phase,
+  // and with scan_en low and core_clk stopped it may not move at all.
+  function automatic void check_phase_edge(string name, int phase);
+    if (quiet_watch) fail($sformatf("%s moved while scan_en was low and core_clk stopped", name));
+    if (shift_watch && ($realtime != test_edge_time || (test_edges - 1) % 4 != phase)) begin
+      fail($sformatf("%s moved at %0.3f ns, not on a shift_ph%0d edge (test_clk edge %0d of the burst at %0.3f ns)",
+                     name, $realtime, phase, test_edges, test_edge_time));
+    end
+  endfunction
+
+  initial forever begin
+    @(s_axis_tready);
+    check_phase_edge("s_axis_tready", 0);
+  end
+
+  initial forever begin
+    @(m_verdict_tvalid or m_verdict_tdata);
+    check_phase_edge("verdict output", 3);
+  end
+
+  initial forever begin
+    @(s_axil_awready or s_axil_wready or s_axil_arready or s_axil_bvalid or s_axil_bresp or
+      s_axil_rvalid or s_axil_rdata or s_axil_rresp);
+    check_phase_edge("AXI4-Lite output", 3);
+  end
+
+  // Ports in shift
+  packet_t     shift_source [$];
+  bit          shift_sink_ready;
+  bit          shift_resetting;
+  int          shift_cycles;
+  bit          shift_read_busy;
+  logic [31:0] shift_read_data;
+  logic [1:0]  shift_read_response;
+  bit          shift_write_busy;
+  logic [1:0]  shift_write_response;
+
+  // The bench drives and samples in the middle of the low phase
+  task automatic test_clk_pulse();
+    #(TEST_HALF_NS / 2.0);
+    test_clk = 1'b1;
+    #(TEST_HALF_NS);
+    test_clk = 1'b0;
+    #(TEST_HALF_NS / 2.0);
+  endtask
+
+  task automatic shift_drive_beat();
+    packet_t packet;
+    if (shift_source.size() == 0) begin
+      s_axis_tvalid = 1'b0;
+      return;
+    end
+    packet = shift_source[0];
+    for (int j = 0; j < 32; j++) s_axis_tdata[8 * j +: 8] = packet.slice[j];
+    s_axis_tkeep = (packet.length >= 32) ? 32'hffff_ffff : ((32'h1 << packet.length) - 1);
+    s_axis_tlast = 1'b1;
+    s_axis_tuser = 3'(packet.class_id);
+    s_axis_tvalid = 1'b1;
+  endtask
+
+  // One shift cycle of four test_clk periods. Ingest takes beats on
+  // shift_ph0, the verdict port and the control block on shift_ph3, so each
+  // port is sampled before its edge and driven after it.
+  task automatic shift_cycle();
+    packet_t     packet;
+    bit          beat_taken;
+    bit          verdict_taken;
+    bit          verdict_held;
+    logic [31:0] verdict;
+    bit          aw_fire;
+    bit          w_fire;
+    bit          ar_fire;
+    bit          b_fire;
+    bit          r_fire;
+    logic [1:0]  b_response;
+    logic [31:0] r_data;
+    logic [1:0]  r_response;
+
+    // shift_ph0
+    beat_taken = s_axis_tvalid && s_axis_tready;
+    test_clk_pulse();
+    if (beat_taken) begin
+      packet = shift_source.pop_front();
+      void'(model.arrive(packet.class_id, packet.slice, packet.length, packet.number, cycle));
+    end
+    shift_drive_beat();
+
+    // shift_ph1 and shift_ph2
+    test_clk_pulse();
+    test_clk_pulse();
+
+    // shift_ph3
+    verdict_taken = m_verdict_tvalid && m_verdict_tready;
+    verdict_held = m_verdict_tvalid && !m_verdict_tready;
+    verdict = m_verdict_tdata;
+    aw_fire = s_axil_awvalid && s_axil_awready;
+    w_fire = s_axil_wvalid && s_axil_wready;
+    ar_fire = s_axil_arvalid && s_axil_arready;
+    b_fire = s_axil_bvalid && s_axil_bready;
+    r_fire = s_axil_rvalid && s_axil_rready;
+    b_response = s_axil_bresp;
+    r_data = s_axil_rdata;
+    r_response = s_axil_rresp;
+    test_clk_pulse();
+    if (verdict_held && !shift_resetting && (!m_verdict_tvalid || m_verdict_tdata != verdict)) begin
+      fail("verdict changed or withdrawn in shift before it was taken");
+    end
+    if (verdict_taken) take_verdict(verdict);
+    m_verdict_tready = shift_sink_ready;
+    if (aw_fire) s_axil_awvalid = 1'b0;
+    if (w_fire) s_axil_wvalid = 1'b0;
+    if (ar_fire) s_axil_arvalid = 1'b0;
+    if (b_fire && shift_write_busy) begin
+      shift_write_busy = 1'b0;
+      shift_write_response = b_response;
+    end
+    if (r_fire && shift_read_busy) begin
+      shift_read_busy = 1'b0;
+      shift_read_data = r_data;
+      shift_read_response = r_response;
+    end
+    shift_cycles++;
+  endtask
+
+  task automatic shift_read_expect(logic [13:0] address, logic [31:0] expected);
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b1;
+    shift_read_busy = 1'b1;
+    for (int i = 0; shift_read_busy; i++) begin
+      if (i > 40) fail($sformatf("read %04h in shift not answered", address));
+      shift_cycle();
+    end
+    if (shift_read_response !== RESP_OKAY || shift_read_data !== expected) begin
+      fail($sformatf("read %04h in shift = %08h (response %0d), expected %08h", address, shift_read_data,
+                     shift_read_response, expected));
+    end
+  endtask
+
+  task automatic shift_set_class(int class_id, int program_id);
+    model.remap_begin(class_id, 5'(program_id));
+    s_axil_awaddr = class_address(class_id);
+    s_axil_wdata = 32'(program_id);
+    s_axil_wstrb = 4'hf;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    shift_write_busy = 1'b1;
+    for (int i = 0; shift_write_busy; i++) begin
+      if (i > 40) fail("class map write in shift not answered");
+      shift_cycle();
+    end
+    if (shift_write_response !== RESP_OKAY) fail($sformatf("class map write in shift answered %0d", shift_write_response));
+    model.remap_end(class_id, 1'b1);
+  endtask
+
+  task automatic shift_send(int count);
+    packet_t packet;
+    for (int i = 0; i < count; i++) begin
+      packet = make_packet(next_number(), 0, $urandom_range(1, 32));
+      shift_source.push_back(packet);
+    end
+    shift_drive_beat();
+  endtask
+
+  task automatic shift_wait_verdicts();
+    for (int i = 0; shift_source.size() != 0 || model.expected.size() != 0; i++) begin
+      if (i > SHIFT_TIMEOUT) begin
+        fail($sformatf("%0d packets outstanding and %0d unsent after %0d shift cycles",
+                       model.expected.size(), shift_source.size(), SHIFT_TIMEOUT));
+      end
+      shift_cycle();
+    end
+  endtask
+
+  // Clocks stop low before test_mode and scan_en change, and the bench
+  // processes of func stay parked on the stopped core_clk
+  task automatic stop_core_clk();
+    @(negedge core_clk);
+    core_clk_stop = 1'b1;
+    @(negedge core_clk);
+    #(period_ns);
+  endtask
+
+  task automatic start_core_clk();
+    sink_hold = 1'b0;
+    source_hold = 1'b0;
+    s_axis_tvalid = 1'b0;
+    m_verdict_tready = 1'b1;
+    axil_idle();
+    core_clk_stop = 1'b0;
+    wait_cycles(2);
+  endtask
+
+  task automatic test_shift();
+    logic [31:0] states [8];
+    bit          spread;
+
+    // Load-free filter held by every tile
+    write_program(SHIFT_PROGRAM, shift_program(), 31);
+    set_class(0, SHIFT_PROGRAM);
+    spread = 1'b0;
+    for (int round = 0; round < 4 && !spread; round++) begin
+      for (int i = 0; i < 3 * engines; i++) void'(send_new(0, 32));
+      wait_verdicts();
+      read_tile_states(states);
+      spread = 1'b1;
+      for (int t = 0; t < 8; t++) begin
+        if (states[t][4:0] != 5'(SHIFT_PROGRAM) || !states[t][8]) spread = 1'b0;
+      end
+    end
+    if (!spread) fail("one class did not come to be held by every tile");
+
+    // A verdict waits at the port while the clocks stop
+    sink_ready_percent = 0;
+    void'(send_new(0, 20));
+    wait_source_idle();
+    while (!m_verdict_tvalid) @(negedge core_clk);
+    stop_core_clk();
+    test_mode = 1'b1;
+    #(period_ns);
+
+    // test_clk alone with scan_en low: the verdict and a beat are offered,
+    // and no register may see an edge
+    shift_source.delete();
+    shift_send(1);
+    m_verdict_tready = 1'b1;
+    quiet_watch = 1'b1;
+    repeat (8) test_clk_pulse();
+    quiet_watch = 1'b0;
+    if (!m_verdict_tvalid) fail("verdict taken with scan_en low");
+
+    // Shift. The first burst starts with shift_ph0, so the waiting verdict
+    // leaves on edge 4.
+    scan_en = 1'b1;
+    test_edges = 0;
+    shift_watch = 1'b1;
+    shift_cycles = 0;
+    shift_sink_ready = 1'b0;
+    shift_cycle();
+    if (m_verdict_tvalid || verdicts_taken != model.verdicts || model.expected.size() != 1) begin
+      fail("waiting verdict not taken on the first shift_ph3 edge");
+    end
+
+    // Every engine of every tile, slots of both table halves held at once
+    shift_send(SHIFT_BURST - 1);
+    repeat (150) shift_cycle();
+    if (shift_source.size() != 0) fail("shift burst not taken by ingest");
+    shift_read_expect(ADDR_STATUS, 32'(64 - SHIFT_BURST));
+    shift_read_expect(ADDR_PACKET_COUNT, 32'(model.packets));
+    shift_read_expect(ADDR_VERDICT_COUNT, 32'(model.verdicts));
+    for (int t = 0; t < 8; t++) begin
+      shift_read_expect(ADDR_TILE_STATE + 14'(4 * t), 32'h0000_0100 | 32'(SHIFT_PROGRAM));
+    end
+    shift_sink_ready = 1'b1;
+    shift_wait_verdicts();
+    note($sformatf("%0d packets filtered in %0d shift cycles", SHIFT_BURST, shift_cycles));
+
+    // Core reset in shift drops a waiting verdict and the tile copies, and
+    // ingest takes beats again. A new copy would read the program memories
+    // with their enables off, so no packet follows in shift.
+    shift_sink_ready = 1'b0;
+    shift_send(1);
+    for (int i = 0; !m_verdict_tvalid; i++) begin
+      if (i > 100) fail("no verdict in shift");
+      shift_cycle();
+    end
+    core_rst_n = 1'b0;
+    shift_resetting = 1'b1;
+    repeat (4) shift_cycle();
+    if (s_axis_tready || m_verdict_tvalid) fail("core reset in shift did not reach the ports");
+    model.reset_core();
+    clear_switched();
+    core_rst_n = 1'b1;
+    shift_sink_ready = 1'b1;
+    repeat (8) shift_cycle();
+    shift_resetting = 1'b0;
+    if (!s_axis_tready) fail("ingest not ready 8 shift cycles after core reset");
+    shift_set_class(0, SHIFT_PROGRAM);
+    shift_read_expect(class_address(0), 32'(SHIFT_PROGRAM));
+    shift_read_expect(ADDR_STATUS, 32'h0000_0040);
+
+    // Back to func
+    shift_watch = 1'b0;
+    scan_en = 1'b0;
+    #(period_ns);
+    test_mode = 1'b0;
+    #(period_ns);
+    sink_ready_percent = 100;
+    start_core_clk();
+    set_class(1, SHIFT_PROGRAM);
+    for (int i = 0; i < 30; i++) void'(send_new($urandom_range(0, 1), random_length()));
+    wait_verdicts();
+  endtask
+
+  // ===========================================================================
   // Run selection
   // ===========================================================================
 
   initial begin
+    string names [$];
+    int    start;
     model = new();
     seed = 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1640,21 +2104,35 @@ module pfc_cluster_tb;
       void'($urandom(seed));
     end
     start_run();
-    case (test_name)
-      "workload":        test_workload();
-      "latency":         test_latency();
-      "isa":             test_isa();
-      "contention":      test_contention();
-      "classes":         test_classes();
-      "rewrite":         test_rewrite();
-      "reset_core":      test_reset_core();
-      "reset_ctrl":      test_reset_ctrl();
-      "backpressure":    test_backpressure();
-      "window_deadlock": test_window_deadlock();
-      "rare_class":      test_rare_class();
-      "registers":       test_registers();
-      default:           fail("unknown test");
-    endcase
+
+    // Tests of one run follow each other, separated by commas
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    foreach (names[n]) begin
+      case (names[n])
+        "workload":        test_workload();
+        "latency":         test_latency();
+        "isa":             test_isa();
+        "contention":      test_contention();
+        "classes":         test_classes();
+        "rewrite":         test_rewrite();
+        "reset_core":      test_reset_core();
+        "reset_ctrl":      test_reset_ctrl();
+        "backpressure":    test_backpressure();
+        "window_deadlock": test_window_deadlock();
+        "rare_class":      test_rare_class();
+        "registers":       test_registers();
+        "shift":           test_shift();
+        "compare":         test_compare();
+        "copies":          test_copies();
+        default:           fail($sformatf("unknown test %s", names[n]));
+      endcase
+    end
     end_run();
   end
 

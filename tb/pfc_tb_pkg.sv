@@ -446,6 +446,45 @@ package pfc_tb_pkg;
     return packet;
   endfunction
 
+  // A against X where the two differ in one bit only, eight bits a filter
+  // from bit 8 x group. X is the word at byte 4 and A is X with the bit
+  // flipped. The packet sets the eight bits low, so that jgt is taken
+  // (above), or high, so that jge is not. The first wrong outcome returns A,
+  // which names the bit.
+  function automatic program_t single_bit_program(int group, bit above);
+    program_t code;
+    int       position;
+    program_fill(code, ret_k(32'h0));
+    code[0] = ld_w(4);
+    code[1] = bpf_stmt(OP_TAX, 0);
+    position = 2;
+    for (int j = 0; j < 8; j++) begin
+      code[position++] = bpf_stmt(OP_TXA, 0);
+      code[position++] = bpf_stmt(OP_XOR_K, 32'h1 << (8 * group + j));
+      if (above) begin
+        code[position] = bpf_jump(OP_JGT_X, 0, 0, 8'(26 - position));
+      end else begin
+        code[position] = bpf_jump(OP_JGE_X, 0, 8'(26 - position), 0);
+      end
+      position++;
+    end
+    code[26] = ret_k(32'h600d_0000 | 32'(16 * group) | 32'(above));
+    code[27] = ret_a();
+    return code;
+  endfunction
+
+  localparam int SINGLE_BIT_WORDS = 28;
+
+  function automatic packet_t single_bit_packet(longint number, int class_id, int group, bit above);
+    packet_t     packet;
+    logic [31:0] x;
+    packet = random_packet(number, class_id, 32);
+    x = $urandom();
+    x = above ? (x & ~(32'hff << (8 * group))) : (x | (32'hff << (8 * group)));
+    put_word(packet, 4, x);
+    return packet;
+  endfunction
+
   // Each writer of A or X right before a jump whose outcome tells the new
   // value from the old; a stale value jumps to the return of 0xbad at 31.
   // Packet bytes 4..31 are nonzero.

@@ -9,6 +9,15 @@ cd "$(dirname "$0")/.."
 design=designs/pfc_cluster.json
 out=${BUILD:-build}/bench
 threads=${THREADS:-4}
+
+# A case folder replaces the design files of the same path, for example
+# tests/cases/shift_phase1/rtl/pfc_test_clkgen.sv, and RUNS (entries
+# separated by ';') replaces the listed runs
+case_dir=${CASE:-}
+if [ -n "$case_dir" ]; then
+    [ -d "$case_dir" ] || { echo "bench: no case folder $case_dir" >&2; exit 1; }
+    out=$out-$(basename "$case_dir")
+fi
 mkdir -p "$out"
 
 # Sources from the design description
@@ -23,6 +32,20 @@ mapfile -t runs < <(python3 -c '
 import json, sys
 for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]: print(p)
 ' "$design")
+if [ -n "${RUNS:-}" ]; then
+    IFS=';' read -r -a runs <<< "$RUNS"
+fi
+if [ -n "$case_dir" ]; then
+    replaced=0
+    for i in "${!sources[@]}"; do
+        if [ -f "$case_dir/${sources[$i]}" ]; then
+            sources[i]=$case_dir/${sources[$i]}
+            replaced=$((replaced + 1))
+        fi
+    done
+    [ $replaced -gt 0 ] || { echo "bench: case $case_dir replaces no design file" >&2; exit 1; }
+    echo "bench: case $case_dir replaces $replaced file(s)"
+fi
 period=$(python3 -c '
 import json, sys
 print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])
