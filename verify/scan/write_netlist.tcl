@@ -1,0 +1,7 @@
+# =============================================================================
+# write_netlist.tcl
+# Verilog netlist of a placed or routed database
+# =============================================================================
+
+read_db $::env(NETLIST_DB)
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(NETLIST_OUT)
