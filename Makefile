@@ -23,6 +23,7 @@ all: test
 include flow/pfc_tile/rules.mk
 include flow/pfc_cluster/rules.mk
 include scripts/rules.mk
+include verify/rules.mk
 
 # Bench on the RTL
 test:
@@ -68,7 +69,31 @@ signoff: signoff-build
 	for level in pfc_tile pfc_cluster; do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed=1; \
 	done; \
-	$(MAKE) -k analysis || failed=1; \
+	$(MAKE) -k analysis shift-tile shift-cluster shift-series reset-x || failed=1; \
 	exit $$failed
 
 signoff-build: tile-gds tile-views tile-chains cluster-gds cluster-chains
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# GDS, LEF, Liberty by corner, netlist, SPEF, SDC and chain definitions of
+# both levels, gathered in one folder for the chip. The IR maps are those of
+# the sign-off runs and of the shift-mode drop check.
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: tile-gds tile-views tile-chains cluster-gds cluster-views cluster-chains
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/pfc_tile $(HANDOFF)/pfc_cluster
+	cp $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef \
+	    $(TILE_BUILD)/pfc_tile_chains.txt $(TILE_BUILD)/views/pfc_tile.lef \
+	    $(TILE_BUILD)/views/pfc_tile_*.lib $(TILE_BUILD)/views/pfc_tile_latency.txt $(TILE_SDC) $(HANDOFF)/pfc_tile/
+	cp $(CLUSTER_BUILD)/final.gds $(CLUSTER_BUILD)/final.v $(CLUSTER_BUILD)/final.spef \
+	    $(CLUSTER_BUILD)/pfc_cluster_chains.txt $(CLUSTER_BUILD)/views/pfc_cluster.lef \
+	    $(CLUSTER_BUILD)/views/pfc_cluster_*.lib $(CLUSTER_SDC) $(HANDOFF)/pfc_cluster/
+	for maps in $(BUILD)/signoff/pfc_tile/ir $(BUILD)/signoff/pfc_cluster/ir $(ANALYSIS)/shift_ir; do \
+	    [ -d $$maps ] || { echo "handoff: no IR maps in $$maps, run make signoff first" >&2; exit 1; }; \
+	done
+	cp -r $(BUILD)/signoff/pfc_tile/ir $(HANDOFF)/pfc_tile/ir_workload
+	cp -r $(BUILD)/signoff/pfc_cluster/ir $(HANDOFF)/pfc_cluster/ir_workload
+	cp -r $(ANALYSIS)/shift_ir $(HANDOFF)/shift_ir

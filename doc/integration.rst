@@ -137,11 +137,19 @@ Liberty             timing model of each level at SS (0.63 V, 100 C) and at FF
 netlist             Verilog of each level after scan insertion and ECOs
 SPEF                parasitics of each level extracted from the routed design
 SDC                 constraints of each level for func, capture and shift
-chain definitions   order and clock of the scan cells in each chain of the cluster and
-                    each segment of the tile
+chain definitions   order, kind, clock and inversion of every element of each chain of
+                    the cluster and each segment of the tile, traced from the final
+                    netlist (format in the file's header)
 IR maps             static drop of each level at sustained workload power and at 1.25 x
                     shift power
 ==================  ======================================================================
+
+``make handoff`` gathers the views of both levels in ``build/handoff`` after
+``make signoff``. The tile's Liberty models are written from its routed
+database with extracted parasitics, one corner a session, from an SDC without
+a driving cell on ``clk``, so the top's tree is not counted twice. The tile's
+mean register arrival at SS is delivered beside them, for the clock balance
+of a top that places it.
 
 The SRAM macros have typical-only abstract views. The Liberty models and the
 IR maps are therefore estimates wherever the macros take part, and the macro

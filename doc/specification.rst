@@ -360,7 +360,47 @@ adds no shift cycle. The tail latch is transparent while ``shift_ph0`` is low.
 Together they let clusters be joined in series, with ``scan_out[c]`` of one
 cluster driving ``scan_in[c]`` of the next, without losing a bit.
 
-5.5 Resets
+5.5 Clock Trees
+---------------
+
+Each level builds its clock trees in its own flow stage. The tile has one
+clock, ``clk``, and 92 clock gates inferred by synthesis. Its tree is built
+without the tree builder's delay insertion, which delayed the free registers
+past the gated ones. Each branch, a clock gate with all the registers below it
+or a leaf of free registers, is then measured at SS by the mean arrival of its
+registers. Every branch that is early gets delay buffers until it meets the
+latest: a gate ahead of its clock pin, so that its enable keeps its timing
+against the gated registers, and a leaf behind a buffer that takes only its
+registers. The tile's mean register arrival at SS is written beside its timing
+views, where the top's balance reads it.
+
+The top has one tree for each clock net, as listed below. A tile's mux is
+placed beside the tile's clock pin, so the tile clock is one short wire.
+Each quarter's mux is placed at the centre of its registers, and the control
+mux and gate at the centre of the control block.
+
+=====================  ==========================================================
+Tree                   Sinks
+=====================  ==========================================================
+``core_clk`` trunk     functional inputs of the twelve tile and quarter muxes,
+                       and the control clock gate
+quarter k              registers of quarter k, and the clock pins of the SRAMs
+                       of quarter k
+control                registers of the control block
+``test_clk``           phase counter and the four phase gates
+``shift_ph<k>``        shift inputs of the muxes of quarter k and tiles k and k+4
+=====================  ==========================================================
+
+The SRAM clock pins are taken off the quarter nets before the trees are
+built, and each is then joined to the register leaf of its quarter nearest to
+it, so the SRAMs are clocked with the registers that they talk to. The
+quarters, the control tree and the eight tiles (pin arrival plus the tile's
+own latency) are balanced at SS by delay buffers at the functional input of
+their muxes, up to the latest of the thirteen. The shift paths through the
+muxes keep their own timing, since the tile segments end in lock-up latches
+and the phases are 2.5 ns apart.
+
+5.6 Resets
 ----------
 
 ``core_rst_n`` is synchronised on ``core_clk`` and ``ctrl_rst_n`` on

@@ -6,13 +6,15 @@
 include = ["signoff/pfc_cluster.limits.toml", "flow/pfc_cluster/bumps.toml"]
 design  = "designs/pfc_cluster.json"
 
-# The routed tile's views; CI gives the placed tile's
+# The routed tile's views and the cluster's final database; CI gives the
+# placed tile's views, and a run on an earlier stage names its database
 [vars]
-tile_views = "build/pfc_tile/views"
+tile_views  = "build/pfc_tile/views"
+cluster_odb = "build/pfc_cluster/8_final.odb"
 
 [files]
 synth = "build/pfc_cluster/1_synth.v"
-odb   = "build/pfc_cluster/8_final.odb"
+odb   = "$cluster_odb"
 gds   = "build/pfc_cluster/final.gds"
 
 # Macros
@@ -54,6 +56,37 @@ reason = "scan flops, chains and lock-up latches are added after synthesis"
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "each chain ends in a lock-up latch on shift_ph0 at its scan_out"
+
+# Scan ports
+# They carry data in shift alone. In func they keep half a core cycle, in
+# the test modes half the 10 ns phase period, as the SDC of each mode sets.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.588]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.588]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["capture", "shift"]
+input_ns  = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["capture", "shift"]
+output_ns = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
 
 # Port budgets in the test modes
 # The functional budgets are kept in capture and shift, where the ports run

@@ -320,8 +320,9 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
+source [file join [file dirname [info script]] scan_hold.tcl]
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -skip_gate_cloning \
     -max_iterations $repair_iterations -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]

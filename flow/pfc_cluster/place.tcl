@@ -85,7 +85,9 @@ estimate_parasitics -placement
 file mkdir $build/reports
 report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -digits 1 \
               > $build/reports/5_place_before_repair.rpt
-repair_timing -setup -repair_tns 100
+# Gate cloning is left out, since it cloned a phase gate of the test clock,
+# whose generated clock then missed the copy
+repair_timing -setup -repair_tns 100 -skip_gate_cloning
 repair_design
 detailed_placement
 optimize_mirroring

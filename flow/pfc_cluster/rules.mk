@@ -12,7 +12,7 @@ CLUSTER_ORFS       := $(abspath $(CLUSTER_BUILD)/orfs)
 CLUSTER_RTL        ?= rtl/pfc_pkg.sv $(filter-out rtl/pfc_pkg.sv rtl/pfc_tile.sv rtl/pfc_engine.sv \
                         rtl/pfc_tile_pgm.sv rtl/pfc_tile_ld.sv,$(sort $(wildcard rtl/*.sv)))
 CLUSTER_SDC        := $(sort $(wildcard constraints/pfc_cluster*.sdc))
-CLUSTER_VIEWS      ?= $(BUILD)/pfc_tile/views
+CLUSTER_VIEWS      ?= $(BUILD)/pfc_tile/views_cts
 CLUSTER_MACROS     := $(CLUSTER_VIEWS)/pfc_tile.lef $(CLUSTER_VIEWS)/pfc_tile_SS.lib
 CLUSTER_SETUP      := $(CLUSTER_FLOW)/settings.tcl flow/common/platform.tcl $(CLUSTER_SDC) \
                       $(CLUSTER_MACROS)
@@ -30,11 +30,11 @@ CLUSTER_ENV         = CLUSTER_BUILD=$(CLUSTER_BUILD) CLUSTER_VIEWS=$(CLUSTER_VIE
                       FLOW_HOME=$(FLOW_HOME)
 CLUSTER_OPENROAD    = env $(CLUSTER_ENV) openroad -exit -no_init -threads $(CLUSTER_THREADS)
 
-.PHONY: cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-place cluster-cts cluster-route cluster-final cluster-chains cluster-gds cluster-check
+.PHONY: cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-place cluster-cts cluster-groute cluster-route cluster-final cluster-chains cluster-gds cluster-views cluster-check
 
-# The tile is hardened first, unless its views are given
-ifeq ($(CLUSTER_VIEWS),$(BUILD)/pfc_tile/views)
-cluster-synth: tile-views
+# The tile's tree is built first, unless its views are given
+ifeq ($(CLUSTER_VIEWS),$(BUILD)/pfc_tile/views_cts)
+cluster-synth: tile-views-cts
 endif
 
 # -----------------------------------------------------------------------------
@@ -90,17 +90,24 @@ cluster-place: cluster-scan
 
 cluster-cts: cluster-place
 	flow/run_stage.sh $(CLUSTER_STAMP)/cts --out $(CLUSTER_BUILD)/6_cts.odb \
-	    $(CLUSTER_BUILD)/5_place.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_VIEWS)/pfc_tile_FF.lib \
+	    $(CLUSTER_BUILD)/5_place.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_VIEWS)/pfc_tile_FF.lib $(CLUSTER_FLOW)/scan_hold.tcl \
 	    $(CLUSTER_VIEWS)/pfc_tile_latency.txt $(CLUSTER_FLOW)/cts.tcl $(CLUSTER_FLOW)/report.tcl -- \
 	    bash -c 'set -o pipefail && mkdir -p $(CLUSTER_LOG) && \
 	    $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/cts.tcl 2>&1 | tee $(CLUSTER_LOG)/6_cts.log'
 
-cluster-route: cluster-cts
-	flow/run_stage.sh $(CLUSTER_STAMP)/route --out $(CLUSTER_BUILD)/7_route.odb \
-	    $(CLUSTER_BUILD)/6_cts.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_VIEWS)/pfc_tile_FF.lib \
-	    $(CLUSTER_FLOW)/route.tcl $(CLUSTER_FLOW)/report.tcl -- \
+cluster-groute: cluster-cts
+	flow/run_stage.sh $(CLUSTER_STAMP)/groute --out $(CLUSTER_BUILD)/7_groute.odb --out $(CLUSTER_BUILD)/7_route.guide \
+	    $(CLUSTER_BUILD)/6_cts.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_VIEWS)/pfc_tile_FF.lib $(CLUSTER_FLOW)/scan_hold.tcl \
+	    $(CLUSTER_FLOW)/groute.tcl $(CLUSTER_FLOW)/report.tcl -- \
 	    bash -c 'set -o pipefail && mkdir -p $(CLUSTER_LOG) && \
-	    $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/route.tcl 2>&1 | tee $(CLUSTER_LOG)/7_route.log'
+	    $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/groute.tcl 2>&1 | tee $(CLUSTER_LOG)/7_groute.log'
+
+cluster-route: cluster-groute
+	flow/run_stage.sh $(CLUSTER_STAMP)/route --out $(CLUSTER_BUILD)/7_route.odb \
+	    $(CLUSTER_BUILD)/7_groute.odb $(CLUSTER_BUILD)/7_route.guide $(CLUSTER_ROUTE_SETUP) \
+	    $(CLUSTER_VIEWS)/pfc_tile_FF.lib $(CLUSTER_FLOW)/droute.tcl -- \
+	    bash -c 'set -o pipefail && mkdir -p $(CLUSTER_LOG) && \
+	    $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/droute.tcl 2>&1 | tee $(CLUSTER_LOG)/7_route.log'
 
 cluster-final: cluster-route
 	flow/run_stage.sh $(CLUSTER_STAMP)/final --out $(CLUSTER_BUILD)/8_final.odb \
@@ -126,6 +133,15 @@ cluster-gds: cluster-final tile-gds
 	        --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
 	        --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
 	        --lef $(CLUSTER_VIEWS)/pfc_tile.lef --gds $(TILE_BUILD)/final.gds
+
+# Views of the cluster for the chip, one session a corner
+cluster-views: cluster-final
+	flow/run_stage.sh $(CLUSTER_STAMP)/views --out $(CLUSTER_BUILD)/views/pfc_cluster.lef \
+	    $(CLUSTER_BUILD)/8_final.odb $(CLUSTER_BUILD)/final.spef $(CLUSTER_ROUTE_SETUP) \
+	    $(CLUSTER_FLOW)/views.tcl -- \
+	    bash -c 'for corner in SS TT FF; do \
+	        env $(CLUSTER_ENV) CLUSTER_CORNER=$$corner CLUSTER_VIEW_DIR=$(CLUSTER_BUILD)/views \
+	            openroad -exit -no_init -threads $(CLUSTER_THREADS) $(CLUSTER_FLOW)/views.tcl || exit 1; done'
 
 # -----------------------------------------------------------------------------
 # Floorplan check

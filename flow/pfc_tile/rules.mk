@@ -19,7 +19,7 @@ TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 TILE_OPENROAD = openroad -exit -no_init -threads $(TILE_THREADS)
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-cts tile-route tile-final tile-chains tile-gds tile-views tile-views-place tile-check
+.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-cts tile-groute tile-route tile-final tile-chains tile-gds tile-views tile-views-cts tile-views-place tile-check
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -63,10 +63,15 @@ tile-cts: tile-place
 	    $(TILE_BUILD)/5_place.odb $(TILE_ROUTE_SETUP) $(TILE_FLOW)/cts.tcl flow/common/leaf_balance.tcl -- \
 	    env TILE_BUILD=$(TILE_BUILD) $(TILE_OPENROAD) $(TILE_FLOW)/cts.tcl
 
-tile-route: tile-cts
+tile-groute: tile-cts
+	flow/run_stage.sh $(TILE_STAMP)/groute --out $(TILE_BUILD)/7_groute.odb --out $(TILE_BUILD)/7_route.guide \
+	    $(TILE_BUILD)/6_cts.odb $(TILE_ROUTE_SETUP) $(TILE_FLOW)/groute.tcl -- \
+	    env TILE_BUILD=$(TILE_BUILD) $(TILE_OPENROAD) $(TILE_FLOW)/groute.tcl
+
+tile-route: tile-groute
 	flow/run_stage.sh $(TILE_STAMP)/route --out $(TILE_BUILD)/7_route.odb \
-	    $(TILE_BUILD)/6_cts.odb $(TILE_ROUTE_SETUP) $(TILE_FLOW)/route.tcl -- \
-	    env TILE_BUILD=$(TILE_BUILD) $(TILE_OPENROAD) $(TILE_FLOW)/route.tcl
+	    $(TILE_BUILD)/7_groute.odb $(TILE_BUILD)/7_route.guide $(TILE_ROUTE_SETUP) $(TILE_FLOW)/droute.tcl -- \
+	    env TILE_BUILD=$(TILE_BUILD) $(TILE_OPENROAD) $(TILE_FLOW)/droute.tcl
 
 tile-final: tile-route
 	flow/run_stage.sh $(TILE_STAMP)/final --out $(TILE_BUILD)/8_final.odb \
@@ -88,8 +93,9 @@ tile-chains: tile-final
 # -----------------------------------------------------------------------------
 # Abstract views
 # -----------------------------------------------------------------------------
-# One session a corner. The routed views serve the top; the placed ones let
-# CI synthesise the top without routing the tile.
+# One session a corner. The views of the tile with its tree serve the top's
+# flow, which then runs while the tile is routed; the routed views serve the
+# top's sign-off; the placed ones let CI synthesise the top without a tree.
 TILE_VIEWS_FROM = for corner in SS TT FF; do \
 	    env TILE_BUILD=$(TILE_BUILD) TILE_CORNER=$$corner $(1) \
 	        $(TILE_OPENROAD) $(TILE_FLOW)/views.tcl || exit 1; done
@@ -98,6 +104,12 @@ tile-views: tile-final
 	flow/run_stage.sh $(TILE_STAMP)/views --out $(TILE_BUILD)/views/pfc_tile.lef --out $(TILE_BUILD)/views/pfc_tile_latency.txt \
 	    $(TILE_BUILD)/8_final.odb $(TILE_BUILD)/final.spef $(TILE_SETUP) $(TILE_FLOW)/views.tcl -- \
 	    bash -c '$(call TILE_VIEWS_FROM,TILE_VIEW_DB=$(TILE_BUILD)/8_final.odb TILE_VIEW_SPEF=$(TILE_BUILD)/final.spef TILE_VIEW_DIR=$(TILE_BUILD)/views)'
+
+tile-views-cts: tile-cts
+	flow/run_stage.sh $(TILE_STAMP)/views_cts --out $(TILE_BUILD)/views_cts/pfc_tile.lef \
+	    --out $(TILE_BUILD)/views_cts/pfc_tile_latency.txt \
+	    $(TILE_BUILD)/6_cts.odb $(TILE_ROUTE_SETUP) $(TILE_FLOW)/views.tcl -- \
+	    bash -c '$(call TILE_VIEWS_FROM,TILE_VIEW_DB=$(TILE_BUILD)/6_cts.odb TILE_VIEW_TREE=1 TILE_VIEW_DIR=$(TILE_BUILD)/views_cts)'
 
 tile-views-place: tile-place
 	flow/run_stage.sh $(TILE_STAMP)/views_place --out $(TILE_BUILD)/views_place/pfc_tile.lef \

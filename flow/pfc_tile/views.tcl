@@ -6,6 +6,7 @@
 # the slow clock-to-output.
 
 source flow/pfc_tile/settings.tcl
+source flow/pfc_tile/settings_route.tcl
 source flow/common/platform.tcl
 
 set corner    $::env(TILE_CORNER)
@@ -24,6 +25,15 @@ if {[info exists ::env(TILE_VIEW_SPEF)]} {
     read_sdc $tile_sdc
     set_propagated_clock [all_clocks]
     read_spef $::env(TILE_VIEW_SPEF)
+} elseif {[info exists ::env(TILE_VIEW_TREE)]} {
+    # A tile with its tree and placement estimates, so that the top can
+    # start while the tile is routed
+    set ::clock_tree_built 1
+    read_sdc $tile_sdc
+    set_propagated_clock [all_clocks]
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -placement
 } else {
     read_sdc $tile_sdc
     estimate_parasitics -placement

@@ -1,6 +1,6 @@
 # =============================================================================
-# route.tcl
-# Tile global and detailed routing
+# groute.tcl
+# Tile global routing and repair on routed wires
 # =============================================================================
 
 source flow/pfc_tile/settings.tcl
@@ -36,8 +36,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+# Routed wires move little from the estimates, so fewer moves are allowed
+# than after the tree
+set route_repair_iterations 150
 repair_timing -setup -setup_margin 0 -repair_tns $repair_tns_percent \
-    -max_iterations $repair_iterations -verbose
+    -max_iterations $route_repair_iterations -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 global_route -start_incremental
 detailed_placement
@@ -51,24 +54,3 @@ write_stage_report $tile_build/reports/7_groute.txt
 report_checks -path_delay min_max -digits 1 > $tile_build/reports/7_groute_checks.txt
 write_guides $tile_build/7_route.guide
 write_db $tile_build/7_groute.odb
-
-# -----------------------------------------------------------------------------
-# Detailed route
-# -----------------------------------------------------------------------------
-detailed_route -output_drc $tile_build/reports/7_route_drc.rpt -droute_end_iter 64 \
-    -or_seed 1 -verbose 1
-set iteration 1
-while {[check_antennas] && $iteration < $antenna_iterations} {
-    repair_antennas
-    detailed_route -output_drc $tile_build/reports/7_route_drc.rpt -droute_end_iter 64 \
-        -or_seed 1 -verbose 1
-    incr iteration
-}
-check_antennas -report_file $tile_build/reports/7_route_antennas.txt
-
-# Fill and supplies
-filler_placement $fill_cells
-check_placement
-global_connect
-
-write_db $tile_build/7_route.odb

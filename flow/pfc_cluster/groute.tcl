@@ -1,6 +1,6 @@
 # =============================================================================
-# route.tcl
-# Cluster global and detailed routing
+# groute.tcl
+# Cluster global routing and repair on routed wires
 # =============================================================================
 
 source [file join [file dirname [info script]] settings_route.tcl]
@@ -29,13 +29,17 @@ estimate_parasitics -global_routing
 
 # Repair on routed wires
 unset_case_analysis [get_ports {scan_en test_mode}]
+source [file join [file dirname [info script]] scan_hold.tcl]
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns $repair_tns_percent \
-    -max_iterations $repair_iterations -verbose
+# Routed wires move little from the estimates, so fewer moves are allowed
+# than after the tree
+set route_repair_iterations 100
+repair_timing -setup -setup_margin 0 -repair_tns $repair_tns_percent -skip_gate_cloning \
+    -max_iterations $route_repair_iterations -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 global_route -start_incremental
 detailed_placement
@@ -50,24 +54,3 @@ write_db $build/7_groute.odb
 set stage 7_groute
 set parasitics global_routing
 source [file join [file dirname [info script]] report.tcl]
-
-# =============================================================================
-# Detailed route
-# =============================================================================
-detailed_route -output_drc $build/reports/7_route_drc.rpt -droute_end_iter 64 \
-    -or_seed 1 -verbose 1
-set iteration 1
-while {[check_antennas] && $iteration < $antenna_iterations} {
-    repair_antennas
-    detailed_route -output_drc $build/reports/7_route_drc.rpt -droute_end_iter 64 \
-        -or_seed 1 -verbose 1
-    incr iteration
-}
-check_antennas -report_file $build/reports/7_route_antennas.rpt
-
-# Fill and supplies
-filler_placement $fill_cells
-check_placement
-global_connect
-
-write_db $build/7_route.odb
