@@ -68,7 +68,7 @@
       "+test=reset_ctrl +seed=6",
       "+test=backpressure +seed=7",
       "+test=window_deadlock",
-      "+test=rare_class,copies",
+      "+test=rare_class,copies,copies_pair",
       "+test=registers,shift"
     ]
   },

@@ -1746,6 +1746,108 @@ module pfc_cluster_tb;
   endtask
 
   // ===========================================================================
+  // Run: copies_pair
+  // ===========================================================================
+
+  localparam int FILL_PROGRAM = 21;
+  localparam int HOLD_PROGRAM = 22;
+  localparam int PAIR_PROGRAM = 23;
+  localparam int PAIR_TILE    = 2;
+  localparam int PAIR_GAP     = 20;
+
+  task automatic expect_tile_programs(string step, int programs [8]);
+    logic [31:0] states [8];
+    read_tile_states(states);
+    for (int t = 0; t < 8; t++) begin
+      if (states[t][4:0] != 5'(programs[t]) || !states[t][8] || states[t][9]) begin
+        fail($sformatf("%s: TILE_STATE[%0d] reads %08h, expected program %0d valid",
+                       step, t, states[t], programs[t]));
+      end
+    end
+  endtask
+
+  // Two packets of one program become ready together at a single holder,
+  // tile 2, which then has idle engines while the second waits behind the
+  // first. Tile 0 goes idle during the copy into tile 2 while other tiles
+  // still run its program, so a copy of the pair's program would find it.
+  task automatic test_copies_pair();
+    logic [31:0] states [8];
+    logic [31:0] later [8];
+    logic [31:0] data;
+    longint      taken;
+
+    // After a core reset the first packet's program fills every tile
+    core_reset(RESET_CYCLES, 1'b0);
+    wait_cycles(ACCEPT_CYCLES);
+    write_program(FILL_PROGRAM, timed_program(32'h21), TIMED_WORDS);
+    write_program(HOLD_PROGRAM, timed_program(32'h22), TIMED_WORDS);
+    write_program(PAIR_PROGRAM, short_program(32'h0023_0000), SHORT_WORDS);
+    set_class(0, FILL_PROGRAM);
+    set_class(1, HOLD_PROGRAM);
+    set_class(2, PAIR_PROGRAM);
+    void'(send_new(0, 14));
+    wait_verdicts();
+    expect_tile_programs("first packet", '{8{FILL_PROGRAM}});
+
+    // Tiles 0 and 1 busy, so the second program lands in tiles 2 to 7
+    for (int i = 0; i < 2 * engines_per_tile; i++) void'(send_new(0, 128));
+    wait_source_idle();
+    wait_cycles(8);
+    void'(send_new(1, 14));
+    wait_source_idle();
+    do begin
+      read_value(ADDR_USE_COUNT + 14'(4 * HOLD_PROGRAM), data);
+    end while (data != 0);
+
+    // Tile 2 busy with it, so the first program returns to tiles 3 to 7
+    for (int i = 0; i < engines_per_tile; i++) void'(send_new(1, 128));
+    wait_source_idle();
+    wait_cycles(8);
+    void'(send_new(0, 14));
+    wait_verdicts();
+    expect_tile_programs("setup", '{FILL_PROGRAM, FILL_PROGRAM, HOLD_PROGRAM, FILL_PROGRAM,
+                                    FILL_PROGRAM, FILL_PROGRAM, FILL_PROGRAM, FILL_PROGRAM});
+
+    // Every engine of the seven holders busy. Tile 0 takes its later
+    // packets after a gap and so goes idle that much after its first verdict.
+    taken = verdicts_taken;
+    void'(send_new(0, 128));
+    wait_source_idle();
+    wait_cycles(PAIR_GAP);
+    for (int i = 1; i < 7 * engines_per_tile; i++) void'(send_new(0, 128));
+
+    // The pair arrives while tile 2 is the only idle tile
+    while (verdicts_taken == taken) @(negedge core_clk);
+    void'(send_new(2, 14));
+    void'(send_new(2, 14));
+
+    // Once tile 2 holds the program with an idle engine no copy may start
+    do begin
+      read_value(ADDR_TILE_STATE + 14'(4 * PAIR_TILE), data);
+    end while (data[4:0] != 5'(PAIR_PROGRAM) || !data[8]);
+    read_value(ADDR_STATUS, data);
+    if (data[16]) fail("copy in progress while tile 2 held the pair's program with an idle engine");
+    read_tile_states(states);
+    for (int t = 0; t < 8; t++) begin
+      if (states[t][9]) begin
+        fail($sformatf("tile %0d copying while tile 2 held the pair's program with an idle engine", t));
+      end
+      if (t != PAIR_TILE && states[t][4:0] == 5'(PAIR_PROGRAM)) begin
+        fail($sformatf("tile %0d holds the pair's program beside tile 2 (%08h), case not reached",
+                       t, states[t]));
+      end
+    end
+
+    wait_verdicts();
+    read_tile_states(later);
+    for (int t = 0; t < 8; t++) begin
+      if (later[t][9:0] != states[t][9:0]) begin
+        fail($sformatf("TILE_STATE[%0d] went from %08h to %08h with no copy needed", t, states[t], later[t]));
+      end
+    end
+  endtask
+
+  // ===========================================================================
   // Run: shift
   // ===========================================================================
 
@@ -2130,6 +2232,7 @@ module pfc_cluster_tb;
         "shift":           test_shift();
         "compare":         test_compare();
         "copies":          test_copies();
+        "copies_pair":     test_copies_pair();
         default:           fail($sformatf("unknown test %s", names[n]));
       endcase
     end

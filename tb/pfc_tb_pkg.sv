@@ -172,6 +172,22 @@ package pfc_tb_pkg;
 
   localparam int SHORT_WORDS = 3;
 
+  // Twenty-nine aligned one-word loads at fixed offsets. The run time on a
+  // 128-byte packet does not depend on the packet bytes, so that directed
+  // tests can place a filter's end to the cycle.
+  function automatic program_t timed_program(logic [31:0] salt);
+    program_t code;
+    program_fill(code, ret_k(32'h0));
+    for (int i = 0; i < 29; i++) begin
+      code[i] = ld_w(32'(8 * (i % 16)));
+    end
+    code[29] = bpf_stmt(OP_ADD_K, salt);
+    code[30] = ret_a();
+    return code;
+  endfunction
+
+  localparam int TIMED_WORDS = 31;
+
   // ===========================================================================
   // Instruction-set filters
   // ===========================================================================

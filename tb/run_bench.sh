@@ -58,9 +58,12 @@ models=("$cells"/asap7sc7p5t_SEQ_RVT_TT_220101.v "$cells"/asap7sc7p5t_AO_RVT_TT_
         "$cells"/asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 
 # Build
+# The bench's main process makes one very large C++ file unless the output
+# is split, and the compiler then takes most of the build on that file
 verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
     --x-initial unique --x-assign unique -j "$threads" --build-jobs "$threads" \
+    --output-split 20000 --output-split-cfuncs 2000 \
     --top-module "$top" -Mdir "$out/obj" -o bench "${models[@]}" "${sources[@]}" > "$out/build.log" 2>&1 || {
     tail -40 "$out/build.log"
     echo "bench: build failed" >&2
