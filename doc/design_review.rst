@@ -100,9 +100,11 @@ R14  serious   A core reset in the middle of a packet left the     The ingest so
                                                                    Specification, section 4.1).
 ===  ========  ==================================================  ==============================================  ==========================
 
-The shift simulations of R9 to R11 need the scan-inserted netlists and do not
-exist yet. They are planned to run on a single cluster and on two clusters
-joined in series.
+The shift and capture simulations of R9 to R11 (``verify/``) run on a single
+cluster and on two clusters joined in series, and pass on the placed,
+scan-inserted netlists. They have not yet run on the final netlists, since
+the cluster is not routed. The column 3 legs of R8 close at placement with
+more than 400 ps of slack (``scripts/``); the routed figure is open.
 
 2 Checked and Found Sound
 =========================

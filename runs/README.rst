@@ -10,10 +10,10 @@ Topsail-PFC Runs
 
 Every flow run that decided something is listed below, with the stage it
 reached. Slack is at the slow corner (SS, 0.63 V, 100 C) in func mode with 5%
-OCV and the 35 ps setup uncertainty, at placement with ideal clocks. Hold,
-overflow and DRC figures come with clock trees and routing, which no run has
-reached yet. Figures that involve the SRAMs rest on their typical-only
-abstracts with a 10% derate and are estimates.
+OCV and the 35 ps setup uncertainty; hold is at the fast corner (FF). T1, T2,
+C1 and C2 are placements with ideal clocks. Overflow is the global router's
+total. Figures that involve the SRAMs rest on their typical-only abstracts
+with a 10% derate and are estimates.
 
 ===  ===========  =======  =========  ========  ========  ====  ========  ===  ==========  ===============
 Run  Level        Commit   Stage      WNS (ps)  TNS (ps)  Hold  Overflow  DRC  Area (um2)  Record
@@ -22,7 +22,14 @@ T1   pfc_tile     06248ab  placement  +21.3     0         --    --        --   2
 T2   pfc_tile     dc67d36  placement  +17.5     0         --    --        --   4,086       Trial placement
 C1   pfc_cluster  dc67d36  placement  -28.3     -55.4     --    --        --   7,030       Trial placement
 C2   pfc_cluster  5d3a236  placement  -0.02     -0.02     --    --        --   7,133       Trial placement
+T3   pfc_tile     6564fcd  tree       -9.8      -44.5     --    --        --   4,691       First full pass
+T3   pfc_tile     6564fcd  g. route   -16.7     -43.0     +15   --        --   4,699       First full pass
+C3   pfc_cluster  6564fcd  tree       -10.6     -10.6     --    --        --   8,742       First full pass
+C3   pfc_cluster  6564fcd  g. route   --        --        --    5,202     --   8,742       First full pass
 ===  ===========  =======  =========  ========  ========  ====  ========  ===  ==========  ===============
 
 Area is the standard-cell area without macros. T1 has two engines a tile and
-T2 three, the count the package now sets. C1 and C2 use the tile views of T2.
+T2 three, the count the package now sets. C1 and C2 use the tile views of T2,
+C3 those of T3's tree. T3's global-route hold figure is at SS with its
+estimated wires. C3's global route is the trial with a flat adjustment of
+0.1 that the record describes; the stage's own run did not finish.

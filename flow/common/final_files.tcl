@@ -11,7 +11,7 @@ write_spef $out/final.spef
 read_spef $out/final.spef
 
 set report [open $out/reports/8_final_slack.txt w]
-foreach corner [sta::corner_names] {
+foreach corner $repair_corners {
     puts $report [format "%-22s %10.1f ps" setup_$corner [worst_slack -corner $corner -max]]
     puts $report [format "%-22s %10.1f ps" hold_$corner [worst_slack -corner $corner -min]]
     report_checks -path_delay max -corner $corner -digits 1 -group_path_count 5 \

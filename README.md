@@ -23,34 +23,40 @@ the TSV field above the spine between columns 2 and 3.
 
 ## Status
 
-The design is at its trial placement on both levels. It is not signed off.
-Clock trees, routing, GDS and the full sign-off run have not been done.
+The design is not signed off. The tile is routed to GDS with no router
+violations; the cluster has its scan chains and clock trees but does not yet
+route (global-route overflow at two floorplan spots, `runs/first_full_pass.rst`).
+The RTL is frozen from commit 52a55a9: later RTL changes need a reason from
+a report, a review or a failing test.
 
-The table below gives each target against its measured figure. Bench figures
-come from `make test` and `signoff run --only bench`, at the commit named.
-Flow figures come from the runs in `runs/`. Slack is at SS in func mode with
-scan flops, clock gates, 5% OCV and the 35 ps uncertainty, at placement with
-ideal clocks. Cluster figures rest on the SRAMs' typical-only abstracts and
-are estimates.
+The table gives each target against its measured figure, with the run and
+commit. Bench figures come from `make test` and `signoff run --only bench`.
+Slack is in func mode with 5% OCV and the 35 ps setup uncertainty. Cluster
+figures rest on the SRAMs' typical-only abstracts and are estimates.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Cycles a packet x engines, sustained 64-byte workload | at most 80 | 2.357 x 24 = 56.6 | bench `workload`, 7a214ac | met |
-| Load latency, uncontended | at most 9 cycles | 7 (8 spanning) | bench `latency`, 7a214ac | met |
-| Eight-class traffic, cycles a packet | above a 100GbE port's rate (5.7) | 3.83 | bench `classes`, 7a214ac | met |
-| Tile cells (plan) | about 26,000 | 28,357 synthesised | T2, dc67d36 | 3 engines chosen |
-| Cluster cells (plan) | about 17,000; bar 51,000 | 49,183 synthesised | C2, 5d3a236 | within bar, over plan |
-| Tile WNS / TNS, SS func, placed | no worse than -59 ps | +17.5 / 0 ps | T2, dc67d36 | met at placement |
-| Cluster WNS / TNS, SS func, placed | no worse than -59 ps | -0.02 / -0.02 ps | C2, 5d3a236 | met at placement |
-| Tile utilization and aspect | 58%, about 2:1 | 59.3%, 121.4 x 60.5 um | T2, dc67d36 | met |
-| Cluster die, channels | channels at most 12 um | 533.5 x 192.8 um, 12 um | C2, 5d3a236 | met |
-| SLVT share | at most 32% | tile 0%, cluster 6.8% | T2, C2 | met |
-| Setup and hold at SS and FF, every mode | closed | not measured (no clock tree) | | open |
-| Static IR drop | 0.48% tile, 1.92% top | not measured | | open |
-| Mutants | 85% of 30, 70% of 20 | 23 of 30 (77%); control draw passed | `signoff --only mutants` on the bench of this commit | open |
-| Coverage | 90% lines and branches | passed on a trial run | not in CI yet | open |
+| Cycles a packet x engines, sustained 64-byte workload | at most 80 | 2.357 x 24 = 56.6 | bench `workload`, 16b78d3 | met |
+| Load latency, uncontended | at most 9 cycles | 7 (8 spanning) | bench `latency`, 16b78d3 | met |
+| Eight-class traffic, cycles a packet | above a 100GbE port's rate (5.7) | 3.83 | bench `classes`, 16b78d3 | met |
+| Coverage | 90% lines and branches | 99.8% lines, 99.5% branches | `signoff --only coverage`, a173ed6 | met |
+| Mutants | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | `signoff --only mutants`, 16b78d3 bench | met |
+| Tile setup / hold, SS, routed | closed | -8.8 / +30.5 ps | T3, 16b78d3 | setup open |
+| Tile setup / hold, FF, routed | closed | +382.7 / +8.0 ps | T3, 16b78d3 | met (own extraction) |
+| Tile router DRC, antennas | none | 0, 0 | T3, 16b78d3 | met |
+| Tile utilization | 58% at placement | 59.3% placed, 68.1% with tree and hold buffers | T2, T3 | met at placement |
+| Cluster setup, SS, with tree | closed | -10.6 ps | C3, 6564fcd | open |
+| Cluster routing | routed, M1 to M7 | 5,202 overflow at global route | C3 trial | open |
+| Chains | six, lengths within 5% | 7,372 / 7,373 flops, 0.01% | C3 scan stage | met |
+| Quarter balance | within 10% of the mean | 2,266 / 2,259 / 2,084 / 2,410 (7.6%) | C3, 52a55a9 | met |
+| SLVT share | at most 32% | tile 0%, cluster 6.1% | T3, C3 | met |
+| Scan shift and capture, series join | every chain, every bit | pass on the placed netlists | `verify/`, edf962a | final netlists open |
+| Four-state reset | no control output unknown | pass on the synthesised netlist and RTL | `reset-x`, edf962a | final netlist open |
+| Static IR drop in shift, 1.25x | 0.6% tile, 2.4% top | tile 0.13%, top VSS 2.43% at placement | `shift-ir`, 8e9114a | top open |
+| Whole sign-off of each level | SIGNOFF PASS | tile run started, not ended; cluster not routed | | open |
 
-The open items are listed in `signoff/pending`.
+The open items that the sign-off command judges are listed in
+`signoff/pending` once a whole run has reported them.
 
 ## Layout of the repository
 
@@ -61,18 +67,21 @@ The open items are listed in `signoff/pending`.
 | `model/` | reference model of the filter machine and verdict order |
 | `tb/` | the cluster testbench and its test plan |
 | `constraints/` | SDC of each level and mode (func, capture, shift) |
-| `flow/` | synthesis settings and the project's own Tcl stages |
+| `flow/` | synthesis settings and the project's own Tcl stages, synthesis to GDS |
+| `verify/` | scan shift and capture of the netlists, clusters in series, four-state reset |
+| `scripts/` | flat timing, SLVT share, clock figures, shift-mode IR drop, column 3 legs |
 | `signoff/` | sign-off configurations, the specification's limits, open items |
 | `designs/` | design descriptions of both levels |
 | `doc/` | specification, interface, unit boundaries, review, integration |
 | `runs/` | the table of runs, their records and layout pictures |
+| `tests/cases/` | bad inputs that each of the project's own checks must fail |
 
 ## Tools
 
 The project needs the installed ASAP7 platform of OpenROAD-flow-scripts
-(`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator 5, KLayout and
-the sign-off command `signoff`, which is the project's sign-off. Only its
-`SIGNOFF PASS` verdict counts as signed off.
+(`$FLOW_HOME`), OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator 5,
+Icarus Verilog, KLayout and the sign-off command `signoff`, which is the
+project's sign-off. Only its `SIGNOFF PASS` verdict counts as signed off.
 
 ## Use
 
@@ -85,17 +94,24 @@ Other targets:
 | Target | Result |
 |---|---|
 | `make lint` | Verilator lint of the whole cluster |
-| `make tile-synth` ... `tile-place`, `tile-views` | tile stages, one database each under `build/pfc_tile/` |
-| `make tile-check` | floorplan and scan targets held on the placed tile |
-| `make cluster-synth` ... `cluster-place` | cluster stages under `build/pfc_cluster/` |
-| `make cluster-check` | floorplan targets held on the placed cluster |
+| `make tile-synth` ... `tile-place`, `tile-cts`, `tile-groute`, `tile-route`, `tile-final`, `tile-gds` | tile stages, one database each under `build/pfc_tile/` |
+| `make tile-views`, `tile-views-cts`, `tile-views-place` | tile LEF and Liberty (SS, TT, FF, one session each) of the routed tile, of its tree, of its placement |
+| `make cluster-synth` ... `cluster-scan`, `cluster-place`, `cluster-cts`, `cluster-groute`, `cluster-route`, `cluster-final`, `cluster-gds` | cluster stages under `build/pfc_cluster/` |
+| `make tile-chains`, `cluster-chains` | chain definitions traced from the final netlists |
+| `make tile-check`, `cluster-check` | floorplan and scan targets held on the placed levels |
+| `make signoff` | both levels to GDS, `signoff run` on each, then the own checks below |
+| `make analysis` | flat timing, SLVT share, clock figures, shift IR drop, column 3 legs (`scripts/README.rst`) |
+| `make shift-tile shift-cluster shift-series reset-x` | scan and reset simulations of the final netlists (`verify/README.rst`) |
+| `make verify-cases analysis-cases` | each own check on its bad input, which must fail |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC, chain definitions and IR maps of both levels |
 | `make pictures` | layout pictures in `runs/` |
 
-A stage is run again only when the content of its inputs changes.
-`THREADS` (default 4) sets the thread count of every tool. `build/` may be a
-link to a scratch folder.
+A stage is run again only when the content of its inputs changes. The
+tile's flow runs at `TILE_THREADS` (6) and the cluster's at
+`CLUSTER_THREADS` (8), pinned so that runs repeat. `build/` may be a link to
+a scratch folder.
 
-Sign-off of the function and the constraints:
+Sign-off of the function and the constraints, as CI runs it:
 
-    signoff run signoff/pfc_cluster.toml --only lock,design,bench --out build/signoff/cluster-function
-    signoff run signoff/pfc_tile.toml --early build/pfc_tile/5_place.odb --out build/signoff/tile-early
+    signoff run signoff/pfc_cluster.toml --only lock,design,bench,coverage,mutants --out build/ci/cluster-function
+    signoff run signoff/pfc_tile.toml --early build/pfc_tile/5_place.odb --out build/ci/tile-early
