@@ -103,7 +103,7 @@ proc buffer_ahead {inst pin buffer name} {
     insert_buffer -buffer_cell $buffer -net [[[$inst findITerm $pin] getNet] getName] \
         -load_pins [list "[$inst getName]/$pin"] \
         -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-        -buffer_name $name -net_name $name
+        -buffer_name $name -net_name ${name}_clock
 }
 
 # Returns the number of buffers added. The report gets one line a round.
@@ -148,7 +148,7 @@ proc balance_leaves {roots corner buffer step rounds limit report} {
                     } else {
                         # The leaf's registers move behind a buffer of their own
                         insert_buffer -buffer_cell $buffer -net [$object getName] -load_pins $pins \
-                            -location [centroid $pins] -buffer_name $name -net_name $name
+                            -location [centroid $pins] -buffer_name $name -net_name ${name}_clock
                         set first  [lindex $pins 0]
                         set object [[[$block findInst [file dirname $first]] findITerm [file tail $first]] getNet]
                     }

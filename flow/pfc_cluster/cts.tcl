@@ -298,7 +298,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
             insert_buffer -buffer_cell $balance_buffer -net [[$iterm getNet] getName] \
                 -load_pins [list "[$mux_cell getName]/$pin"] \
                 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                -buffer_name "clock_delay_${tag}_$index" -net_name "clock_delay_${tag}_$index"
+                -buffer_name "clock_delay_${tag}_$index" -net_name "clock_delay_${tag}_${index}_clock"
             dict set added $mux [expr {$index + 1}]
         }
     }
