@@ -500,13 +500,27 @@ The spine runs the length of the die between the two rows. From west to east
 it contains:
 
 * the ingest writer, beside the ingest pins
+* the four program memories, upright in mirrored pairs, 6 um below the north
+  row
 * the eight banks, upright (R0 and MY) with all pins on M4 at one side edge,
-  in mirrored pairs whose pin edges face a shared gap of crossbar logic
-* the program memories, upright, with the control block near the south middle
-* the reorder stage, beside the verdict pins
+  in mirrored pairs whose pin edges face a shared gap of crossbar logic,
+  centred in the spine
+* the dispatch and control logic, with the control block near the south
+  middle
+* the TSV field, and the reorder stage beside the verdict pins
 
 The tallest macro, a program memory at 42.0 um, leaves 18 um of the spine for
-the buses that pass it.
+the buses that pass it, besides M6 over it. Between the banks and column 3,
+the bank read data, the ingest write data and the verdicts make 1,200 to
+1,550 nets cross any line across the spine, more than those 18 um and M6
+carry; at the west end, where only the ingest write data and the traffic of
+column 0 cross, about 1,100. The program memories therefore stand at the west
+end. Tile 0's pins above them leave along the 6 um strip below the north row.
+
+Standard-cell rows lie only in the spine and in the south channel of the
+control pins, between tiles 5 and 6. Cells in the other channels or in the
+margins round the rows would reach the spine only through a channel's mouth;
+the channel between columns 2 and 3 of the north row ends on the TSV field.
 
 7.4 TSV Field
 -------------

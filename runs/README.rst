@@ -26,10 +26,17 @@ T3   pfc_tile     6564fcd  tree       -9.8      -44.5     --    --        --   4
 T3   pfc_tile     6564fcd  g. route   -16.7     -43.0     +15   --        --   4,699       First full pass
 C3   pfc_cluster  6564fcd  tree       -10.6     -10.6     --    --        --   8,742       First full pass
 C3   pfc_cluster  6564fcd  g. route   --        --        --    5,202     --   8,742       First full pass
+C4A  pfc_cluster  (trial)  placement  +2.2      0         --    3,116     --   8,088       Spine floorplan
+C4B  pfc_cluster  (trial)  placement  -33.7     -1,684.5  --    28        --   8,241       Spine floorplan
+C4C  pfc_cluster  (trial)  placement  -1.7      -1.7      --    416       --   8,192       Spine floorplan
+C4D  pfc_cluster  (trial)  placement  -142.3    -142.3    --    310       --   8,136       Spine floorplan
 ===  ===========  =======  =========  ========  ========  ====  ========  ===  ==========  ===============
 
 Area is the standard-cell area without macros. T1 has two engines a tile and
 T2 three, the count the package now sets. C1 and C2 use the tile views of T2,
 C3 those of T3's tree. T3's global-route hold figure is at SS with its
 estimated wires. C3's global route is the trial with a flat adjustment of
-0.1 that the record describes; the stage's own run did not finish.
+0.1 that the record describes; the stage's own run did not finish. C4A to
+C4D ran the working tree's floorplans before commit 'Cluster floorplan:
+program memories at the west end', which holds C4C's; their overflow is
+from a trial global route with a flat adjustment of 0.1.

@@ -136,6 +136,22 @@ foreach master {fakeregfile_128x64 fakeram_256x64} {
 }
 
 # =============================================================================
+# Rows
+# =============================================================================
+# Cells go in the spine, and in the south channel of the control pins only
+set pin_channel_x0 [[[dict get $tiles 5] getBBox] xMax]
+set pin_channel_x1 [[[dict get $tiles 6] getBBox] xMin]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set in_spine   [expr {[$box yMin] >= $spine_y0 && [$box yMax] <= $spine_y1}]
+    set in_channel [expr {[$box xMin] >= $pin_channel_x0 && [$box xMax] <= $pin_channel_x1 &&
+                          [$box yMax] <= $spine_y0}]
+    if {!$in_spine && !$in_channel} {
+        fail "row [$row getName] lies outside the spine and the control pins' channel"
+    }
+}
+
+# =============================================================================
 # TSV field
 # =============================================================================
 # One 40 x 40 um placement blockage over the channel between columns 2 and 3,

@@ -96,16 +96,27 @@ proc tile_edge {index side} {
 # =============================================================================
 # Spine memories
 # =============================================================================
-# From the west: ingest, the packet banks, the program memories, the dispatch
-# logic, the TSV field and the reorder stage. Pins of both macro kinds lie on
-# one side edge, so each pair is mirrored (MY, R0) about a shared gap that
-# holds its logic: bank pairs keep the crossbar arbiters and read registers
-# there, program pairs the loader's memory ports. The banks stay together,
-# so the request FIFOs, arbiters and read registers close locally and only
-# the request and return legs (cycles 1 and 4) cross the spine.
+# From the west: ingest, the program memories, the packet banks, the dispatch
+# and control logic, the TSV field and the reorder stage. Pins of both macro
+# kinds lie on one side edge, so each pair is mirrored (MY, R0) about a shared
+# gap that holds its logic: bank pairs keep the crossbar arbiters and read
+# registers there, program pairs the loader's memory ports. The banks stay
+# together, so the request FIFOs, arbiters and read registers close locally
+# and only the request and return legs (cycles 1 and 4) cross the spine.
+#
+# A program memory fills 42 of the spine's 60 um, so where it stands only the
+# 18 um beside it and M6 over it carry east-west wires. Between the banks and
+# column 3 the bank read data, the ingest write data and the verdicts make
+# 1,200 to 1,550 nets cross any line across the spine, more than that; at the
+# west end, where the ingest write data and column 0 alone cross, under 1,000.
+# The program memories therefore stand at the west end, 6 um below the north
+# row, so that the pins of tile 0 above them leave along that strip (1 um left
+# 2,500 of global-route overflow in the first full pass). The banks, centred
+# with 13 um strips above and below, follow.
 set ingest_w    34.0
 set bank_gap    14.0
 set pgm_gap     10.0
+set pgm_top_gap 6.0
 set pair_space  3.0
 set pgm_space   8.0
 
@@ -116,31 +127,36 @@ set pgm_master  [[ord::get_db] findMaster fakeram_256x64]
 set pgm_w       [expr {[$pgm_master getWidth]  / double($dbu)}]
 set pgm_h       [expr {[$pgm_master getHeight] / double($dbu)}]
 
-# Banks centred in the spine, bank 2k west and 2k+1 east of gap k
-set bank_y      [expr {$spine_y0 + ($spine_h - $bank_h) / 2}]
-set x           [expr {$edge_x + $ingest_w}]
 set banks       [instances_by_index fakeregfile_128x64]
-for {set pair 0} {$pair < [dict size $banks] / 2} {incr pair} {
-    place_macro -macro_name [[dict get $banks [expr {2 * $pair}]] getName] \
-                -orientation MY -location [list $x $bank_y]
-    set x [expr {$x + $bank_w + $bank_gap}]
-    place_macro -macro_name [[dict get $banks [expr {2 * $pair + 1}]] getName] \
-                -orientation R0 -location [list $x $bank_y]
-    set x [expr {$x + $bank_w + $pair_space}]
+set pgms        [instances_by_index fakeram_256x64]
+set bank_y      [expr {$spine_y0 + ($spine_h - $bank_h) / 2}]
+set pgm_y       [expr {$spine_y1 - $pgm_top_gap - $pgm_h}]
+set manufacturing_grid [expr {[$tech getManufacturingGrid] / double($dbu)}]
+
+# Mirrored pairs from x on: memory 2k MY, 2k+1 R0 east of the shared gap.
+# Returns the x after the last pair.
+proc place_pairs {memories x y gap space} {
+    global manufacturing_grid dbu
+    foreach index [lsort -integer [dict keys $memories]] {
+        set inst  [dict get $memories $index]
+        set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+        set x     [snap $x $manufacturing_grid]
+        if {$index % 2 == 0} {
+            place_macro -macro_name [$inst getName] -orientation MY -location [list $x $y]
+            set x [expr {$x + $width + $gap}]
+        } else {
+            place_macro -macro_name [$inst getName] -orientation R0 -location [list $x $y]
+            set x [expr {$x + $width + $space}]
+        }
+    }
+    return [expr {$x - $space}]
 }
 
-# Program memories against the north row, control logic below them
-set pgm_y       [expr {$spine_y1 - 1.0 - $pgm_h}]
-set x           [expr {$x + $pgm_space}]
-set pgms        [instances_by_index fakeram_256x64]
-for {set pair 0} {$pair < [dict size $pgms] / 2} {incr pair} {
-    place_macro -macro_name [[dict get $pgms [expr {2 * $pair}]] getName] \
-                -orientation MY -location [list $x $pgm_y]
-    set x [expr {$x + $pgm_w + $pgm_gap}]
-    place_macro -macro_name [[dict get $pgms [expr {2 * $pair + 1}]] getName] \
-                -orientation R0 -location [list $x $pgm_y]
-    set x [expr {$x + $pgm_w + $pair_space}]
-}
+set x [expr {$edge_x + $ingest_w}]
+set x [place_pairs $pgms $x $pgm_y $pgm_gap $pair_space]
+set x [place_pairs $banks [expr {$x + $pgm_space}] $bank_y $bank_gap $pair_space]
+puts [format "floorplan: program memories from %.2f um, banks end at %.2f um" \
+          [expr {$edge_x + $ingest_w}] $x]
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
@@ -166,24 +182,64 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 }
 
 # Rows are split around the field, so no rail or tap lands in it
-lassign $tsv_box box_x0 box_y0 box_x1 box_y1
+proc split_rows {box} {
+    set block [ord::get_db_block]
+    lassign $box box_x0 box_y0 box_x1 box_y1
+    foreach row [$block getRows] {
+        set origin [$row getOrigin]
+        set bbox   [$row getBBox]
+        if {[$bbox yMax] <= $box_y0 || [$bbox yMin] >= $box_y1} continue
+        if {[$bbox xMax] <= $box_x0 || [$bbox xMin] >= $box_x1} continue
+        set row_site  [$row getSite]
+        set site_w    [$row_site getWidth]
+        set name      [$row getName]
+        set orient    [$row getOrient]
+        set row_x0    [$bbox xMin]
+        set row_x1    [$bbox xMax]
+        set row_y     [lindex $origin 1]
+        odb::dbRow_destroy $row
+        set west_sites [expr {($box_x0 - $row_x0) / $site_w}]
+        set east_x     [expr {$row_x0 + (($box_x1 - $row_x0 + $site_w - 1) / $site_w) * $site_w}]
+        set east_sites [expr {($row_x1 - $east_x) / $site_w}]
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_west $row_site $row_x0 $row_y $orient HORIZONTAL $west_sites $site_w
+        }
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_east $row_site $east_x $row_y $orient HORIZONTAL $east_sites $site_w
+        }
+    }
+}
+split_rows $tsv_box
+
+# =============================================================================
+# Rows outside the spine
+# =============================================================================
+# Logic belongs in the spine. Cells in the channels between tiles, or in the
+# margins round the rows, reach the spine only through a channel's mouth, and
+# in the first trial of this floorplan the placer strung a path of 40 buffers
+# along the north margin. The channel between columns 2 and 3 of the north
+# row ends on the TSV field and could not reach the spine at all (1,900 of
+# global-route overflow in the first full pass). Rows stay only in the spine
+# and in the south channel of the control pins, between tiles 5 and 6.
+set pin_channel [list [expr {round([tile_edge 5 xMax] * $dbu)}] [expr {round([tile_edge 6 xMin] * $dbu)}]]
+set spine_box   [list [expr {round($spine_y0 * $dbu)}] [expr {round($spine_y1 * $dbu)}]]
 foreach row [$block getRows] {
-    set origin [$row getOrigin]
-    set bbox   [$row getBBox]
-    if {[$bbox yMax] <= $box_y0 || [$bbox yMin] >= $box_y1} continue
-    set row_site  [$row getSite]
-    set site_w    [$row_site getWidth]
-    set name      [$row getName]
-    set orient    [$row getOrient]
-    set row_x0    [$bbox xMin]
-    set row_x1    [$bbox xMax]
-    set row_y     [lindex $origin 1]
+    set bbox [$row getBBox]
+    if {[$bbox yMin] >= [lindex $spine_box 0] && [$bbox yMax] <= [lindex $spine_box 1]} continue
+    set row_site [$row getSite]
+    set site_w   [$row_site getWidth]
+    set name     [$row getName]
+    set orient   [$row getOrient]
+    set row_x0   [$bbox xMin]
+    set row_y    [lindex [$row getOrigin] 1]
     odb::dbRow_destroy $row
-    set west_sites [expr {($box_x0 - $row_x0) / $site_w}]
-    set east_x     [expr {$row_x0 + (($box_x1 - $row_x0 + $site_w - 1) / $site_w) * $site_w}]
-    set east_sites [expr {($row_x1 - $east_x) / $site_w}]
-    odb::dbRow_create $block ${name}_west $row_site $row_x0 $row_y $orient HORIZONTAL $west_sites $site_w
-    odb::dbRow_create $block ${name}_east $row_site $east_x $row_y $orient HORIZONTAL $east_sites $site_w
+    if {[$bbox yMax] > [lindex $spine_box 0]} continue
+    lassign $pin_channel channel_x0 channel_x1
+    set x0    [expr {$row_x0 + (($channel_x0 - $row_x0 + $site_w - 1) / $site_w) * $site_w}]
+    set sites [expr {($channel_x1 - $x0) / $site_w}]
+    if {$sites > 0} {
+        odb::dbRow_create $block ${name}_pins $row_site $x0 $row_y $orient HORIZONTAL $sites $site_w
+    }
 }
 
 # =============================================================================

@@ -59,10 +59,13 @@ puts "place: [llength [$fifo_group getInsts]] FIFO registers beside the banks"
 # Cells fill about a fifth of the free core. A target density of 0.55 keeps
 # each unit together near its macros and pins instead of spreading it out.
 set density 0.55
+# With the program memories at the west end, the default step ceiling (1.05)
+# made the placer stop on divergence (GPL-0307), as its message advises
 global_placement -timing_driven \
                  -routability_driven \
                  -skip_io \
-                 -density $density
+                 -density $density \
+                 -max_phi_coef 1.02
 
 # The legaliser keeps every other cell out of a region, so it is dropped
 # once the FIFOs have their places

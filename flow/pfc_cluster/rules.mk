@@ -12,7 +12,7 @@ CLUSTER_ORFS       := $(abspath $(CLUSTER_BUILD)/orfs)
 CLUSTER_RTL        ?= rtl/pfc_pkg.sv $(filter-out rtl/pfc_pkg.sv rtl/pfc_tile.sv rtl/pfc_engine.sv \
                         rtl/pfc_tile_pgm.sv rtl/pfc_tile_ld.sv,$(sort $(wildcard rtl/*.sv)))
 CLUSTER_SDC        := $(sort $(wildcard constraints/pfc_cluster*.sdc))
-CLUSTER_VIEWS      ?= $(BUILD)/pfc_tile/views_cts
+CLUSTER_VIEWS      ?= $(BUILD)/pfc_tile/views
 CLUSTER_MACROS     := $(CLUSTER_VIEWS)/pfc_tile.lef $(CLUSTER_VIEWS)/pfc_tile_SS.lib
 CLUSTER_SETUP      := $(CLUSTER_FLOW)/settings.tcl flow/common/platform.tcl $(CLUSTER_SDC) \
                       $(CLUSTER_MACROS)
@@ -32,9 +32,11 @@ CLUSTER_OPENROAD    = env $(CLUSTER_ENV) openroad -exit -no_init -threads $(CLUS
 
 .PHONY: cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-place cluster-cts cluster-groute cluster-route cluster-final cluster-chains cluster-gds cluster-views cluster-check
 
-# The tile's tree is built first, unless its views are given
-ifeq ($(CLUSTER_VIEWS),$(BUILD)/pfc_tile/views_cts)
-cluster-synth: tile-views-cts
+# The tile is routed first, unless its views are given: a top balanced to
+# the views of the tile's tree alone would be off by the routed tile's change
+# of clock latency
+ifeq ($(CLUSTER_VIEWS),$(BUILD)/pfc_tile/views)
+cluster-synth: tile-views
 endif
 
 # -----------------------------------------------------------------------------

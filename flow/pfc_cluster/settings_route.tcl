@@ -32,7 +32,12 @@ set repair_tns_percent 20
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
-set layer_adjustment   {M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
+# Average use is about a fifth of the tracks, and the overflow that is left
+# lies at the east end of the bank row, where the buses leave the strips
+# beside the banks (416 at an adjustment of 0.1 on the placed trial of this
+# floorplan). The tile's values (0.45 on M2) left the first full pass in its
+# maze rounds after an hour.
+set layer_adjustment   {M2 0.35 M3 0.25 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set antenna_iterations 5
 set fill_cells         [list FILLERxp5_ASAP7_75t_$primary_vt FILLER_ASAP7_75t_$primary_vt \
                              DECAPx1_ASAP7_75t_$primary_vt DECAPx2_ASAP7_75t_$primary_vt \

@@ -93,9 +93,10 @@ tile-chains: tile-final
 # -----------------------------------------------------------------------------
 # Abstract views
 # -----------------------------------------------------------------------------
-# One session a corner. The views of the tile with its tree serve the top's
-# flow, which then runs while the tile is routed; the routed views serve the
-# top's sign-off; the placed ones let CI synthesise the top without a tree.
+# One session a corner. The routed views serve the top's flow and sign-off;
+# the views of the tile with its tree let trials of the top start while the
+# tile is routed (CLUSTER_VIEWS); the placed ones let CI synthesise the top
+# without a tree.
 TILE_VIEWS_FROM = for corner in SS TT FF; do \
 	    env TILE_BUILD=$(TILE_BUILD) TILE_CORNER=$$corner $(1) \
 	        $(TILE_OPENROAD) $(TILE_FLOW)/views.tcl || exit 1; done
