@@ -106,6 +106,12 @@ scan-inserted netlists. They have not yet run on the final netlists, since
 the cluster is not routed. The column 3 legs of R8 close at placement with
 more than 400 ps of slack (``scripts/``); the routed figure is open.
 
+After the first full pass, the order of the spine of the Topsail-PFC
+Specification, section 7.3, was changed: the program memories moved to the
+west end and standard-cell rows now lie only in the spine and the control
+pins' channel, since the plan's order left the cluster unroutable (the run record
+Spine Floorplan Trials). This change has not had a second review.
+
 2 Checked and Found Sound
 =========================
 

@@ -26,6 +26,7 @@ T3   pfc_tile     6564fcd  tree       -9.8      -44.5     --    --        --   4
 T3   pfc_tile     6564fcd  g. route   -16.7     -43.0     +15   --        --   4,699       First full pass
 C3   pfc_cluster  6564fcd  tree       -10.6     -10.6     --    --        --   8,742       First full pass
 C3   pfc_cluster  6564fcd  g. route   --        --        --    5,202     --   8,742       First full pass
+T4   pfc_tile     8085b6d  routed     -23.1     -89.0     +6.6  --        0    6,903       First full pass
 C4A  pfc_cluster  (trial)  placement  +2.2      0         --    3,116     --   8,088       Spine floorplan
 C4B  pfc_cluster  (trial)  placement  -33.7     -1,684.5  --    28        --   8,241       Spine floorplan
 C4C  pfc_cluster  (trial)  placement  -1.7      -1.7      --    416       --   8,192       Spine floorplan
@@ -39,4 +40,7 @@ estimated wires. C3's global route is the trial with a flat adjustment of
 0.1 that the record describes; the stage's own run did not finish. C4A to
 C4D ran the working tree's floorplans before commit 'Cluster floorplan:
 program memories at the west end', which holds C4C's; their overflow is
-from a trial global route with a flat adjustment of 0.1.
+from a trial global route with a flat adjustment of 0.1. T4 is the tile
+rebuilt from its tree with the clock balance's net names fixed; its slack is
+from the flow's final report with extracted wires (hold at FF, setup at SS;
+FF setup +385.8 ps, SS hold +34.6 ps) and its area includes fill and decap.
