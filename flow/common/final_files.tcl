@@ -5,6 +5,22 @@
 # Sourced with the routed design, its corners and its SDC loaded, and with
 # `out` set to the level's build folder.
 
+# The routed database and its DEF are written ahead of extraction, which
+# reorders each net's wire in the database and so breaks the router's shapes
+# (a database saved after it read 74,210 rule markers against the router's
+# 75 on the tile).
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_db $out/8_final.odb
+write_def $out/final.def
+write_verilog -remove_cells $physical_only $out/final.v
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/final.spef
@@ -21,14 +37,3 @@ foreach corner $repair_corners {
 }
 close $report
 
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-            lappend physical_only [$master getName]
-        }
-    }
-}
-write_db $out/8_final.odb
-write_def $out/final.def
-write_verilog -remove_cells $physical_only $out/final.v
