@@ -358,7 +358,9 @@ head flip-flop takes ``scan_in[c]`` on phase 0, and the first phase 3
 flip-flop takes the same bit from it in the same shift cycle. The head thus
 adds no shift cycle. The tail latch is transparent while ``shift_ph0`` is low.
 Together they let clusters be joined in series, with ``scan_out[c]`` of one
-cluster driving ``scan_in[c]`` of the next, without losing a bit.
+cluster driving ``scan_in[c]`` of the next, without losing a bit. At both
+levels a buffer between each tail latch and its ``scan_out`` port drives the
+port; the tile's is added by the ECO stage on the routed database.
 
 5.5 Clock Trees
 ---------------
@@ -377,7 +379,11 @@ views, where the top's balance reads it.
 The top has one tree for each clock net, as listed below. A tile's mux is
 placed beside the tile's clock pin, so the tile clock is one short wire.
 Each quarter's mux is placed at the centre of its registers, and the control
-mux and gate at the centre of the control block.
+mux and gate at the centre of the control block. The muxes and gates are held
+in place while the trees are built: the tree builder otherwise copies a gate
+for each group of its sinks that lies a long wire from the rest and gives the
+copy no tree. The clock stage fails if any register, latch or SRAM clock pin
+is left without a clock.
 
 =====================  ==========================================================
 Tree                   Sinks

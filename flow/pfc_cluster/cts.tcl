@@ -143,6 +143,18 @@ for {set tile 0} {$tile < 8} {incr tile} {
 }
 puts $clock_structure "trees on [join $tree_nets {, }]"
 
+# The builder copies a clock gate or mux for each group of its sinks that
+# lies a long wire from the rest, and leaves the copy's net without a tree
+# (the control block's core-side registers at the west end of the spine
+# came off quarter 3's tree so, 222 of them unclocked). It copies no cell
+# that is fixed, so the muxes and gates are held in place while it runs.
+set clock_gates [concat [cells_under u_quarter_clock_mux] [cells_under u_tile_clock_mux] \
+                        [cells_under u_ctrl_clock_mux.] [cells_under u_ctrl_clock_gate.] \
+                        [cells_under u_test_clkgen.]]
+foreach inst $clock_gates {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus FIRM }
+}
+
 # Wires are estimated on M5, where the tree is routed
 set_wire_rc -clock -layer $clock_wire_layer
 repair_clock_inverters
@@ -152,6 +164,14 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_max_diameter $clock_cluster_um \
     -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+foreach inst $clock_gates {
+    if {[$inst getPlacementStatus] eq "FIRM"} { $inst setPlacementStatus PLACED }
+}
+foreach inst [$block getInsts] {
+    if {[string match clone_* [$inst getName]]} {
+        error "cts: the tree builder copied [$inst getName]"
+    }
+}
 
 # Each memory joins the register tree of its quarter at the leaf buffer
 # nearest its clock pin
@@ -329,6 +349,10 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose
 global_connect
+
+# Every register and memory clock pin has a clock
+source flow/common/clock_check.tcl
+check_clocked $build/reports/6_cts_unclocked.rpt
 
 write_db $build/6_cts.odb
 

@@ -19,12 +19,12 @@ set out $build
 # =============================================================================
 # Detailed route
 # =============================================================================
-detailed_route -output_drc $out/reports/7_route_drc.rpt -droute_end_iter 64 \
+detailed_route -output_drc $out/reports/7_route_drc.rpt -droute_end_iter $droute_iterations \
     -or_seed 1 -verbose 1
 set iteration 1
 while {[check_antennas] && $iteration < $antenna_iterations} {
     repair_antennas
-    detailed_route -output_drc $out/reports/7_route_drc.rpt -droute_end_iter 64 \
+    detailed_route -output_drc $out/reports/7_route_drc.rpt -droute_end_iter $droute_iterations \
         -or_seed 1 -verbose 1
     incr iteration
 }

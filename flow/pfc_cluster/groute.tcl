@@ -23,7 +23,7 @@ foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-global_route -congestion_iterations 50 \
+global_route -congestion_iterations $groute_iterations -allow_congestion -verbose \
     -congestion_report_file $build/reports/7_route_congestion.rpt
 estimate_parasitics -global_routing
 
@@ -33,7 +33,7 @@ source [file join [file dirname [info script]] scan_hold.tcl]
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 # Routed wires move little from the estimates, so fewer moves are allowed
 # than after the tree
@@ -43,7 +43,7 @@ repair_timing -setup -setup_margin 0 -repair_tns $repair_tns_percent -skip_gate_
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 repair_antennas -iterations $antenna_iterations

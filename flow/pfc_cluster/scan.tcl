@@ -357,7 +357,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set latch [odb::dbInst_create $block [$db findMaster $scan_lockup_cell] "scan_lockup_$chain"]
     [$latch findITerm CLK] connect $phase_clock
     [$latch findITerm D] connect $previous
-    [$latch findITerm Q] connect $net
+    # The port is driven by a buffer of its own, kept through buffer removal
+    set latch_net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+    [$latch findITerm Q] connect $latch_net
+    set buffer [odb::dbInst_create $block [$db findMaster $scan_port_buffer] "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $latch_net
+    [$buffer findITerm Y] connect $net
+    $buffer setDoNotTouch 1
     puts $chain_report "$chain lockup scan_lockup_$chain"
     set wire [expr {$wire + abs([lindex $here 0] - [lindex [location $port] 0]) \
                           + abs([lindex $here 1] - [lindex [location $port] 1])}]

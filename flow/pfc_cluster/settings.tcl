@@ -48,4 +48,5 @@ set scan_strip_width    1.62        ;# column width of the serpentine order
 set scan_length_spread  0.05        ;# chain lengths, (max - min) / max
 set scan_head_cell      DFFHQNx1_ASAP7_75t_$primary_vt
 set scan_lockup_cell    DLLx1_ASAP7_75t_$primary_vt
+set scan_port_buffer    BUFx4f_ASAP7_75t_$primary_vt
 set tile_chain_report   [file join [file dirname $views] reports 4_scan_chains.txt]

@@ -35,9 +35,15 @@ set repair_tns_percent 20
 # Average use is about a fifth of the tracks, and the overflow that is left
 # lies at the east end of the bank row, where the buses leave the strips
 # beside the banks (416 at an adjustment of 0.1 on the placed trial of this
-# floorplan). The tile's values (0.45 on M2) left the first full pass in its
-# maze rounds after an hour.
-set layer_adjustment   {M2 0.35 M3 0.25 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+# floorplan, one or two tracks in each of 231 small windows). The tile's
+# values (0.45 on M2) left the first full pass in its maze rounds after an
+# hour, and 0.35 on M2 (0.25, 0.2, 0.15 above) had not ended the global
+# router's overflow rounds after 80 minutes on the tree of this floorplan.
+# The router is therefore given nearly all tracks, and the small overflow
+# that is left goes to the detailed router, which is bounded in rounds.
+set layer_adjustment   {M2 0.15 M3 0.1 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
+set groute_iterations  30
+set droute_iterations  40
 set antenna_iterations 5
 set fill_cells         [list FILLERxp5_ASAP7_75t_$primary_vt FILLER_ASAP7_75t_$primary_vt \
                              DECAPx1_ASAP7_75t_$primary_vt DECAPx2_ASAP7_75t_$primary_vt \

@@ -8,7 +8,7 @@ source flow/pfc_tile/settings_route.tcl
 source flow/common/platform.tcl
 source flow/common/stage_report.tcl
 
-read_db $tile_build/7_route.odb
+read_db $tile_build/7_eco.odb
 read_platform_corners $repair_corners
 set_platform_rules $allow_slvt
 set mode func

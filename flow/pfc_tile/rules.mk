@@ -19,7 +19,7 @@ TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 TILE_OPENROAD = openroad -exit -no_init -threads $(TILE_THREADS)
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-cts tile-groute tile-route tile-final tile-chains tile-gds tile-views tile-views-cts tile-views-place tile-check
+.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-cts tile-groute tile-route tile-eco tile-final tile-chains tile-gds tile-views tile-views-cts tile-views-place tile-check
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -73,10 +73,19 @@ tile-route: tile-groute
 	    $(TILE_BUILD)/7_groute.odb $(TILE_BUILD)/7_route.guide $(TILE_ROUTE_SETUP) $(TILE_FLOW)/droute.tcl -- \
 	    env TILE_BUILD=$(TILE_BUILD) $(TILE_OPENROAD) $(TILE_FLOW)/droute.tcl
 
-tile-final: tile-route
+# ECO on the routed database: scan output buffers and the last setup misses.
+# Extraction runs in a session of its own, since it reorders the wires of the
+# database that it reads.
+tile-eco: tile-route
+	flow/run_stage.sh $(TILE_STAMP)/eco --out $(TILE_BUILD)/7_eco.odb \
+	    $(TILE_BUILD)/7_route.odb $(TILE_ROUTE_SETUP) $(TILE_FLOW)/settings_eco.tcl $(TILE_FLOW)/eco.tcl $(TILE_FLOW)/eco_extract.tcl -- \
+	    bash -c 'env TILE_BUILD=$(TILE_BUILD) $(TILE_OPENROAD) $(TILE_FLOW)/eco_extract.tcl && \
+	        env TILE_BUILD=$(TILE_BUILD) $(TILE_OPENROAD) $(TILE_FLOW)/eco.tcl'
+
+tile-final: tile-eco
 	flow/run_stage.sh $(TILE_STAMP)/final --out $(TILE_BUILD)/8_final.odb \
 	    --out $(TILE_BUILD)/final.spef --out $(TILE_BUILD)/final.v \
-	    $(TILE_BUILD)/7_route.odb $(TILE_ROUTE_SETUP) $(TILE_FLOW)/final.tcl flow/common/final_files.tcl -- \
+	    $(TILE_BUILD)/7_eco.odb $(TILE_ROUTE_SETUP) $(TILE_FLOW)/final.tcl flow/common/final_files.tcl -- \
 	    env TILE_BUILD=$(TILE_BUILD) $(TILE_OPENROAD) $(TILE_FLOW)/final.tcl
 
 tile-gds: tile-final

@@ -94,7 +94,7 @@ Other targets:
 | Target | Result |
 |---|---|
 | `make lint` | Verilator lint of the whole cluster |
-| `make tile-synth` ... `tile-place`, `tile-cts`, `tile-groute`, `tile-route`, `tile-final`, `tile-gds` | tile stages, one database each under `build/pfc_tile/` |
+| `make tile-synth` ... `tile-place`, `tile-cts`, `tile-groute`, `tile-route`, `tile-eco`, `tile-final`, `tile-gds` | tile stages, one database each under `build/pfc_tile/`; `tile-eco` buffers the scan outputs and repairs the last setup misses on the routed database |
 | `make tile-views`, `tile-views-cts`, `tile-views-place` | tile LEF and Liberty (SS, TT, FF, one session each) of the routed tile, of its tree, of its placement |
 | `make cluster-synth` ... `cluster-scan`, `cluster-place`, `cluster-cts`, `cluster-groute`, `cluster-route`, `cluster-final`, `cluster-gds` | cluster stages under `build/pfc_cluster/` |
 | `make tile-chains`, `cluster-chains` | chain definitions traced from the final netlists |
