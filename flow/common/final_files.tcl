@@ -9,6 +9,19 @@
 # reorders each net's wire in the database and so breaks the router's shapes
 # (a database saved after it read 74,210 rule markers against the router's
 # 75 on the tile).
+# Supplies of kept cells
+# global_connect passes over dont_touch instances (the scan output buffers),
+# so their supply pins are joined here with the mark lifted for the moment.
+set kept {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend kept $inst
+    }
+}
+global_connect
+foreach inst $kept { $inst setDoNotTouch 1 }
+
 set physical_only {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
