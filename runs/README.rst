@@ -15,23 +15,26 @@ C1 and C2 are placements with ideal clocks. Overflow is the global router's
 total. Figures that involve the SRAMs rest on their typical-only abstracts
 with a 10% derate and are estimates.
 
-===  ===========  =======  =========  ========  ========  ====  ========  ===  ==========  ===============
-Run  Level        Commit   Stage      WNS (ps)  TNS (ps)  Hold  Overflow  DRC  Area (um2)  Record
-===  ===========  =======  =========  ========  ========  ====  ========  ===  ==========  ===============
-T1   pfc_tile     06248ab  placement  +21.3     0         --    --        --   2,938       Trial placement
-T2   pfc_tile     dc67d36  placement  +17.5     0         --    --        --   4,086       Trial placement
-C1   pfc_cluster  dc67d36  placement  -28.3     -55.4     --    --        --   7,030       Trial placement
-C2   pfc_cluster  5d3a236  placement  -0.02     -0.02     --    --        --   7,133       Trial placement
-T3   pfc_tile     6564fcd  tree       -9.8      -44.5     --    --        --   4,691       First full pass
-T3   pfc_tile     6564fcd  g. route   -16.7     -43.0     +15   --        --   4,699       First full pass
-C3   pfc_cluster  6564fcd  tree       -10.6     -10.6     --    --        --   8,742       First full pass
-C3   pfc_cluster  6564fcd  g. route   --        --        --    5,202     --   8,742       First full pass
-T4   pfc_tile     8085b6d  routed     -23.1     -89.0     +6.6  --        0    6,903       First full pass
-C4A  pfc_cluster  (trial)  placement  +2.2      0         --    3,116     --   8,088       Spine floorplan
-C4B  pfc_cluster  (trial)  placement  -33.7     -1,684.5  --    28        --   8,241       Spine floorplan
-C4C  pfc_cluster  (trial)  placement  -1.7      -1.7      --    416       --   8,192       Spine floorplan
-C4D  pfc_cluster  (trial)  placement  -142.3    -142.3    --    310       --   8,136       Spine floorplan
-===  ===========  =======  =========  ========  ========  ====  ========  ===  ==========  ===============
+===  ===========  =======  =========  ========  ========  =====  ========  ===  ==========  ===============
+Run  Level        Commit   Stage      WNS (ps)  TNS (ps)  Hold   Overflow  DRC  Area (um2)  Record
+===  ===========  =======  =========  ========  ========  =====  ========  ===  ==========  ===============
+T1   pfc_tile     06248ab  placement  +21.3     0         --     --        --   2,938       Trial placement
+T2   pfc_tile     dc67d36  placement  +17.5     0         --     --        --   4,086       Trial placement
+C1   pfc_cluster  dc67d36  placement  -28.3     -55.4     --     --        --   7,030       Trial placement
+C2   pfc_cluster  5d3a236  placement  -0.02     -0.02     --     --        --   7,133       Trial placement
+T3   pfc_tile     6564fcd  tree       -9.8      -44.5     --     --        --   4,691       First full pass
+T3   pfc_tile     6564fcd  g. route   -16.7     -43.0     +15    --        --   4,699       First full pass
+C3   pfc_cluster  6564fcd  tree       -10.6     -10.6     --     --        --   8,742       First full pass
+C3   pfc_cluster  6564fcd  g. route   --        --        --     5,202     --   8,742       First full pass
+T4   pfc_tile     8085b6d  routed     -23.1     -89.0     +6.6   --        0    6,903       First full pass
+C4A  pfc_cluster  (trial)  placement  +2.2      0         --     3,116     --   8,088       Spine floorplan
+C4B  pfc_cluster  (trial)  placement  -33.7     -1,684.5  --     28        --   8,241       Spine floorplan
+C4C  pfc_cluster  (trial)  placement  -1.7      -1.7      --     416       --   8,192       Spine floorplan
+C4D  pfc_cluster  (trial)  placement  -142.3    -142.3    --     310       --   8,136       Spine floorplan
+T5   pfc_tile     d252ced  routed     -12.4     -24.3     +10.6  --        0    4,700       Second full pass
+C5   pfc_cluster  d252ced  placement  +2.6      0         --     --        --   8,196       Second full pass
+C5   pfc_cluster  d252ced  tree       -179.6    -23,949   --     --        --   8,943       Second full pass
+===  ===========  =======  =========  ========  ========  =====  ========  ===  ==========  ===============
 
 Area is the standard-cell area without macros. T1 has two engines a tile and
 T2 three, the count the package now sets. C1 and C2 use the tile views of T2,
@@ -44,3 +47,6 @@ from a trial global route with a flat adjustment of 0.1. T4 is the tile
 rebuilt from its tree with the clock balance's net names fixed; its slack is
 from the flow's final report with extracted wires (hold at FF, setup at SS;
 FF setup +385.8 ps, SS hold +34.6 ps) and its area includes fill and decap.
+T5 is T4 after the routed ECO stage; its figures are from the whole sign-off
+run (hold at FF; area without fill). C5 is the cluster on T5's views, from
+synthesis with the clock gates held during the tree build.

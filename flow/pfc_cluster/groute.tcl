@@ -22,6 +22,19 @@ set_routing_layers -signal $signal_min-$signal_max -clock $clock_min-$signal_max
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# The tree's root nets carry the builder's non-default rule (double
+# spacing). Where overflow stayed, the router took that rule off one clock
+# net at a time, each followed by a whole new series of overflow rounds
+# (three series and over an hour on the spine floorplan), so the nets are
+# routed at the default rule from the start.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "groute: default rule on $ndr_nets nets that had the tree's rule"
 pin_access
 global_route -congestion_iterations $groute_iterations -allow_congestion -verbose \
     -congestion_report_file $build/reports/7_route_congestion.rpt

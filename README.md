@@ -41,10 +41,10 @@ figures rest on the SRAMs' typical-only abstracts and are estimates.
 | Eight-class traffic, cycles a packet | above a 100GbE port's rate (5.7) | 3.83 | bench `classes`, 16b78d3 | met |
 | Coverage | 90% lines and branches | 99.8% lines, 99.5% branches | `signoff --only coverage`, a173ed6 | met |
 | Mutants | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | `signoff --only mutants`, 16b78d3 bench | met |
-| Tile setup / hold, SS, routed | closed | -23.1 / +34.6 ps | T4, 8085b6d | setup open |
-| Tile setup / hold, FF, routed | closed | +385.8 / +6.6 ps | T4, 8085b6d | met (own extraction) |
-| Tile router DRC, antennas | none | 0, 0 | T4, 8085b6d | met |
-| Tile utilization | 58% at placement | 59.3% placed, 68.1% with tree and hold buffers | T2, T3 | met at placement |
+| Tile setup / hold, SS, routed | closed | -12.4 / +34.4 ps (2 endpoints, 24.3 ps in all) | T5, sign-off of d252ced | setup open |
+| Tile setup / hold, FF, routed | closed | +384.7 / +10.6 ps | T5, sign-off of d252ced | met |
+| Tile routing and DRC | none | router 0 violations, antennas 0; sign-off routing, drc and lvs pass | T5, sign-off of d252ced | met |
+| Tile utilization | 58% at placement | 59.3% placed; 68.2% routed with tree, hold and ECO cells | T2; T5 | met at placement |
 | Cluster setup, SS, with tree | closed | -10.6 ps | C3, 6564fcd | open |
 | Cluster routing | routed, M1 to M7 | 416 overflow in a trial global route of the placed floorplan (flat adjustment 0.1), from 4,041 in C3 | C4C, floorplan of ea8b621 | open: the flow's own route has not run |
 | Chains | six, lengths within 5% | 7,372 / 7,373 flops, 0.01% | C3 scan stage | met |
