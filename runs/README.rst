@@ -34,6 +34,7 @@ C4D  pfc_cluster  (trial)  placement  -142.3    -142.3    --     310       --   
 T5   pfc_tile     d252ced  routed     -12.4     -24.3     +10.6  --        0    4,700       Second full pass
 C5   pfc_cluster  d252ced  placement  +2.6      0         --     --        --   8,196       Second full pass
 C5   pfc_cluster  d252ced  tree       -179.6    -23,949   --     --        --   8,943       Second full pass
+C5   pfc_cluster  06b2ed4  g. route   --        --        --     111       --   8,943       Second full pass
 ===  ===========  =======  =========  ========  ========  =====  ========  ===  ==========  ===============
 
 Area is the standard-cell area without macros. T1 has two engines a tile and
@@ -49,4 +50,5 @@ from the flow's final report with extracted wires (hold at FF, setup at SS;
 FF setup +385.8 ps, SS hold +34.6 ps) and its area includes fill and decap.
 T5 is T4 after the routed ECO stage; its figures are from the whole sign-off
 run (hold at FF; area without fill). C5 is the cluster on T5's views, from
-synthesis with the clock gates held during the tree build.
+synthesis with the clock gates held during the tree build; its global-route
+row is the router's own total before the repair on routed wires.

@@ -77,3 +77,73 @@ on the tree of the spine floorplan had not ended its overflow rounds after
 windows at the east end of the bank row. The flow now gives the global
 router nearly all tracks (0.15 on M2, 0.1 above), allows the small overflow
 that is left, and bounds the detailed router at 40 rounds.
+
+5 Cluster (C5)
+==============
+
+C5 ran from synthesis on T5's views with the flow of commit 06b2ed4 (the
+stages up to the tree are those of f7c418c, which differs only later). The
+SRAM figures rest on their typical-only views and are estimates.
+
+==================================  ==========================================
+Cluster                             C5
+==================================  ==========================================
+placed: setup slack, SS             +2.6 ps (52,438 cells, 8,196 um2)
+tree: setup slack, SS               -179.6 ps, TNS -23,949 ps
+tree: hold buffers                  8,403 (bank and program memory write data)
+tree: cells, area                   61,569 cells, 8,943 um2
+clock check                         every register, latch and SRAM clock pin
+                                    clocked; no gate copied
+SLVT share (tree)                   5.61% of 61,569 logic cells
+global route (0.15 M2, 0.1 above)   111 overflow: M2 16, M3 5, M4 46, M5 6,
+                                    M6 30, M7 8; at most 2 tracks a cell;
+                                    30 rounds, 30 minutes
+==================================  ==========================================
+
+The worst setup paths at the tree run from the control block's request
+registers (``u_ctrl.req_word_q``, clocked by the control tree at about
+830 ps) to the dispatch queue (quarter 0, about 700 ps), through up to five
+hold buffers that hold repair placed on the driver's net ahead of its fanout,
+and through a chain of wire buffers across the spine: the control block sits
+at the west end beside the program memories, and the dispatch queue in the
+middle. The hold repair that put them there works on the scan hops and the
+SRAM inputs with ``scan_en`` free. Neither has been changed yet.
+
+Repair on routed wires (``repair_design`` over 63,177 nets with
+global-route parasitics) had run for over half an hour without a first
+report when this record was written; the detailed route, final database,
+GDS, the whole sign-off of the cluster, flat timing across the hierarchy,
+the column 3 legs on routed wires, the top's shift-mode IR drop and the scan
+and reset simulations of the final cluster netlist have not run.
+
+An early sign-off run on C5's tree passed lock, placement (taps),
+constrained (26 items) and sdc (30 items), and failed exceptions: the false
+paths from the scan head flip-flops in func and capture
+(``constraints/pfc_cluster_func.sdc`` line 105,
+``constraints/pfc_cluster_capture.sdc`` line 89) match no path, since those
+flip-flops run on phase 0, which these modes hold off, and no copied phase
+gate clocks them any more. They are left in until the next run of the
+cluster from its floorplan, since any SDC change reruns every stage.
+
+6 Tile Sign-off (T5)
+====================
+
+The whole ``signoff run`` of T5 (commit d252ced, recorded in
+``runs/signoff.csv``) is SIGNOFF OPEN with 24 checks passing, among them
+routing, drc, lvs, grid, ir (0.256% static drop), electrical, equiv,
+gatesim, power (5.35 mW) and coverage (100% of lines and branches). Open:
+setup at SS in func (-12.4 ps, 2 endpoints) and clock slew at TT (62.0 ps
+against 60 on 20 pins); both are rows in ``signoff/pending``. Hold is
++10.6 ps at FF in every mode. Die 121.392 x 60.48 um (7,341.8 um2), core
+6,928.4 um2, utilisation 68.2%, clock latency 406 ps and skew 52 ps.
+
+The mutant check at the tile caught 29 of 30 and 15 of 20 control mutants.
+The survivors are listed as misses, with no test written for them yet:
+survivor 4 (an opcode constant in ``pfc_engine.sv`` line 164, in the logic
+of ``fetched_written``), survivors 96 and 97 (``rst_n_q`` stuck at 1 in
+``pfc_tile.sv`` lines 79 and 196), survivor 98 (the scratch store's index
+compare in ``pfc_engine.sv`` line 488) and survivors 104 and 108 (the
+scratch registers' reset value in ``pfc_engine.sv`` line 487).
+
+The scan shift and capture simulation of T5's final netlist passed on all
+three chains of 1,467 flip-flops (``make shift-tile``).

@@ -18,14 +18,19 @@ levels, `pfc_tile` (hardened once, placed eight times) and `pfc_cluster`.
 
 ![Placed cluster](runs/pfc_cluster_place.png)
 
-The placed cluster (run C2): eight tiles in two rows around the spine, with
-the TSV field above the spine between columns 2 and 3.
+The placed cluster (run C5, commit 06b2ed4): eight tiles in two rows around
+the spine, logic only in the spine and in the control pins' channel between
+tiles 5 and 6, and the TSV field (cross-hatched) against the north row
+between columns 2 and 3.
 
 ## Status
 
-The design is not signed off. The tile is routed to GDS with no router
-violations; the cluster has its scan chains and clock trees but does not yet
-route (global-route overflow at two floorplan spots, `runs/first_full_pass.rst`).
+The design is not signed off. The tile (T5) is routed to GDS, and its whole
+`signoff run` is SIGNOFF OPEN with 24 checks passing; setup at SS (-12.4 ps
+on 2 endpoints) and clock slew at TT on 20 pins are open and listed in
+`signoff/pending`. The cluster (C5) is placed, has its clock trees and a
+global route with 111 of overflow (`runs/second_full_pass.rst`); its repair on
+routed wires, detailed route, GDS and whole sign-off have not run yet.
 The RTL is frozen from commit 52a55a9: later RTL changes need a reason from
 a report, a review or a failing test.
 
@@ -39,21 +44,21 @@ figures rest on the SRAMs' typical-only abstracts and are estimates.
 | Cycles a packet x engines, sustained 64-byte workload | at most 80 | 2.357 x 24 = 56.6 | bench `workload`, 16b78d3 | met |
 | Load latency, uncontended | at most 9 cycles | 7 (8 spanning) | bench `latency`, 16b78d3 | met |
 | Eight-class traffic, cycles a packet | above a 100GbE port's rate (5.7) | 3.83 | bench `classes`, 16b78d3 | met |
-| Coverage | 90% lines and branches | 99.8% lines, 99.5% branches | `signoff --only coverage`, a173ed6 | met |
-| Mutants | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | `signoff --only mutants`, 16b78d3 bench | met |
+| Coverage | 90% lines and branches | cluster 99.8% lines, 99.5% branches; tile 100%, 100% | cluster `signoff --only coverage`, a173ed6; tile whole sign-off, d252ced | met |
+| Mutants | 85% of 30, 70% of 20 | cluster 26 of 30, 19 of 20; tile 29 of 30, 15 of 20 (survivors listed in `runs/second_full_pass.rst`) | cluster `signoff --only mutants`, 16b78d3 bench; tile whole sign-off, d252ced | met; survivors open |
 | Tile setup / hold, SS, routed | closed | -12.4 / +34.4 ps (2 endpoints, 24.3 ps in all) | T5, sign-off of d252ced | setup open |
 | Tile setup / hold, FF, routed | closed | +384.7 / +10.6 ps | T5, sign-off of d252ced | met |
 | Tile routing and DRC | none | router 0 violations, antennas 0; sign-off routing, drc and lvs pass | T5, sign-off of d252ced | met |
 | Tile utilization | 58% at placement | 59.3% placed; 68.2% routed with tree, hold and ECO cells | T2; T5 | met at placement |
-| Cluster setup, SS, with tree | closed | -10.6 ps | C3, 6564fcd | open |
-| Cluster routing | routed, M1 to M7 | 416 overflow in a trial global route of the placed floorplan (flat adjustment 0.1), from 4,041 in C3 | C4C, floorplan of ea8b621 | open: the flow's own route has not run |
+| Cluster setup, SS, with tree | closed | -179.6 ps (TNS -23,949 ps), control block to dispatch across the spine | C5, 06b2ed4 | open |
+| Cluster routing | routed, M1 to M7 | global route of the tree: 111 overflow (M2 16, M4 46, M6 30), at most 2 tracks a cell | C5, 06b2ed4 | open: detailed route has not run |
 | Chains | six, lengths within 5% | 7,372 / 7,373 flops, 0.01% | C3 scan stage | met |
 | Quarter balance | within 10% of the mean | 2,266 / 2,259 / 2,084 / 2,410 (7.6%) | C3, 52a55a9 | met |
-| SLVT share | at most 32% | tile 0%, cluster 6.1% | T3, C3 | met |
-| Scan shift and capture, series join | every chain, every bit | pass on the placed netlists | `verify/`, edf962a | final netlists open |
+| SLVT share | at most 32% | tile 0.00% (routed), cluster 5.61% (with tree) | `slvt-share` on T5 and C5 | met |
+| Scan shift and capture, series join | every chain, every bit | tile final netlist: pass (3 chains of 1,467); cluster and series: pass on the placed netlists | `shift-tile` on T5; `verify/`, edf962a | cluster final netlist open |
 | Four-state reset | no control output unknown | pass on the synthesised netlist and RTL | `reset-x`, edf962a | final netlist open |
-| Static IR drop in shift, 1.25x | 0.6% tile, 2.4% top | tile 0.13%, top VSS 2.43% at placement | `shift-ir`, 8e9114a | top open |
-| Whole sign-off of each level | SIGNOFF PASS | tile (T4, 8085b6d flow): SIGNOFF OPEN, 21 checks pass; routing, drc, lvs (4 GDS shapes), slack (-23.1 ps SS), electrical (scan_out buffers) fail and are listed in signoff/pending; cluster not routed | `signoff run` on T4 | open |
+| Static IR drop in shift, 1.25x | 0.6% tile, 2.4% top | tile 0.134% (T5, routed); top VSS 2.43% on the first floorplan | `shift-ir` on T5; 8e9114a | top open: not rerun on the spine floorplan (its run on C5's tree stopped on the scan output buffers' supplies, which the final stage joins) |
+| Whole sign-off of each level | SIGNOFF PASS | tile: SIGNOFF OPEN, 24 checks pass, slack and clocks open (signoff/pending); cluster: not run (early run on C5's tree: lock, placement, constrained, sdc pass; exceptions fail, 2 scan-head false paths match no path) | `signoff run` on T5 (d252ced); `--early` on C5 | open |
 
 The open items that the sign-off command judges are listed in
 `signoff/pending` once a whole run has reported them.
