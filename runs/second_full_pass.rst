@@ -109,9 +109,15 @@ at the west end beside the program memories, and the dispatch queue in the
 middle. The hold repair that put them there works on the scan hops and the
 SRAM inputs with ``scan_en`` free. Neither has been changed yet.
 
-Repair on routed wires (``repair_design`` over 63,177 nets with
-global-route parasitics) had run for over half an hour without a first
-report when this record was written; the detailed route, final database,
+Repair on routed wires then ran: ``repair_design`` over 63,177 nets with
+global-route parasitics took about 55 minutes and fixed 608 slew and 63
+capacitance violations (134 resized, 1,351 buffers in 487 nets). Setup
+repair on the routed estimates started from -2,374 ps (4,085 endpoints),
+worst at the tiles' ``pgm_data`` inputs (tile 3, then tiles 6 and 7), where
+the tree stage's placement estimates had read -179.6 ps worst; the program
+memories stand at the west end and their data run up to 450 um to tile 7.
+This was not investigated further, and the stage was still in setup repair
+when this record was written; the detailed route, final database,
 GDS, the whole sign-off of the cluster, flat timing across the hierarchy,
 the column 3 legs on routed wires, the top's shift-mode IR drop and the scan
 and reset simulations of the final cluster netlist have not run.

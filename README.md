@@ -51,7 +51,7 @@ figures rest on the SRAMs' typical-only abstracts and are estimates.
 | Tile routing and DRC | none | router 0 violations, antennas 0; sign-off routing, drc and lvs pass | T5, sign-off of d252ced | met |
 | Tile utilization | 58% at placement | 59.3% placed; 68.2% routed with tree, hold and ECO cells | T2; T5 | met at placement |
 | Cluster setup, SS, with tree | closed | -179.6 ps (TNS -23,949 ps), control block to dispatch across the spine | C5, 06b2ed4 | open |
-| Cluster routing | routed, M1 to M7 | global route of the tree: 111 overflow (M2 16, M4 46, M6 30), at most 2 tracks a cell | C5, 06b2ed4 | open: detailed route has not run |
+| Cluster routing | routed, M1 to M7 | global route of the tree: 111 overflow (M2 16, M4 46, M6 30), at most 2 tracks a cell; setup on routed estimates -2,374 ps at the tiles' pgm_data inputs before repair | C5, 06b2ed4 | open: repair on routed wires unfinished, detailed route has not run |
 | Chains | six, lengths within 5% | 7,372 / 7,373 flops, 0.01% | C3 scan stage | met |
 | Quarter balance | within 10% of the mean | 2,266 / 2,259 / 2,084 / 2,410 (7.6%) | C3, 52a55a9 | met |
 | SLVT share | at most 32% | tile 0.00% (routed), cluster 5.61% (with tree) | `slvt-share` on T5 and C5 | met |
