@@ -143,7 +143,10 @@ The dispatcher implements section 3.3 of the Topsail-PFC Interface
 Specification. An engine is busy from its dispatch until its
 ``engine_free_*`` pulse. A ``commit_valid`` clears ``tile_valid`` of every
 tile that holds ``commit_prog`` in the same cycle, and a copy of that program
-in progress ends with its tiles invalid.
+in progress ends with its tiles invalid. The commit does not enter the
+dispatch choice of its own cycle. A program is written only while no class
+maps to it and its use count is zero, so no entry of the dispatch window can
+match the tile that the commit clears.
 
 1.6 pfc_prog_loader and pfc_prog_ram
 ------------------------------------

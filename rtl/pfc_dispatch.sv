@@ -160,13 +160,19 @@ module pfc_dispatch
   logic                        copy_seen;
   logic                        busy_copy_seen;
 
-  // Engines and commits
+  // Engines and commits. A program is written only while no class maps to
+  // it and its use count is zero, so in a commit cycle no window entry asks
+  // for the committed program and no dispatch can choose a tile whose copy
+  // the commit invalidates. The commit therefore only clears the copy's
+  // valid bit (registered below) and stays off the dispatch choice, whose
+  // path from the control block's request register set the cluster's worst
+  // setup slack. The bench checks the premise at every commit.
   always_comb begin
     for (int t = 0; t < NUM_TILES; t++) begin
       some_free[t]  = ~&engine_busy_q[t];
       idle[t]       = ~|engine_busy_q[t] & ~tile_loading_q[t];
       commit_hit[t] = commit_valid & (commit_prog == tile_prog_q[t]);
-      open_tile[t]  = tile_valid_q[t] & some_free[t] & ~commit_hit[t];
+      open_tile[t]  = tile_valid_q[t] & some_free[t];
     end
   end
 
