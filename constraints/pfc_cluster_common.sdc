@@ -11,6 +11,13 @@
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# The kit's cells limit every pin to 320 ps, but the tile's timing model
+# carries no limit, so a net into a tile's pins was left unbuffered (a
+# pgm_data bit reached tile 7 at 1.95 ns of slew after the tree of the fifth
+# cluster run, and its setup then read 2.2 ns short on routed wires). The
+# same limit holds on every net of the design.
+set_max_transition 320 [current_design]
+
 # -----------------------------------------------------------------------------
 # Derates
 # -----------------------------------------------------------------------------

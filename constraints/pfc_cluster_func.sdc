@@ -96,11 +96,3 @@ set_input_delay  {*}$core_outside -max 588 [get_ports scan_in*]
 set_input_delay  {*}$core_outside -min 0   [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 588 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0   [get_ports scan_out*]
-
-# The head flip-flops of the chains run on shift_ph0, which scan_en = 0
-# holds off in this mode, so their paths into the tiles' scan inputs carry
-# data in shift alone. The flops exist once scan is inserted.
-set scan_heads [get_cells -quiet scan_head_*]
-if {[llength $scan_heads]} {
-    set_false_path -from $scan_heads
-}
