@@ -560,6 +560,11 @@ north   none                                  0
 The south pins are the densest, 129 in about 12 um, and are spread over more
 than one layer.
 
+Each switching port has a buffer of its own placed at its pin, and the
+constant response bits have their tie cell there, so that the wire across the
+die is driven and repaired on the core side. Every net, into the tiles and
+the memories too, is held to the cells' slew limit of 320 ps.
+
 8 Power
 =======
 

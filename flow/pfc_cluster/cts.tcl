@@ -173,8 +173,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Each memory joins the register tree of its quarter at the leaf buffer
-# nearest its clock pin
+# Each memory joins the register tree of its quarter through a buffer of its
+# own beside its clock pins, driven from the input of the leaf buffer nearest
+# them. On the leaf net itself a bank's pins lay up to 63 um from the leaf
+# buffer and took 165 ps and 374 ps of slew, which hold repair then matched
+# with 8,400 buffers on the memories' inputs.
 proc quarter_leaves {root} {
     set leaves {}
     set queue [list $root]
@@ -198,28 +201,44 @@ proc quarter_leaves {root} {
     return $leaves
 }
 
+set memory_buffer_master [[ord::get_db] findMaster $memory_clock_buffer]
+if {$memory_buffer_master eq "NULL"} { error "cts: no master $memory_clock_buffer" }
+set memory_nets [dict create]
 foreach entry $memory_pins {
     lassign $entry iterm root
     set inst [$iterm getInst]
+    set name [$inst getName]
     lassign [centre [$iterm getBBox]] px py
-    set best ""
-    set best_distance 0
-    foreach leaf [quarter_leaves $root] {
-        set driver [$leaf getFirstOutput]
-        if {$driver eq "NULL"} continue
-        lassign [centre [[$driver getInst] getBBox]] dx dy
-        set distance [expr {abs($dx - $px) + abs($dy - $py)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
+    if {![dict exists $memory_nets $name]} {
+        set best ""
+        set best_distance 0
+        foreach leaf [quarter_leaves $root] {
+            set driver [$leaf getFirstOutput]
+            if {$driver eq "NULL"} continue
+            lassign [centre [[$driver getInst] getBBox]] dx dy
+            set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
         }
+        if {$best eq ""} { error "cts: no register leaf on [$root getName] for $name" }
+        set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+        set tag    [regsub -all {[^A-Za-z0-9_]} $name _]
+        set buffer [odb::dbInst_create $block $memory_buffer_master clock_memory_$tag]
+        set net    [odb::dbNet_create $block clock_memory_${tag}_clock]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $px $py
+        $buffer setPlacementStatus PLACED
+        dict set memory_nets $name $net
+        puts $clock_structure [format "memory %s on %s through %s, leaf buffer %.1f um away" $name \
+            [$parent getName] [$buffer getName] [expr {$best_distance / double($dbu)}]]
     }
-    if {$best eq ""} { error "cts: no register leaf on [$root getName] for [$inst getName]" }
-    $iterm connect $best
-    puts $clock_structure [format "memory %s/%s on leaf %s, %.1f um away" [$inst getName] \
-        [[$iterm getMTerm] getName] [$best getName] \
-        [expr {$best_distance / double($dbu)}]]
+    $iterm connect [dict get $memory_nets $name]
 }
+global_connect
 estimate_parasitics -placement
 
 # =============================================================================
@@ -342,7 +361,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 source [file join [file dirname [info script]] scan_hold.tcl]
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -skip_gate_cloning \
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -skip_gate_cloning -skip_buffer_removal \
     -max_iterations $repair_iterations -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -17,6 +17,37 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_min-$signal_max -clock $clock_min-$signal_max
 
 # =============================================================================
+# Constant outputs
+# =============================================================================
+# One tie cell drove both constant response bits, whose 10 fF loads gave
+# 349 ps of slew, so each output port gets a tie at its pin.
+set block      [ord::get_db_block]
+set port_ties  0
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach port [lrange [[$iterm getNet] getBTerms] 1 end] {
+            set name [regsub -all {[^A-Za-z0-9_]} [$port getName] _]
+            set tie  [odb::dbInst_create $block [$inst getMaster] tie_port_$name]
+            set net  [odb::dbNet_create $block tie_port_${name}_net]
+            $port disconnect
+            $port connect $net
+            [$tie findITerm [[$iterm getMTerm] getName]] connect $net
+            lassign [$port getFirstPinLocation] found x y
+            $tie setLocation $x $y
+            $tie setPlacementStatus PLACED
+            incr port_ties
+        }
+    }
+}
+if {$port_ties} {
+    global_connect
+    detailed_placement
+}
+puts "groute: $port_ties output ports on ties of their own"
+
+# =============================================================================
 # Global route
 # =============================================================================
 foreach {layer adjustment} $layer_adjustment {
@@ -49,10 +80,14 @@ detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 # Routed wires move little from the estimates, so fewer moves are allowed
-# than after the tree
+# than after the tree. Setup is repaired in func alone: with scan_en free the
+# scan outputs read about 1.9 ns short against their func budget after the
+# tree, and setup repair spent its moves there.
 set route_repair_iterations 100
-repair_timing -setup -setup_margin 0 -repair_tns $repair_tns_percent -skip_gate_cloning \
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 0 -repair_tns $repair_tns_percent -skip_gate_cloning -skip_buffer_removal \
     -max_iterations $route_repair_iterations -verbose
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 global_route -start_incremental
 detailed_placement

@@ -26,11 +26,43 @@ foreach tie [list TIELOx1_ASAP7_75t_$primary_vt/L TIEHIx1_ASAP7_75t_$primary_vt/
     repair_tie_fanout -separation 0 [get_full_name [lindex [get_lib_pins */$tie] 0]]
 }
 
+# Macro pins
+# repair_tie_fanout leaves the memories' constant pins on one tie cell (512
+# write mask pins of the banks on one TIEHI, 5.1 ns of slew), so each macro
+# pin gets a tie of its own, which the placer puts beside the pin.
+set block    [ord::get_db_block]
+set tie_pins 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match TIE* [$master getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach load [$net getITerms] {
+            if {![[[$load getInst] getMaster] isBlock]} continue
+            set name [regsub -all {[^A-Za-z0-9_]} "[[$load getInst] getName]_[[$load getMTerm] getName]" _]
+            set tie      [odb::dbInst_create $block $master tie_$name]
+            set tie_net  [odb::dbNet_create $block tie_${name}_net]
+            $load disconnect
+            $load connect $tie_net
+            [$tie findITerm [[$iterm getMTerm] getName]] connect $tie_net
+            incr tie_pins
+        }
+    }
+}
+puts "place: $tie_pins macro pins on ties of their own"
+
+# Port buffers
+# Every port that switches has a buffer at the pin. Without them the
+# AXI4-Lite outputs were driven from the control block across the die (slew
+# up to 1.2 ns).
+buffer_ports
+
 # Request FIFOs beside the banks. Each bank's arbiter reads every FIFO head
 # and pops it in the same cycle (cycle 2), so the FIFOs stay with the banks
 # and the long wire falls in cycle 1, from the tile's request register. The
 # placer moved column 3's FIFOs beside column 3 without this region.
-set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
 set bank_x  {}
 set bank_y  {}
@@ -72,6 +104,32 @@ global_placement -timing_driven \
 odb::dbGroup_destroy $fifo_group
 odb::dbRegion_destroy $fifo_region
 
+# Port buffers at their pins
+# The placer left the output buffers beside their registers, and repair does
+# not size a wire into a port (1.1 ns of slew at the AXI4-Lite outputs, with
+# the control block 220 um from its pins). Each port's buffer therefore goes
+# to its pin, and repair buffers the wire on the core side. A tie cell that
+# drives constant outputs goes to the first of its pins. The scan output
+# buffers are kept cells until here, and are released for repair, which
+# cannot buffer a net into a kept cell. No later stage removes buffers: setup
+# repair runs with buffer removal off, so that every port keeps its buffer.
+set port_buffers 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set inst [[lindex $iterms 0] getInst]
+    if {![regexp {^(BUF|TIE)} [[$inst getMaster] getName]]} continue
+    lassign [$port getFirstPinLocation] found x y
+    if {!$found} { error "place: port [$port getName] has no pin" }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 0
+    incr port_buffers
+}
+puts "place: $port_buffers port buffers and ties at their pins"
+
 # =============================================================================
 # Repair
 # =============================================================================
@@ -90,7 +148,7 @@ report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -digit
               > $build/reports/5_place_before_repair.rpt
 # Gate cloning is left out, since it cloned a phase gate of the test clock,
 # whose generated clock then missed the copy
-repair_timing -setup -repair_tns 100 -skip_gate_cloning
+repair_timing -setup -repair_tns 100 -skip_gate_cloning -skip_buffer_removal
 repair_design
 detailed_placement
 optimize_mirroring

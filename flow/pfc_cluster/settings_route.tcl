@@ -19,6 +19,7 @@ set clock_buffers      [list BUFx4_ASAP7_75t_$primary_vt BUFx6f_ASAP7_75t_$prima
 set clock_cluster_size 20
 set clock_cluster_um   40
 set balance_buffer     BUFx4_ASAP7_75t_$primary_vt
+set memory_clock_buffer BUFx8_ASAP7_75t_$primary_vt
 set balance_step       30          ;# ps, over one buffer at SS, so rounds undershoot
 set balance_rounds     4
 set setup_margin       10          ;# ps
