@@ -14,34 +14,12 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_min-$signal_max -clock $clock_min-$signal_max
 read_guides $build/7_route.guide
-set out $build
 
 # =============================================================================
-# Detailed route
+# Detailed route, antennas, fill
 # =============================================================================
-detailed_route -output_drc $out/reports/7_route_drc.rpt -droute_end_iter $droute_iterations \
-    -or_seed 1 -verbose 1
-set iteration 1
-while {[check_antennas] && $iteration < $antenna_iterations} {
-    repair_antennas
-    detailed_route -output_drc $out/reports/7_route_drc.rpt -droute_end_iter $droute_iterations \
-        -or_seed 1 -verbose 1
-    incr iteration
-}
-check_antennas -report_file $out/reports/7_route_antennas.rpt
-
-# The routed database is kept before fill
-write_db $out/7_droute.odb
-
-# Fill of every threshold flavour, since each row takes the implant of its
-# neighbours
-set fillers {}
-foreach cell $fill_cells {
-    set base [regsub {_(R|L|SL)$} $cell {}]
-    foreach flavour {R L SL} { lappend fillers ${base}_$flavour }
-}
-filler_placement [lsort -unique $fillers]
-check_placement
-global_connect
-
-write_db $out/7_route.odb
+set droute_db      7_droute.odb
+set route_db       7_route.odb
+set drc_report     $build/reports/7_route_drc.rpt
+set antenna_report $build/reports/7_route_antennas.rpt
+source [file join [file dirname [info script]] route_finish.tcl]

@@ -30,7 +30,7 @@ CLUSTER_ENV         = CLUSTER_BUILD=$(CLUSTER_BUILD) CLUSTER_VIEWS=$(CLUSTER_VIE
                       FLOW_HOME=$(FLOW_HOME)
 CLUSTER_OPENROAD    = env $(CLUSTER_ENV) openroad -exit -no_init -threads $(CLUSTER_THREADS)
 
-.PHONY: cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-place cluster-cts cluster-groute cluster-route cluster-final cluster-chains cluster-gds cluster-views cluster-check
+.PHONY: cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-place cluster-cts cluster-groute cluster-route cluster-eco cluster-final cluster-chains cluster-gds cluster-views cluster-check
 
 # The tile is routed first, unless its views are given: a top balanced to
 # the views of the tile's tree alone would be off by the routed tile's change
@@ -107,14 +107,24 @@ cluster-groute: cluster-cts
 cluster-route: cluster-groute
 	flow/run_stage.sh $(CLUSTER_STAMP)/route --out $(CLUSTER_BUILD)/7_route.odb \
 	    $(CLUSTER_BUILD)/7_groute.odb $(CLUSTER_BUILD)/7_route.guide $(CLUSTER_ROUTE_SETUP) \
-	    $(CLUSTER_VIEWS)/pfc_tile_FF.lib $(CLUSTER_FLOW)/droute.tcl -- \
+	    $(CLUSTER_VIEWS)/pfc_tile_FF.lib $(CLUSTER_FLOW)/droute.tcl $(CLUSTER_FLOW)/route_finish.tcl -- \
 	    bash -c 'set -o pipefail && mkdir -p $(CLUSTER_LOG) && \
 	    $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/droute.tcl 2>&1 | tee $(CLUSTER_LOG)/7_route.log'
 
-cluster-final: cluster-route
+# Last setup and hold repair on the routed database, with incremental routing
+cluster-eco: cluster-route
+	flow/run_stage.sh $(CLUSTER_STAMP)/eco --out $(CLUSTER_BUILD)/7_eco.odb \
+	    $(CLUSTER_BUILD)/7_route.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_VIEWS)/pfc_tile_FF.lib \
+	    $(CLUSTER_FLOW)/scan_hold.tcl $(CLUSTER_FLOW)/settings_eco.tcl $(CLUSTER_FLOW)/eco_extract.tcl \
+	    $(CLUSTER_FLOW)/eco.tcl $(CLUSTER_FLOW)/route_finish.tcl -- \
+	    bash -c 'set -o pipefail && mkdir -p $(CLUSTER_LOG) && \
+	    $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/eco_extract.tcl 2>&1 | tee $(CLUSTER_LOG)/7_eco.log && \
+	    $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/eco.tcl 2>&1 | tee -a $(CLUSTER_LOG)/7_eco.log'
+
+cluster-final: cluster-eco
 	flow/run_stage.sh $(CLUSTER_STAMP)/final --out $(CLUSTER_BUILD)/8_final.odb \
 	    --out $(CLUSTER_BUILD)/final.spef --out $(CLUSTER_BUILD)/final.v \
-	    $(CLUSTER_BUILD)/7_route.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_VIEWS)/pfc_tile_FF.lib \
+	    $(CLUSTER_BUILD)/7_eco.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_VIEWS)/pfc_tile_FF.lib \
 	    $(CLUSTER_FLOW)/final.tcl flow/common/final_files.tcl $(CLUSTER_FLOW)/report.tcl -- \
 	    bash -c 'set -o pipefail && mkdir -p $(CLUSTER_LOG) && \
 	    $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/final.tcl 2>&1 | tee $(CLUSTER_LOG)/8_final.log'

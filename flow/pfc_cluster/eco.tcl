@@ -1,0 +1,104 @@
+# =============================================================================
+# eco.tcl
+# Cluster ECO on the routed database
+# =============================================================================
+# Read with the parasitics that eco_extract.tcl wrote from the same routed
+# database. Only nets whose pins were added, resized or moved lose their
+# wires; the router keeps the rest.
+
+source [file join [file dirname [info script]] settings_route.tcl]
+source [file join [file dirname [info script]] settings_eco.tcl]
+
+read_db $build/7_route.odb
+read_platform_corners $repair_corners [list $lib_dir/fakeregfile_128x64.lib \
+                                            $lib_dir/fakeram_256x64.lib \
+                                            $views/pfc_tile_@CORNER@.lib]
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set_routing_layers -signal $signal_min-$signal_max -clock $clock_min-$signal_max
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+read_spef $build/7_route.spef
+
+set block [ord::get_db_block]
+file mkdir $build/reports
+set out [open $build/reports/7_eco.txt w]
+puts $out [format "%-22s %10.1f ps" setup_SS_before [worst_slack -corner SS -max]]
+puts $out [format "%-22s %10.1f ps" hold_FF_before  [worst_slack -corner FF -min]]
+
+# A clean routed database passes unchanged
+unset_case_analysis [get_ports {scan_en test_mode}]
+source [file join [file dirname [info script]] scan_hold.tcl]
+set hold_before [worst_slack -corner FF -min]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set slew_misses [sta::max_slew_violation_count]
+puts $out [format "%-22s %10.1f ps" hold_FF_scan_free $hold_before]
+puts $out [format "%-22s %10d" slew_misses $slew_misses]
+if {[worst_slack -corner SS -max] >= 0 && $hold_before >= 0 && $slew_misses == 0} {
+    puts $out "no repair needed"
+    close $out
+    write_db $build/7_eco.odb
+    exit
+}
+
+proc instance_state {block} {
+    set state [dict create]
+    foreach inst [$block getInsts] {
+        dict set state [$inst getName] [list [$inst getOrigin] [$inst getOrient] [[$inst getMaster] getName]]
+    }
+    return $state
+}
+
+remove_fillers
+set before [instance_state $block]
+global_route -start_incremental
+
+# =============================================================================
+# Repair
+# =============================================================================
+# Setup in func alone, hold with the mode pins free so that scan hops are
+# repaired too, as in the global-route stage
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -skip_buffer_removal \
+    -max_iterations $eco_iterations -verbose
+unset_case_analysis [get_ports {scan_en test_mode}]
+source [file join [file dirname [info script]] scan_hold.tcl]
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -verbose
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+check_placement
+global_connect
+
+# Nets of every added, resized or moved instance lose their wires
+set after [instance_state $block]
+set touched [dict create]
+set touched_instances 0
+dict for {name state} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    incr touched_instances
+    foreach term [[$block findInst $name] getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts $out [format "%-22s %10d" touched_instances $touched_instances]
+puts $out [format "%-22s %10d" rerouted_nets [dict size $touched]]
+puts $out [format "%-22s %10.1f ps" setup_SS_placed [worst_slack -corner SS -max]]
+puts $out [format "%-22s %10.1f ps" hold_FF_placed  [worst_slack -corner FF -min]]
+close $out
+global_route -end_incremental -allow_congestion
+
+# =============================================================================
+# Detailed route, antennas, fill
+# =============================================================================
+set droute_db      7_eco_droute.odb
+set route_db       7_eco.odb
+set drc_report     $build/reports/7_eco_drc.rpt
+set antenna_report $build/reports/7_eco_antennas.rpt
+source [file join [file dirname [info script]] route_finish.tcl]

@@ -1,0 +1,33 @@
+# =============================================================================
+# route_finish.tcl
+# Detailed route, antenna repair and fill
+# =============================================================================
+# Sourced by the routing and ECO stages, which name the databases and
+# reports.
+
+detailed_route -output_drc $drc_report -droute_end_iter $droute_iterations \
+    -or_seed 1 -verbose 1
+set iteration 1
+while {[check_antennas] && $iteration < $antenna_iterations} {
+    repair_antennas
+    detailed_route -output_drc $drc_report -droute_end_iter $droute_iterations \
+        -or_seed 1 -verbose 1
+    incr iteration
+}
+check_antennas -report_file $antenna_report
+
+# The routed database is kept before fill
+write_db $build/$droute_db
+
+# Fill of every threshold flavour, since each row takes the implant of its
+# neighbours
+set fillers {}
+foreach cell $fill_cells {
+    set base [regsub {_(R|L|SL)$} $cell {}]
+    foreach flavour {R L SL} { lappend fillers ${base}_$flavour }
+}
+filler_placement [lsort -unique $fillers]
+check_placement
+global_connect
+
+write_db $build/$route_db
