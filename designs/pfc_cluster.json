@@ -60,7 +60,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=isa,compare +seed=1",
+      "+test=isa,compare,scratch +seed=1",
       "+test=contention +seed=2",
       "+test=classes +seed=3",
       "+test=rewrite +seed=4",

@@ -50,7 +50,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=isa +seed=1",
+      "+test=isa,scratch +seed=1",
       "+test=contention +seed=2",
       "+test=classes +seed=3",
       "+test=rewrite +seed=4",

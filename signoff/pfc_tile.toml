@@ -20,6 +20,13 @@ model = ["macros/fakeregfile_128x64.sv"]
 name  = "fakeram_256x64"
 model = ["macros/fakeram_256x64.sv"]
 
+# The tile's own bench reaches dispatch, reset and program-store timings
+# that the cluster never produces
+[[extra_bench]]
+top      = "pfc_tile_tb"
+files    = ["model/pfc_model_pkg.sv", "tb/pfc_tb_pkg.sv", "tb/pfc_tile_tb.sv"]
+plusargs = ["+test=first_word", "+test=reset", "+test=back_to_back"]
+
 # Modes
 [[mode]]
 name = "func"

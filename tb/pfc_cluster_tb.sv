@@ -1640,36 +1640,70 @@ module pfc_cluster_tb;
   // Run: compare
   // ===========================================================================
 
-  // Every engine runs each filter, which the busy bits of TILE_STATE show
-  task automatic test_compare();
+  // TILE_STATE is read until every engine of every tile has been seen busy
+  // with the program in a valid copy, or until the burst has ended
+  task automatic watch_every_engine(input int program_id, output bit complete);
     logic [31:0] states [8];
     logic [31:0] seen [8];
     logic [31:0] all_busy;
-    bit          complete;
-    int          group;
-    bit          above;
+
+    all_busy = (32'h1 << engines_per_tile) - 1;
+    for (int t = 0; t < 8; t++) seen[t] = '0;
+    complete = 1'b0;
+    while (!complete && !(source_idle() && model.expected.size() == 0)) begin
+      read_tile_states(states);
+      complete = 1'b1;
+      for (int t = 0; t < 8; t++) begin
+        if (states[t][4:0] == 5'(program_id) && states[t][8]) seen[t] |= engines_busy(states[t]);
+        if (seen[t] != all_busy) complete = 1'b0;
+      end
+    end
+  endtask
+
+  // Every engine runs each filter, which the busy bits of TILE_STATE show
+  task automatic test_compare();
+    bit complete;
+    int group;
+    bit above;
 
     for (int c = 0; c < CLASSES; c++) begin
       write_program(16 + c, single_bit_program(c % 4, c < 4), SINGLE_BIT_WORDS);
     end
     map_classes(16);
-    all_busy = (32'h1 << engines_per_tile) - 1;
 
     for (int c = 0; c < CLASSES; c++) begin
       group = c % 4;
       above = (c < 4);
       for (int i = 0; i < 160; i++) send(single_bit_packet(next_number(), c, group, above));
-      for (int t = 0; t < 8; t++) seen[t] = '0;
-      complete = 1'b0;
-      while (!complete && !(source_idle() && model.expected.size() == 0)) begin
-        read_tile_states(states);
-        complete = 1'b1;
-        for (int t = 0; t < 8; t++) begin
-          if (states[t][4:0] == 5'(16 + c) && states[t][8]) seen[t] |= engines_busy(states[t]);
-          if (seen[t] != all_busy) complete = 1'b0;
-        end
-      end
+      watch_every_engine(16 + c, complete);
       if (!complete) fail($sformatf("filter of class %0d not seen on every engine", c));
+      wait_verdicts();
+      wait_cycles(70);
+    end
+  endtask
+
+  // ===========================================================================
+  // Run: scratch
+  // ===========================================================================
+
+  localparam int SCRATCH_BASE_PROGRAM = 28;
+
+  // Four filters cover the sixteen scratch words, each on every engine. An
+  // engine runs its filter many times in a burst, so the zero check also
+  // sees the stores of the engine's previous packet.
+  task automatic test_scratch();
+    bit complete;
+
+    wait_verdicts();
+    for (int f = 0; f < 4; f++) begin
+      write_program(SCRATCH_BASE_PROGRAM + f, scratch_program(f), SCRATCH_PROGRAM_WORDS);
+      set_class(f, SCRATCH_BASE_PROGRAM + f);
+    end
+
+    for (int f = 0; f < 4; f++) begin
+      for (int i = 0; i < 160; i++) send(random_packet(next_number(), f, 32));
+      watch_every_engine(SCRATCH_BASE_PROGRAM + f, complete);
+      if (!complete) fail($sformatf("scratch filter of class %0d not seen on every engine", f));
       wait_verdicts();
       wait_cycles(70);
     end
@@ -2231,6 +2265,7 @@ module pfc_cluster_tb;
         "registers":       test_registers();
         "shift":           test_shift();
         "compare":         test_compare();
+        "scratch":         test_scratch();
         "copies":          test_copies();
         "copies_pair":     test_copies_pair();
         default:           fail($sformatf("unknown test %s", names[n]));

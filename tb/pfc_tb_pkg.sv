@@ -631,6 +631,53 @@ package pfc_tb_pkg;
 
   localparam int TIE_WORDS = 12;
 
+  // Scratch words first, first + 4, first + 8 and first + 12 must read zero
+  // at the start of the packet. Their OR is added to the odd word at byte 6,
+  // the sum is stored into the four words shifted left by 0 to 3, half of
+  // them through X, and the words are read back and added. A word that is
+  // not zero, or a store that is lost or lands in another word, changes the
+  // verdict, because the sum is odd.
+  function automatic program_t scratch_program(int first);
+    program_t code;
+    int       position;
+    program_fill(code, ret_k(32'hdead_000b));
+    code[0] = bpf_stmt(OP_LD_MEM, first);
+    position = 1;
+    for (int i = 1; i < 4; i++) begin
+      code[position++] = bpf_stmt(OP_LDX_MEM, first + 4 * i);
+      code[position++] = bpf_stmt(OP_OR_X, 0);
+    end
+    code[position++] = bpf_stmt(OP_TAX, 0);
+    code[position++] = ld_w(6);
+    code[position++] = bpf_stmt(OP_OR_K, 1);
+    code[position++] = bpf_stmt(OP_ADD_X, 0);
+
+    // Stores
+    for (int i = 0; i < 4; i++) begin
+      if (i > 0) code[position++] = bpf_stmt(OP_LSH_K, 1);
+      if (i % 2 == 0) begin
+        code[position++] = bpf_stmt(OP_ST, first + 4 * i);
+      end else begin
+        code[position++] = bpf_stmt(OP_TAX, 0);
+        code[position++] = bpf_stmt(OP_STX, first + 4 * i);
+      end
+    end
+
+    // Read back
+    code[position++] = bpf_stmt(OP_LD_MEM, first);
+    for (int i = 1; i < 4; i++) begin
+      code[position++] = bpf_stmt(OP_LDX_MEM, first + 4 * i);
+      code[position++] = bpf_stmt(OP_ADD_X, 0);
+    end
+    code[position++] = bpf_stmt(OP_TAX, 0);
+    code[position++] = ld_w(13);
+    code[position++] = bpf_stmt(OP_XOR_X, 0);
+    code[position] = ret_a();
+    return code;
+  endfunction
+
+  localparam int SCRATCH_PROGRAM_WORDS = 31;
+
   // ===========================================================================
   // Random filters
   // ===========================================================================
