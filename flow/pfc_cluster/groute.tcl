@@ -66,37 +66,23 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 puts "groute: default rule on $ndr_nets nets that had the tree's rule"
+# The router's overflow rounds took 60 minutes on C6 (528 left after 30) and
+# grow slower as they go, so this stage stops at half of them and leaves the
+# rest to the detailed router
+set groute_rounds [expr {$groute_iterations / 2}]
 pin_access
-global_route -congestion_iterations $groute_iterations -allow_congestion -verbose \
+global_route -congestion_iterations $groute_rounds -allow_congestion -verbose \
     -congestion_report_file $build/reports/7_route_congestion.rpt
 estimate_parasitics -global_routing
 
-# Repair on routed wires
-unset_case_analysis [get_ports {scan_en test_mode}]
-source [file join [file dirname [info script]] scan_hold.tcl]
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-# Routed wires move little from the estimates, so fewer moves are allowed
-# than after the tree. Setup is repaired in func alone: with scan_en free the
-# scan outputs read about 1.9 ns short against their func budget after the
-# tree, and setup repair spent its moves there.
-set route_repair_iterations 100
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0 -repair_tns $repair_tns_percent -skip_gate_cloning -skip_buffer_removal \
-    -max_iterations $route_repair_iterations -verbose
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-
-repair_antennas -iterations $antenna_iterations
+# Repair waits for the routed database
+# Each repair move here re-routes its nets through the congested global
+# route: repair_design alone took 55 minutes on C5 and had not ended after
+# 15 on C6. Slew, setup and hold are repaired by the ECO stage instead, on
+# the extracted routed database. Antennas are repaired with the detailed
+# route: after repair_antennas here the router's routes were gone and
+# parasitics could not be estimated (EST-0005).
 check_placement
-estimate_parasitics -global_routing
 write_guides $build/7_route.guide
 write_db $build/7_groute.odb
 set stage 7_groute
