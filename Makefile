@@ -55,6 +55,16 @@ pictures: tile-place cluster-place
 	    -rd lefs=$(PICTURE_LEFS),$(BUILD)/pfc_tile/views/pfc_tile.lef,$(KIT_LEF)/fakeregfile_128x64.lef,$(KIT_LEF)/fakeram_256x64.lef \
 	    -rd png=runs/pfc_cluster_place.png -rd width=1200
 
+# Global-route overflow map of the cluster, committed under runs/
+.PHONY: congestion-picture
+congestion-picture: cluster-groute
+	mkdir -p $(BUILD)/pictures runs
+	env LAYOUT_DB=$(BUILD)/pfc_cluster/7_groute.odb LAYOUT_DEF=$(BUILD)/pictures/pfc_cluster_groute.def \
+	    openroad -exit -no_init flow/common/write_def.tcl > $(BUILD)/pictures/pfc_cluster_groute.log
+	python3 flow/common/congestion_png.py $(BUILD)/pictures/pfc_cluster_groute.def \
+	    $(BUILD)/pfc_tile/views/pfc_tile.lef,$(KIT_LEF)/fakeregfile_128x64.lef,$(KIT_LEF)/fakeram_256x64.lef \
+	    $(BUILD)/pfc_cluster/reports/7_route_congestion.rpt runs/pfc_cluster_congestion.png 2
+
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------

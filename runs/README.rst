@@ -35,6 +35,9 @@ T5   pfc_tile     d252ced  routed     -12.4     -24.3     +10.6  --        0    
 C5   pfc_cluster  d252ced  placement  +2.6      0         --     --        --   8,196       Second full pass
 C5   pfc_cluster  d252ced  tree       -179.6    -23,949   --     --        --   8,943       Second full pass
 C5   pfc_cluster  06b2ed4  g. route   --        --        --     111       --   8,943       Second full pass
+C6   pfc_cluster  632359e  placement  +6.2      0         --     --        --   8,406       Cluster pass C6
+C6   pfc_cluster  632359e  tree       -89.2     -783.8    --     --        --   8,862       Cluster pass C6
+C6   pfc_cluster  41f7a34  g. route   -1,476.7  -734,444  --     1,982     --   8,862       Cluster pass C6
 ===  ===========  =======  =========  ========  ========  =====  ========  ===  ==========  ===============
 
 Area is the standard-cell area without macros. T1 has two engines a tile and
@@ -52,3 +55,8 @@ T5 is T4 after the routed ECO stage; its figures are from the whole sign-off
 run (hold at FF; area without fill). C5 is the cluster on T5's views, from
 synthesis with the clock gates held during the tree build; its global-route
 row is the router's own total before the repair on routed wires.
+C6 is the cluster on T5's views with the slew limit, port buffers, ties and
+memory clock buffers of commit 632359e; its global-route row is the stage of
+commit 41f7a34 (15 overflow rounds, no repair), timed on the router's
+estimates. The stage of 632359e left 528 of overflow after 30 rounds and was
+stopped in its repair.

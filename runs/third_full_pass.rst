@@ -1,0 +1,174 @@
+..
+   =============================================================================
+   third_full_pass.rst
+   Cluster slew limits, port buffers, memory clocks and routing
+   =============================================================================
+
+##############################
+Run Record: Cluster Pass C6
+##############################
+
+1 Program Data Slew
+===================
+
+C5's repair on routed wires started from -2,374 ps at the tiles'
+``pgm_data`` inputs. The tree stage's database shows the cause: each bit of
+the program data bus leaves its register through one INVx4 that drives all
+eight tiles, 120 fF, and reaches tile 7 with 1.95 ns of slew, for a setup
+time of 182 ps in the tile's timing model and 651 ps of wire. The tile's
+timing model carries no slew limit on its pins, so repair saw nothing to
+fix. The cluster SDC now holds every net to the cells' own limit of 320 ps
+(``set_max_transition``), and placement repair buffers those nets.
+
+2 Ports and Constant Pins
+=========================
+
+With the limit in force, placement showed three more kinds of net over it,
+which the flow had not seen before:
+
+==================================  =============  ==============================================
+Net                                 Slew           Fix
+==================================  =============  ==============================================
+bank ``wmask_in``, 512 pins         5,098 ps       a tie cell for each macro pin (one TIEHI drove
+                                                   all eight banks; ``repair_tie_fanout`` leaves
+                                                   macro pins alone), placement stage
+AXI4-Lite outputs                   up to 1.2 ns   ``buffer_ports``, and each port's buffer moved
+                                                   to its pin, placement stage; the control
+                                                   block lies about 220 um from its pins
+``scan_out``                        up to 834 ps   the kept scan output buffers moved to their
+                                                   pins and released for repair, placement stage
+``s_axil_bresp[0]``, ``rresp[0]``   349 ps         a tie for each constant output, global-route
+                                                   stage
+==================================  =============  ==============================================
+
+Every port that switches now has a buffer at its pin. Setup repair runs with
+buffer removal off in every stage, so that no port loses its buffer.
+
+3 Memory Clocks
+===============
+
+Each memory clock pin was joined to the leaf net nearest it. A bank's pins
+lay up to 63 um from that leaf's buffer, which then drove 128 fF: bank 4's
+``wclk`` arrived 165 ps after the leaf at FF, with 374 ps of slew, and hold repair
+matched that with up to 22 buffers on each write data bit. Each memory now
+has a BUFx8 of its own beside its clock pins, driven from the input net of
+the nearest leaf buffer, so it is clocked about as early as the registers
+of that leaf.
+
+4 Control Block to Dispatch
+===========================
+
+C5's worst path after the tree (-179.6 ps) ran from the control block's
+request register through the program commit's tile compare into the
+dispatch choice. A program is written only while no class maps to it and its
+use count is zero, so no window entry can match the tile that a commit
+clears. The dispatcher now leaves the commit out of the choice and only
+clears the copy's valid bit with it (commit eb3f9fa; all 12 bench runs and
+the cluster's mutant check pass).
+
+5 Results
+=========
+
+C6 ran from synthesis on T5's views, with the flow of commit 632359e up to
+global routing. SRAM figures rest on typical-only views and are estimates.
+
+==================================  ====================  ====================
+Cluster                             C5                    C6
+==================================  ====================  ====================
+placed: setup slack, SS             +2.6 ps               +6.2 ps
+placed: cells, area                 52,438, 8,196 um2     52,687, 8,406 um2
+placed: slew misses                 not checked           2 (349 ps, constant
+                                                          outputs)
+tree: setup slack, SS               -179.6 ps             -89.2 ps
+tree: TNS                           -23,949 ps            -783.8 ps
+tree: hold buffers                  8,403                 4,329
+tree: cells, area                   61,569, 8,943 um2     57,743, 8,862 um2
+SLVT share (tree)                   5.61%                 5.6%
+global route overflow               111 (30 rounds)       528 (30 rounds),
+                                                          1,982 (15 rounds)
+global route: setup slack, SS       -2,374 ps (after      -1,476.7 ps (no
+                                    repair_design)        repair)
+==================================  ====================  ====================
+
+The worst paths after the tree now run from quarter 3's reset register to
+the control block's registers (-89.2 ps).
+
+Global routing is where C6 went wrong. The stage's first run left 528 of
+overflow after its 30 rounds (60 minutes, against 111 for C5), and its
+repair on the routed estimates was stopped after ``repair_design`` had run
+15 minutes without a result. A second run, with 15 rounds and no repair,
+left 1,982 (M2 436, M3 756, M4 209, M5 264, M6 184, M7 133; up to 15 tracks
+a cell). Its congestion report puts 1,200 of 1,228 regions at x 240 to
+300 um and y 40 to 140 um: the channel between columns 1 and 2 where it
+meets the spine, just above the south pins. The nets named there are the
+banks' read data (902), the crossbar's return data (633) and the tiles'
+``ld_rsp_data`` (235). On the routed estimates setup reads -1,476.7 ps (TNS
+-734,444 ps), and the return data reach tile 5's ``ld_rsp_data`` pins with
+up to 2.5 ns of slew, so those nets detour around the congestion. The
+overflow map (``runs/pfc_cluster_congestion.png``, ``make
+congestion-picture``) shows where:
+
+.. image:: pfc_cluster_congestion.png
+
+The windows crowd at the east end of the bank row, beside bank 7, and where
+the channel between columns 1 and 2 meets the spine above tiles 5 and 6.
+Every bank's read data must reach the return muxes of all four columns, and
+the bank row ends at x 270 um, so the data for columns 2 and 3 all leave the
+row there, across the mouth of the channel that carries the south pins'
+nets up into the spine. C5's overflow lay at the same end of the bank row,
+at a quarter of the amount. What raised it (the 512 write-mask ties placed
+beside the banks' pins in the gaps that hold the read registers, the buffers
+at the 129 south pins, or the placement that followed) has not been found.
+A bank row centred on the die, with read data leaving both ends, is the
+floorplan change that this points to.
+
+6 Tile Mutants
+==============
+
+The tile's mutant check had left six survivors. The cluster bench now has a
+``scratch`` run, which catches a scratch store that misses its word. Four
+more changed only timings that the cluster never produces: a dispatch in the
+cycle after the last program write, a load request in the first cycle of a
+tile reset, and an engine dispatched in the cycle its verdict leaves. A
+tile bench (``tb/pfc_tile_tb.sv``) drives one tile in those timings and joins
+the tile's sign-off as an extra bench. Whether a top may dispatch so early
+is not stated by the specification; the bench takes it as allowed.
+
+``signoff run signoff/pfc_tile.toml --only coverage,mutants`` on commit
+09e8394 caught 30 of 30 mutants and 19 of 20 in control logic (29 and 16 by
+the cluster bench alone, which is what binds at a release), with 100% of
+lines and branches covered. The survivor is the reset of the tile's load
+response valid: during a tile reset the crossbar's response register is
+already in reset, and a stray response would reach only idle engines, so no
+test that keeps to the specification sees it.
+
+7 Tile ECO Trial
+================
+
+A trial of the tile's ECO stage ran on T5's routed database outside the
+committed flow, with the setup margin raised from 10 to 30 ps and every cell
+that kept its master locked while the new and resized cells were
+legalised. It touched 257 cells and rerouted 665 nets (router 0 violations).
+Its own view read +28.0 ps of setup and +10.1 ps of hold; the final
+extraction of the flow and ``signoff --only slack,clocks,electrical`` both
+read -26.5 ps (5 endpoints, engine 2's accumulator to its instruction
+register), against T5's -12.4 ps. The gap lies in the rerouted nets, whose
+extraction the ECO's view does not have, so a larger margin does not close
+it; the ECO needs a second round on the database re-extracted after its
+route. The trial was not committed, and T5 stays the tile of record.
+
+The same run read the clock slew misses unchanged (63.5 ps against 60 at TT
+on 20 pins), so the ECO's moves are not their cause. In T5 those pins hang on
+the last BUFx4 of a delay chain that the tree stage's leaf balance put ahead
+of their leaf, which drives all 20 registers.
+
+8 Not Run
+=========
+
+C6's detailed route was started on the congested global route and had not
+finished when this record was written (its first round stood at 20,501
+violations at 60%). The new ECO stage (``cluster-eco``) has never run. The
+cluster's final database, GDS, whole sign-off, flat timing across the
+hierarchy, the column 3 legs on routed wires, the top's shift-mode IR drop
+and the scan and reset simulations of its final netlist have not run on any
+pass.

@@ -18,7 +18,7 @@ levels, `pfc_tile` (hardened once, placed eight times) and `pfc_cluster`.
 
 ![Placed cluster](runs/pfc_cluster_place.png)
 
-The placed cluster (run C5, commit 06b2ed4): eight tiles in two rows around
+The placed cluster (run C6, commit 632359e): eight tiles in two rows around
 the spine, logic only in the spine and in the control pins' channel between
 tiles 5 and 6, and the TSV field (cross-hatched) against the north row
 between columns 2 and 3.
@@ -28,11 +28,15 @@ between columns 2 and 3.
 The design is not signed off. The tile (T5) is routed to GDS, and its whole
 `signoff run` is SIGNOFF OPEN with 24 checks passing; setup at SS (-12.4 ps
 on 2 endpoints) and clock slew at TT on 20 pins are open and listed in
-`signoff/pending`. The cluster (C5) is placed, has its clock trees and a
-global route with 111 of overflow (`runs/second_full_pass.rst`); its repair on
-routed wires, detailed route, GDS and whole sign-off have not run yet.
-The RTL is frozen from commit 52a55a9: later RTL changes need a reason from
-a report, a review or a failing test.
+`signoff/pending`. The cluster (C6) is placed with the cells' 320 ps slew
+limit held on every net but two constant outputs (349 ps, given a tie each
+in the next stage) and a buffer at every switching port, and has its clock
+trees (setup -89.2 ps, 4,329 hold buffers); its global route is
+congested at the east end of the bank row (1,982 overflow after 15 rounds,
+`runs/third_full_pass.rst`). Its detailed route, ECO, GDS and whole
+sign-off have not completed. The RTL is frozen from commit 52a55a9; commit
+eb3f9fa changed the dispatcher after it, for the worst path of C5's
+tree-stage report.
 
 The table gives each target against its measured figure, with the run and
 commit. Bench figures come from `make test` and `signoff run --only bench`.
@@ -44,21 +48,21 @@ figures rest on the SRAMs' typical-only abstracts and are estimates.
 | Cycles a packet x engines, sustained 64-byte workload | at most 80 | 2.357 x 24 = 56.6 | bench `workload`, 16b78d3 | met |
 | Load latency, uncontended | at most 9 cycles | 7 (8 spanning) | bench `latency`, 16b78d3 | met |
 | Eight-class traffic, cycles a packet | above a 100GbE port's rate (5.7) | 3.83 | bench `classes`, 16b78d3 | met |
-| Coverage | 90% lines and branches | cluster 99.8% lines, 99.5% branches; tile 100%, 100% | cluster `signoff --only coverage`, a173ed6; tile whole sign-off, d252ced | met |
-| Mutants | 85% of 30, 70% of 20 | cluster 26 of 30, 19 of 20; tile 29 of 30, 15 of 20 (survivors listed in `runs/second_full_pass.rst`) | cluster `signoff --only mutants`, 16b78d3 bench; tile whole sign-off, d252ced | met; survivors open |
+| Coverage | 90% lines and branches | cluster 99.8% lines, 99.5% branches; tile 100%, 100% | `signoff --only coverage,mutants` on each level, 09e8394 | met |
+| Mutants | 85% of 30, 70% of 20 | cluster 26 of 30, 19 of 20; tile 30 of 30, 19 of 20 with the tile bench (29 and 16 by the cluster bench alone; one survivor no test reaches, `runs/third_full_pass.rst`) | `signoff --only coverage,mutants` on each level, 09e8394 | met; cluster survivors open |
 | Tile setup / hold, SS, routed | closed | -12.4 / +34.4 ps (2 endpoints, 24.3 ps in all) | T5, sign-off of d252ced | setup open |
 | Tile setup / hold, FF, routed | closed | +384.7 / +10.6 ps | T5, sign-off of d252ced | met |
 | Tile routing and DRC | none | router 0 violations, antennas 0; sign-off routing, drc and lvs pass | T5, sign-off of d252ced | met |
 | Tile utilization | 58% at placement | 59.3% placed; 68.2% routed with tree, hold and ECO cells | T2; T5 | met at placement |
-| Cluster setup, SS, with tree | closed | -179.6 ps (TNS -23,949 ps), control block to dispatch across the spine | C5, 06b2ed4 | open |
-| Cluster routing | routed, M1 to M7 | global route of the tree: 111 overflow (M2 16, M4 46, M6 30), at most 2 tracks a cell; setup on routed estimates -2,374 ps at the tiles' pgm_data inputs before repair | C5, 06b2ed4 | open: repair on routed wires unfinished, detailed route has not run |
+| Cluster setup, SS, with tree | closed | -89.2 ps (TNS -783.8 ps), quarter 3's reset register to the control block; 4,329 hold buffers | C6, 632359e | open |
+| Cluster routing | routed, M1 to M7 | global route: 1,982 overflow after 15 rounds (528 after 30), at the east end of the bank row (`runs/pfc_cluster_congestion.png`); setup on routed estimates -1,476.7 ps | C6, 41f7a34 | open: congested; detailed route not finished |
 | Chains | six, lengths within 5% | 7,372 / 7,373 flops, 0.01% | C3 scan stage | met |
 | Quarter balance | within 10% of the mean | 2,266 / 2,259 / 2,084 / 2,410 (7.6%) | C3, 52a55a9 | met |
-| SLVT share | at most 32% | tile 0.00% (routed), cluster 5.61% (with tree) | `slvt-share` on T5 and C5 | met |
+| SLVT share | at most 32% | tile 0.00% (routed), cluster 5.6% (with tree) | `slvt-share` on T5; C6 tree-stage summary | met |
 | Scan shift and capture, series join | every chain, every bit | tile final netlist: pass (3 chains of 1,467); cluster and series: pass on the placed netlists | `shift-tile` on T5; `verify/`, edf962a | cluster final netlist open |
 | Four-state reset | no control output unknown | pass on the synthesised netlist and RTL | `reset-x`, edf962a | final netlist open |
 | Static IR drop in shift, 1.25x | 0.6% tile, 2.4% top | tile 0.134% (T5, routed); top VSS 2.43% on the first floorplan | `shift-ir` on T5; 8e9114a | top open: not rerun on the spine floorplan (its run on C5's tree stopped on the scan output buffers' supplies, which the final stage joins) |
-| Whole sign-off of each level | SIGNOFF PASS | tile: SIGNOFF OPEN, 24 checks pass, slack and clocks open (signoff/pending); cluster: not run (early run on C5's tree: lock, placement, constrained, sdc pass; exceptions fail, 2 scan-head false paths match no path) | `signoff run` on T5 (d252ced); `--early` on C5 | open |
+| Whole sign-off of each level | SIGNOFF PASS | tile: SIGNOFF OPEN, 24 checks pass, slack and clocks open (signoff/pending); cluster: not run (early run on C6's tree: lock, placement, exceptions, constrained, sdc pass) | `signoff run` on T5 (d252ced); `--early` on C6 (632359e) | open |
 
 The open items that the sign-off command judges are listed in
 `signoff/pending` once a whole run has reported them.
@@ -101,7 +105,7 @@ Other targets:
 | `make lint` | Verilator lint of the whole cluster |
 | `make tile-synth` ... `tile-place`, `tile-cts`, `tile-groute`, `tile-route`, `tile-eco`, `tile-final`, `tile-gds` | tile stages, one database each under `build/pfc_tile/`; `tile-eco` buffers the scan outputs and repairs the last setup misses on the routed database |
 | `make tile-views`, `tile-views-cts`, `tile-views-place` | tile LEF and Liberty (SS, TT, FF, one session each) of the routed tile, of its tree, of its placement |
-| `make cluster-synth` ... `cluster-scan`, `cluster-place`, `cluster-cts`, `cluster-groute`, `cluster-route`, `cluster-final`, `cluster-gds` | cluster stages under `build/pfc_cluster/` |
+| `make cluster-synth` ... `cluster-scan`, `cluster-place`, `cluster-cts`, `cluster-groute`, `cluster-route`, `cluster-eco`, `cluster-final`, `cluster-gds` | cluster stages under `build/pfc_cluster/`; `cluster-eco` repairs the last slew, setup and hold misses on the routed database |
 | `make tile-chains`, `cluster-chains` | chain definitions traced from the final netlists |
 | `make tile-check`, `cluster-check` | floorplan and scan targets held on the placed levels |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the own checks below |
@@ -110,6 +114,7 @@ Other targets:
 | `make verify-cases analysis-cases` | each own check on its bad input, which must fail |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC, chain definitions and IR maps of both levels |
 | `make pictures` | layout pictures in `runs/` |
+| `make congestion-picture` | the cluster's global-route overflow map, `runs/pfc_cluster_congestion.png` |
 
 A stage is run again only when the content of its inputs changes. The
 tile's flow runs at `TILE_THREADS` (6) and the cluster's at
