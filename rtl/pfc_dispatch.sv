@@ -166,7 +166,8 @@ module pfc_dispatch
   // the commit invalidates. The commit therefore only clears the copy's
   // valid bit (registered below) and stays off the dispatch choice, whose
   // path from the control block's request register set the cluster's worst
-  // setup slack. The bench checks the premise at every commit.
+  // setup slack. The bench's rewrite run checks that a write to a program in
+  // use is refused.
   always_comb begin
     for (int t = 0; t < NUM_TILES; t++) begin
       some_free[t]  = ~&engine_busy_q[t];
