@@ -510,7 +510,8 @@ it contains:
   row
 * the eight banks, upright (R0 and MY) with all pins on M4 at one side edge,
   in mirrored pairs whose pin edges face a shared gap of crossbar logic,
-  centred in the spine
+  centred in the spine and on the die, so that their read data leave the row
+  at both ends
 * the dispatch and control logic, with the control block near the south
   middle
 * the TSV field, and the reorder stage beside the verdict pins

@@ -111,8 +111,12 @@ proc tile_edge {index side} {
 # west end, where the ingest write data and column 0 alone cross, under 1,000.
 # The program memories therefore stand at the west end, 6 um below the north
 # row, so that the pins of tile 0 above them leave along that strip (1 um left
-# 2,500 of global-route overflow in the first full pass). The banks, centred
-# with 13 um strips above and below, follow.
+# 2,500 of global-route overflow in the first full pass). The bank row, with
+# 13 um strips above and below, is centred on the die, so that the banks'
+# read data leave it at both ends. Following the program memories it ended
+# at x 270 um, and the data of columns 2 and 3 all left there, across the
+# mouth of the south channel: five global-route rounds on the placed C6 left
+# 17,274 of overflow, and 5,387 with the row centred.
 set ingest_w    34.0
 set bank_gap    14.0
 set pgm_gap     10.0
@@ -154,7 +158,9 @@ proc place_pairs {memories x y gap space} {
 
 set x [expr {$edge_x + $ingest_w}]
 set x [place_pairs $pgms $x $pgm_y $pgm_gap $pair_space]
-set x [place_pairs $banks [expr {$x + $pgm_space}] $bank_y $bank_gap $pair_space]
+set bank_row_w [expr {4 * (2 * $bank_w + $bank_gap) + 3 * $pair_space}]
+set x [place_pairs $banks [expr {max($x + $pgm_space, $die_w / 2 - $bank_row_w / 2)}] \
+                   $bank_y $bank_gap $pair_space]
 puts [format "floorplan: program memories from %.2f um, banks end at %.2f um" \
           [expr {$edge_x + $ingest_w}] $x]
 
