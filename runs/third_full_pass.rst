@@ -119,8 +119,25 @@ nets up into the spine. C5's overflow lay at the same end of the bank row,
 at a quarter of the amount. What raised it (the 512 write-mask ties placed
 beside the banks' pins in the gaps that hold the read registers, the buffers
 at the 129 south pins, or the placement that followed) has not been found.
-A bank row centred on the die, with read data leaving both ends, is the
-floorplan change that this points to.
+Short trials then compared five global-route rounds (about two minutes
+each) on copies of C6's databases:
+
+==========================================  ==============  =============
+Trial                                       Overflow        Windows
+==========================================  ==============  =============
+C6 tree                                     19,971          14,132
+C6 tree, one tie for each bank's mask pins  20,133          14,388
+C6 tree, south port buffers bypassed        20,256          14,313
+C6 placement                                17,274          12,684
+C6 placement, bank row centred on the die   5,387           3,289
+==========================================  ==============  =============
+
+Neither the ties nor the port buffers cause the overflow; the bank row's
+place does. Centred on the die (x 200.8 to 332.7 um, against 137.9 to 269.7
+um), the row sends its read data out at both ends and the overflow falls by
+69%. The floorplan stage now centres it (commit dbb8ae1). The centred trial
+placed at -115.6 ps on a single endpoint, a reset register's fanout (quarter
+0), against +6.2 ps for C6, and has not been taken through the tree.
 
 6 Tile Mutants
 ==============
@@ -165,9 +182,11 @@ of their leaf, which drives all 20 registers.
 8 Not Run
 =========
 
-C6's detailed route was started on the congested global route and had not
-finished when this record was written (its first round stood at 20,501
-violations at 60%). The new ECO stage (``cluster-eco``) has never run. The
+C6's detailed route was started on the congested global route. Its first
+round ended at 45,995 violations after 18 minutes, and it was stopped in its
+second round (15,215 at 80%) once the centred bank row had shown the cause,
+so C6 has no routed database. A run of the centred floorplan (C7) was
+started from synthesis when this record was written. The new ECO stage (``cluster-eco``) has never run. The
 cluster's final database, GDS, whole sign-off, flat timing across the
 hierarchy, the column 3 legs on routed wires, the top's shift-mode IR drop
 and the scan and reset simulations of its final netlist have not run on any

@@ -33,8 +33,10 @@ limit held on every net but two constant outputs (349 ps, given a tie each
 in the next stage) and a buffer at every switching port, and has its clock
 trees (setup -89.2 ps, 4,329 hold buffers); its global route is
 congested at the east end of the bank row (1,982 overflow after 15 rounds,
-`runs/third_full_pass.rst`). Its detailed route, ECO, GDS and whole
-sign-off have not completed. The RTL is frozen from commit 52a55a9; commit
+`runs/third_full_pass.rst`), and its detailed route was stopped. Global-route
+trials put the cause on the bank row's place: centred on the die, it left
+69% less overflow, and the floorplan now centres it (dbb8ae1). No cluster
+pass has yet a detailed route, ECO, GDS or whole sign-off. The RTL is frozen from commit 52a55a9; commit
 eb3f9fa changed the dispatcher after it, for the worst path of C5's
 tree-stage report.
 
@@ -55,7 +57,7 @@ figures rest on the SRAMs' typical-only abstracts and are estimates.
 | Tile routing and DRC | none | router 0 violations, antennas 0; sign-off routing, drc and lvs pass | T5, sign-off of d252ced | met |
 | Tile utilization | 58% at placement | 59.3% placed; 68.2% routed with tree, hold and ECO cells | T2; T5 | met at placement |
 | Cluster setup, SS, with tree | closed | -89.2 ps (TNS -783.8 ps), quarter 3's reset register to the control block; 4,329 hold buffers | C6, 632359e | open |
-| Cluster routing | routed, M1 to M7 | global route: 1,982 overflow after 15 rounds (528 after 30), at the east end of the bank row (`runs/pfc_cluster_congestion.png`); setup on routed estimates -1,476.7 ps | C6, 41f7a34 | open: congested; detailed route not finished |
+| Cluster routing | routed, M1 to M7 | global route: 1,982 overflow after 15 rounds (528 after 30), at the east end of the bank row (`runs/pfc_cluster_congestion.png`); setup on routed estimates -1,476.7 ps | C6, 41f7a34 | open: congested (bank row centred since dbb8ae1); detailed route stopped |
 | Chains | six, lengths within 5% | 7,372 / 7,373 flops, 0.01% | C3 scan stage | met |
 | Quarter balance | within 10% of the mean | 2,266 / 2,259 / 2,084 / 2,410 (7.6%) | C3, 52a55a9 | met |
 | SLVT share | at most 32% | tile 0.00% (routed), cluster 5.6% (with tree) | `slvt-share` on T5; C6 tree-stage summary | met |
