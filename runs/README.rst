@@ -35,9 +35,12 @@ T5   pfc_tile     d252ced  routed     -12.4     -24.3     +10.6  --        0    
 C5   pfc_cluster  d252ced  placement  +2.6      0         --     --        --   8,196       Second full pass
 C5   pfc_cluster  d252ced  tree       -179.6    -23,949   --     --        --   8,943       Second full pass
 C5   pfc_cluster  06b2ed4  g. route   --        --        --     111       --   8,943       Second full pass
-C6   pfc_cluster  632359e  placement  +6.2      0         --     --        --   8,406       Cluster pass C6
-C6   pfc_cluster  632359e  tree       -89.2     -783.8    --     --        --   8,862       Cluster pass C6
-C6   pfc_cluster  41f7a34  g. route   -1,476.7  -734,444  --     1,982     --   8,862       Cluster pass C6
+C6   pfc_cluster  632359e  placement  +6.2      0         --     --        --   8,406       Third full pass
+C6   pfc_cluster  632359e  tree       -89.2     -783.8    --     --        --   8,862       Third full pass
+C6   pfc_cluster  41f7a34  g. route   -1,476.7  -734,444  --     1,982     --   8,862       Third full pass
+C7   pfc_cluster  dbb8ae1  placement  -115.6    -115.6    --     --        --   8,483       Third full pass
+C7   pfc_cluster  dbb8ae1  tree       -117.1    -160.7    --     --        --   8,915       Third full pass
+C7   pfc_cluster  dbb8ae1  g. route   -986.5    -189,407  --     400       --   8,915       Third full pass
 ===  ===========  =======  =========  ========  ========  =====  ========  ===  ==========  ===============
 
 Area is the standard-cell area without macros. T1 has two engines a tile and
@@ -60,3 +63,4 @@ memory clock buffers of commit 632359e; its global-route row is the stage of
 commit 41f7a34 (15 overflow rounds, no repair), timed on the router's
 estimates. The stage of 632359e left 528 of overflow after 30 rounds and was
 stopped in its repair.
+C7 is C6's flow with the bank row centred on the die (commit dbb8ae1).

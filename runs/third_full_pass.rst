@@ -4,9 +4,9 @@
    Cluster slew limits, port buffers, memory clocks and routing
    =============================================================================
 
-##############################
-Run Record: Cluster Pass C6
-##############################
+######################################
+Run Record: Third Full Pass (C6, C7)
+######################################
 
 1 Program Data Slew
 ===================
@@ -105,10 +105,10 @@ banks' read data (902), the crossbar's return data (633) and the tiles'
 ``ld_rsp_data`` (235). On the routed estimates setup reads -1,476.7 ps (TNS
 -734,444 ps), and the return data reach tile 5's ``ld_rsp_data`` pins with
 up to 2.5 ns of slew, so those nets detour around the congestion. The
-overflow map (``runs/pfc_cluster_congestion.png``, ``make
-congestion-picture``) shows where:
+overflow map (``runs/pfc_cluster_congestion_c6.png``, made by ``make
+congestion-picture`` from C6's global route) shows where:
 
-.. image:: pfc_cluster_congestion.png
+.. image:: pfc_cluster_congestion_c6.png
 
 The windows crowd at the east end of the bank row, beside bank 7, and where
 the channel between columns 1 and 2 meets the spine above tiles 5 and 6.
@@ -139,7 +139,39 @@ um), the row sends its read data out at both ends and the overflow falls by
 placed at -115.6 ps on a single endpoint, a reset register's fanout (quarter
 0), against +6.2 ps for C6, and has not been taken through the tree.
 
-6 Tile Mutants
+6 Centred Bank Row (C7)
+=======================
+
+C7 ran the centred floorplan of commit dbb8ae1 from synthesis to global
+route on T5's views.
+
+==================================  ====================  ====================
+Cluster                             C6                    C7
+==================================  ====================  ====================
+placed: setup slack, SS             +6.2 ps               -115.6 ps (1 endpoint)
+tree: setup slack, SS               -89.2 ps              -117.1 ps
+tree: TNS                           -783.8 ps             -160.7 ps
+tree: hold buffers                  4,329                 4,026
+tree: cells, area                   57,743, 8,862 um2     57,747, 8,915 um2
+SLVT share (tree)                   5.6%                  5.4%
+global route, 15 rounds             1,982 overflow        400 overflow
+global route: wire, run time        1,407,035 um, 25 min  1,098,603 um, 12 min
+global route: setup slack, SS       -1,476.7 ps           -986.5 ps
+==================================  ====================  ====================
+
+C7's worst path after the tree runs from quarter 0's reset register to
+``s_axis_tready`` (-117.1 ps); the next is -14.7 ps. On the router's
+estimates, with no repair in that stage, quarter 0's reset register misses
+by up to 986.5 ps at tile 5's crossbar FIFO pointers, and nets reach tile 5's
+``ld_rsp_data`` pins with up to 1.87 ns of slew; the ECO stage is to repair
+them on the routed database. The overflow left
+(``runs/pfc_cluster_congestion.png``) lies in one column of the spine just
+east of the bank row and at the mouth of the south channel. C7's detailed
+route was started when this record was written.
+
+.. image:: pfc_cluster_congestion.png
+
+7 Tile Mutants
 ==============
 
 The tile's mutant check had left six survivors. The cluster bench now has a
@@ -159,7 +191,7 @@ response valid: during a tile reset the crossbar's response register is
 already in reset, and a stray response would reach only idle engines, so no
 test that keeps to the specification sees it.
 
-7 Tile ECO Trial
+8 Tile ECO Trial
 ================
 
 A trial of the tile's ECO stage ran on T5's routed database outside the
@@ -179,14 +211,13 @@ on 20 pins), so the ECO's moves are not their cause. In T5 those pins hang on
 the last BUFx4 of a delay chain that the tree stage's leaf balance put ahead
 of their leaf, which drives all 20 registers.
 
-8 Not Run
+9 Not Run
 =========
 
 C6's detailed route was started on the congested global route. Its first
 round ended at 45,995 violations after 18 minutes, and it was stopped in its
 second round (15,215 at 80%) once the centred bank row had shown the cause,
-so C6 has no routed database. A run of the centred floorplan (C7) was
-started from synthesis when this record was written. The new ECO stage (``cluster-eco``) has never run. The
+so C6 has no routed database. The new ECO stage (``cluster-eco``) has never run. The
 cluster's final database, GDS, whole sign-off, flat timing across the
 hierarchy, the column 3 legs on routed wires, the top's shift-mode IR drop
 and the scan and reset simulations of its final netlist have not run on any

@@ -18,7 +18,7 @@ levels, `pfc_tile` (hardened once, placed eight times) and `pfc_cluster`.
 
 ![Placed cluster](runs/pfc_cluster_place.png)
 
-The placed cluster (run C6, commit 632359e): eight tiles in two rows around
+The placed cluster (run C7, commit dbb8ae1): eight tiles in two rows around
 the spine, logic only in the spine and in the control pins' channel between
 tiles 5 and 6, and the TSV field (cross-hatched) against the north row
 between columns 2 and 3.
@@ -35,8 +35,10 @@ trees (setup -89.2 ps, 4,329 hold buffers); its global route is
 congested at the east end of the bank row (1,982 overflow after 15 rounds,
 `runs/third_full_pass.rst`), and its detailed route was stopped. Global-route
 trials put the cause on the bank row's place: centred on the die, it left
-69% less overflow, and the floorplan now centres it (dbb8ae1). No cluster
-pass has yet a detailed route, ECO, GDS or whole sign-off. The RTL is frozen from commit 52a55a9; commit
+69% less overflow, and the floorplan now centres it (dbb8ae1). Run C7 on
+that floorplan reached global route with 400 of overflow after 15 rounds
+(setup -117.1 ps after the tree). No cluster pass has yet a detailed route,
+ECO, GDS or whole sign-off. The RTL is frozen from commit 52a55a9; commit
 eb3f9fa changed the dispatcher after it, for the worst path of C5's
 tree-stage report.
 
@@ -56,11 +58,11 @@ figures rest on the SRAMs' typical-only abstracts and are estimates.
 | Tile setup / hold, FF, routed | closed | +384.7 / +10.6 ps | T5, sign-off of d252ced | met |
 | Tile routing and DRC | none | router 0 violations, antennas 0; sign-off routing, drc and lvs pass | T5, sign-off of d252ced | met |
 | Tile utilization | 58% at placement | 59.3% placed; 68.2% routed with tree, hold and ECO cells | T2; T5 | met at placement |
-| Cluster setup, SS, with tree | closed | -89.2 ps (TNS -783.8 ps), quarter 3's reset register to the control block; 4,329 hold buffers | C6, 632359e | open |
-| Cluster routing | routed, M1 to M7 | global route: 1,982 overflow after 15 rounds (528 after 30), at the east end of the bank row (`runs/pfc_cluster_congestion.png`); setup on routed estimates -1,476.7 ps | C6, 41f7a34 | open: congested (bank row centred since dbb8ae1); detailed route stopped |
+| Cluster setup, SS, with tree | closed | -117.1 ps (TNS -160.7 ps), quarter 0's reset register to `s_axis_tready`, next -14.7 ps; 4,026 hold buffers | C7, dbb8ae1 | open |
+| Cluster routing | routed, M1 to M7 | global route: 400 overflow after 15 rounds (C6: 1,982), `runs/pfc_cluster_congestion.png`; setup on routed estimates -986.5 ps before repair | C7, dbb8ae1 | open: detailed route running at this record |
 | Chains | six, lengths within 5% | 7,372 / 7,373 flops, 0.01% | C3 scan stage | met |
 | Quarter balance | within 10% of the mean | 2,266 / 2,259 / 2,084 / 2,410 (7.6%) | C3, 52a55a9 | met |
-| SLVT share | at most 32% | tile 0.00% (routed), cluster 5.6% (with tree) | `slvt-share` on T5; C6 tree-stage summary | met |
+| SLVT share | at most 32% | tile 0.00% (routed), cluster 5.4% (with tree) | `slvt-share` on T5; C7 tree-stage summary | met |
 | Scan shift and capture, series join | every chain, every bit | tile final netlist: pass (3 chains of 1,467); cluster and series: pass on the placed netlists | `shift-tile` on T5; `verify/`, edf962a | cluster final netlist open |
 | Four-state reset | no control output unknown | pass on the synthesised netlist and RTL | `reset-x`, edf962a | final netlist open |
 | Static IR drop in shift, 1.25x | 0.6% tile, 2.4% top | tile 0.134% (T5, routed); top VSS 2.43% on the first floorplan | `shift-ir` on T5; 8e9114a | top open: not rerun on the spine floorplan (its run on C5's tree stopped on the scan output buffers' supplies, which the final stage joins) |
