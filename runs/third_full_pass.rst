@@ -167,7 +167,10 @@ by up to 986.5 ps at tile 5's crossbar FIFO pointers, and nets reach tile 5's
 them on the routed database. The overflow left
 (``runs/pfc_cluster_congestion.png``) lies in one column of the spine just
 east of the bank row and at the mouth of the south channel. C7's detailed
-route was started when this record was written.
+route (40 rounds at most, 8 threads) fell from 35,576 violations after its
+first round to 10,551, 8,380, 2,134, 1,595, 1,378, 1,147, 1,145, 1,094,
+1,067 and 947 after the eleventh, about 3 hours in, and was still running
+when this record was written; it has written no database.
 
 .. image:: pfc_cluster_congestion.png
 

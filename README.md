@@ -59,7 +59,7 @@ figures rest on the SRAMs' typical-only abstracts and are estimates.
 | Tile routing and DRC | none | router 0 violations, antennas 0; sign-off routing, drc and lvs pass | T5, sign-off of d252ced | met |
 | Tile utilization | 58% at placement | 59.3% placed; 68.2% routed with tree, hold and ECO cells | T2; T5 | met at placement |
 | Cluster setup, SS, with tree | closed | -117.1 ps (TNS -160.7 ps), quarter 0's reset register to `s_axis_tready`, next -14.7 ps; 4,026 hold buffers | C7, dbb8ae1 | open |
-| Cluster routing | routed, M1 to M7 | global route: 400 overflow after 15 rounds (C6: 1,982), `runs/pfc_cluster_congestion.png`; setup on routed estimates -986.5 ps before repair | C7, dbb8ae1 | open: detailed route running at this record |
+| Cluster routing | routed, M1 to M7 | global route: 400 overflow after 15 rounds (C6: 1,982), `runs/pfc_cluster_congestion.png`; setup on routed estimates -986.5 ps before repair | C7, dbb8ae1 | open: detailed route at 947 violations after 11 rounds, still running at this record |
 | Chains | six, lengths within 5% | 7,372 / 7,373 flops, 0.01% | C3 scan stage | met |
 | Quarter balance | within 10% of the mean | 2,266 / 2,259 / 2,084 / 2,410 (7.6%) | C3, 52a55a9 | met |
 | SLVT share | at most 32% | tile 0.00% (routed), cluster 5.4% (with tree) | `slvt-share` on T5; C7 tree-stage summary | met |
