@@ -11,6 +11,8 @@ THREADS ?= 4
 # and a stage is redone only when its inputs change. Both fit side by side.
 TILE_THREADS    ?= 6
 CLUSTER_THREADS ?= 8
+# The cluster's detailed route and ECO, which nothing runs beside
+CLUSTER_ROUTE_THREADS ?= 12
 export TMPDIR := /tmp
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk

@@ -7,6 +7,8 @@
 
 detailed_route -output_drc $drc_report -droute_end_iter $droute_iterations \
     -or_seed 1 -verbose 1
+# Kept at once, so that a stop in antenna repair loses no routing
+write_db $build/$droute_db
 set iteration 1
 while {[check_antennas] && $iteration < $antenna_iterations} {
     repair_antennas

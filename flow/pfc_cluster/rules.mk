@@ -29,6 +29,8 @@ CLUSTER_ENV         = CLUSTER_BUILD=$(CLUSTER_BUILD) CLUSTER_VIEWS=$(CLUSTER_VIE
                       CLUSTER_VT="$(CLUSTER_VT)" CLUSTER_DONT_USE="$(CLUSTER_DONT_USE)" \
                       FLOW_HOME=$(FLOW_HOME)
 CLUSTER_OPENROAD    = env $(CLUSTER_ENV) openroad -exit -no_init -threads $(CLUSTER_THREADS)
+# Detailed routing and the ECO run alone at the end of the flow
+CLUSTER_ROUTE_OPENROAD = env $(CLUSTER_ENV) openroad -exit -no_init -threads $(CLUSTER_ROUTE_THREADS)
 
 .PHONY: cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-place cluster-cts cluster-groute cluster-route cluster-eco cluster-final cluster-chains cluster-gds cluster-views cluster-check
 
@@ -109,7 +111,7 @@ cluster-route: cluster-groute
 	    $(CLUSTER_BUILD)/7_groute.odb $(CLUSTER_BUILD)/7_route.guide $(CLUSTER_ROUTE_SETUP) \
 	    $(CLUSTER_VIEWS)/pfc_tile_FF.lib $(CLUSTER_FLOW)/droute.tcl $(CLUSTER_FLOW)/route_finish.tcl -- \
 	    bash -c 'set -o pipefail && mkdir -p $(CLUSTER_LOG) && \
-	    $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/droute.tcl 2>&1 | tee $(CLUSTER_LOG)/7_route.log'
+	    $(CLUSTER_ROUTE_OPENROAD) $(CLUSTER_FLOW)/droute.tcl 2>&1 | tee $(CLUSTER_LOG)/7_route.log'
 
 # Last setup and hold repair on the routed database, with incremental routing
 cluster-eco: cluster-route
@@ -119,7 +121,7 @@ cluster-eco: cluster-route
 	    $(CLUSTER_FLOW)/eco.tcl $(CLUSTER_FLOW)/route_finish.tcl -- \
 	    bash -c 'set -o pipefail && mkdir -p $(CLUSTER_LOG) && \
 	    $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/eco_extract.tcl 2>&1 | tee $(CLUSTER_LOG)/7_eco.log && \
-	    $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/eco.tcl 2>&1 | tee -a $(CLUSTER_LOG)/7_eco.log'
+	    $(CLUSTER_ROUTE_OPENROAD) $(CLUSTER_FLOW)/eco.tcl 2>&1 | tee -a $(CLUSTER_LOG)/7_eco.log'
 
 cluster-final: cluster-eco
 	flow/run_stage.sh $(CLUSTER_STAMP)/final --out $(CLUSTER_BUILD)/8_final.odb \
