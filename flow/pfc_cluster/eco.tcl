@@ -21,7 +21,11 @@ set_routing_layers -signal $signal_min-$signal_max -clock $clock_min-$signal_max
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-read_spef $build/7_route.spef
+# One reading a corner: read once, the fast corner's hold came out a few ps
+# off the sign-off's
+foreach corner $repair_corners {
+    read_spef -corner $corner $build/7_route.spef
+}
 
 set block [ord::get_db_block]
 file mkdir $build/reports
@@ -68,7 +72,27 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 source [file join [file dirname [info script]] scan_hold.tcl]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-detailed_placement
+
+# Cells that the repair left as they were keep their place, so that only new
+# and resized cells move in legalisation and few nets lose their wires. Where
+# that finds no room, every cell may move.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [$inst getOrigin] [$inst getOrient] [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+puts "eco: [llength $locked] unchanged cells locked in legalisation"
+set locked_placement [catch {detailed_placement} message]
+foreach inst $locked { $inst setPlacementStatus PLACED }
+if {$locked_placement} {
+    puts "eco: legalisation with unchanged cells locked failed ($message); every cell may move"
+    detailed_placement
+}
 check_placement
 global_connect
 
