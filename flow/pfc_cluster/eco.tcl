@@ -16,6 +16,8 @@ read_platform_corners $repair_corners [list $lib_dir/fakeregfile_128x64.lib \
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+# Wire values for the repairs' estimates of new and changed nets
+source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_min-$signal_max -clock $clock_min-$signal_max
 foreach {layer adjustment} $layer_adjustment {

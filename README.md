@@ -122,7 +122,8 @@ Other targets:
 
 A stage is run again only when the content of its inputs changes. The
 tile's flow runs at `TILE_THREADS` (6) and the cluster's at
-`CLUSTER_THREADS` (8), pinned so that runs repeat. `build/` may be a link to
+`CLUSTER_THREADS` (8), pinned so that runs repeat; the cluster's detailed
+route and ECO, which run alone, at `CLUSTER_ROUTE_THREADS` (12). `build/` may be a link to
 a scratch folder.
 
 Sign-off of the function and the constraints, as CI runs it:
