@@ -6,6 +6,10 @@
 include = ["signoff/pfc_cluster.limits.toml", "flow/pfc_cluster/bumps.toml"]
 design  = "designs/pfc_cluster.json"
 
+# The top holds eight tiles and twelve memories: every tool gets three times
+# its usual time
+patience = 3
+
 # The routed tile's views and the cluster's final database; CI gives the
 # placed tile's views, and a run on an earlier stage names its database
 [vars]
@@ -47,15 +51,40 @@ sdc  = ["constraints/pfc_cluster_shift.sdc"]
 
 # Scan
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "pfc_tile/scan_in" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops, chains and lock-up latches are added after synthesis"
+reason = "scan flops, chains and lock-up latches are added after synthesis; the synthesised netlist ties each tile's scan inputs low, and with scan_en low a tile's flops ignore them (the tile's own comparison holds scan_en low)"
 
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "each chain ends in a lock-up latch on shift_ph0 at its scan_out"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words and the two low byte-address bits are ignored (Topsail-PFC Interface Specification, section 1.4)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "every response is OKAY or SLVERR, whose low bit is 0 (Topsail-PFC Interface Specification, section 1.4); each bit has its own tie at its pin"
+
+# Crossings
+# Each reset passes a two-stage synchroniser, the control one on the gated
+# control clock, which the check counts to core_clk.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ctrl_rst_n"]
+to     = ["u_core_rst_sync.meta_q", "u_ctrl_rst_sync.meta_q"]
+reason = "each reset is released through its own two-stage synchroniser"
+
+[[crossing]]
+scheme = "other"
+from   = ["ctrl_clk_en"]
+to     = ["u_ctrl_clock_gate.u_icg.ENA"]
+reason = "enable of the control clock gate, driven by a core_clk register of the chip clock generator (Topsail-PFC Integration Notes, section 1); synchronous to core_clk, and its path to the gate is bounded to half a core cycle by the SDC's maximum delay, since it has no port budget"
 
 # Scan ports
 # They carry data in shift alone. In func they keep half a core cycle, in
