@@ -4,6 +4,7 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] settings_route.tcl]
+source [file join [file dirname [info script]] settings_droute.tcl]
 
 read_db $build/7_groute.odb
 read_platform_corners $repair_corners [list $lib_dir/fakeregfile_128x64.lib \

@@ -7,6 +7,7 @@
 # wires; the router keeps the rest.
 
 source [file join [file dirname [info script]] settings_route.tcl]
+source [file join [file dirname [info script]] settings_droute.tcl]
 source [file join [file dirname [info script]] settings_eco.tcl]
 
 read_db $build/7_route.odb
@@ -69,7 +70,7 @@ global_route -start_incremental
 # repaired too, as in the global-route stage
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -skip_buffer_removal \
-    -max_iterations $eco_iterations -verbose
+    -max_iterations $eco_iterations -repair_tns $repair_tns_percent -verbose
 unset_case_analysis [get_ports {scan_en test_mode}]
 source [file join [file dirname [info script]] scan_hold.tcl]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -verbose

@@ -3,18 +3,16 @@
 # Detailed route, antenna repair and fill
 # =============================================================================
 # Sourced by the routing and ECO stages, which name the databases and
-# reports.
+# reports and set the round counts (settings_droute.tcl, settings_eco.tcl).
 
 detailed_route -output_drc $drc_report -droute_end_iter $droute_iterations \
     -or_seed 1 -verbose 1
 # Kept at once, so that a stop in antenna repair loses no routing
 write_db $build/$droute_db
-set iteration 1
-while {[check_antennas] && $iteration < $antenna_iterations} {
+for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
     repair_antennas
-    detailed_route -output_drc $drc_report -droute_end_iter $droute_iterations \
+    detailed_route -output_drc $drc_report -droute_end_iter $antenna_droute_iterations \
         -or_seed 1 -verbose 1
-    incr iteration
 }
 check_antennas -report_file $antenna_report
 

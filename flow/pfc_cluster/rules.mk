@@ -109,7 +109,8 @@ cluster-groute: cluster-cts
 cluster-route: cluster-groute
 	flow/run_stage.sh $(CLUSTER_STAMP)/route --out $(CLUSTER_BUILD)/7_route.odb \
 	    $(CLUSTER_BUILD)/7_groute.odb $(CLUSTER_BUILD)/7_route.guide $(CLUSTER_ROUTE_SETUP) \
-	    $(CLUSTER_VIEWS)/pfc_tile_FF.lib $(CLUSTER_FLOW)/droute.tcl $(CLUSTER_FLOW)/route_finish.tcl -- \
+	    $(CLUSTER_VIEWS)/pfc_tile_FF.lib $(CLUSTER_FLOW)/settings_droute.tcl $(CLUSTER_FLOW)/droute.tcl \
+	    $(CLUSTER_FLOW)/route_finish.tcl -- \
 	    bash -c 'set -o pipefail && mkdir -p $(CLUSTER_LOG) && \
 	    $(CLUSTER_ROUTE_OPENROAD) $(CLUSTER_FLOW)/droute.tcl 2>&1 | tee $(CLUSTER_LOG)/7_route.log'
 
@@ -117,7 +118,8 @@ cluster-route: cluster-groute
 cluster-eco: cluster-route
 	flow/run_stage.sh $(CLUSTER_STAMP)/eco --out $(CLUSTER_BUILD)/7_eco.odb \
 	    $(CLUSTER_BUILD)/7_route.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_VIEWS)/pfc_tile_FF.lib \
-	    $(CLUSTER_FLOW)/scan_hold.tcl $(CLUSTER_FLOW)/settings_eco.tcl $(CLUSTER_FLOW)/eco_extract.tcl \
+	    $(CLUSTER_FLOW)/scan_hold.tcl $(CLUSTER_FLOW)/settings_droute.tcl $(CLUSTER_FLOW)/settings_eco.tcl \
+	    $(CLUSTER_FLOW)/eco_extract.tcl \
 	    $(CLUSTER_FLOW)/eco.tcl $(CLUSTER_FLOW)/route_finish.tcl -- \
 	    bash -c 'set -o pipefail && mkdir -p $(CLUSTER_LOG) && \
 	    $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/eco_extract.tcl 2>&1 | tee $(CLUSTER_LOG)/7_eco.log && \
