@@ -214,8 +214,44 @@ on 20 pins), so the ECO's moves are not their cause. In T5 those pins hang on
 the last BUFx4 of a delay chain that the tree stage's leaf balance put ahead
 of their leaf, which drives all 20 registers.
 
-9 Not Run
-=========
+9 Checks on C7's Netlist Before Routing
+=======================================
+
+The cluster's logic checks had never run on a scan-inserted netlist. They
+ran on C7's global-route database, written out by the final stage's script
+(``signoff run signoff/pfc_cluster.toml --only
+size,equiv,rtl,structure,crossings,gatesim`` with ``cluster_odb`` set to
+it), and found four faults, all since mended or listed:
+
+- ``structure``: two drivers on ``s_axil_bresp[0]``. The global-route stage
+  gives each constant output its own tie on a new net, and the old net kept
+  the port's name while it drove ``s_axil_rresp[0]``, so the written netlist
+  joined both ties to one port. The final stage now names each port's net
+  after its port. The two constant response bits and the four low address
+  bits, which the interface ignores, are listed under ``[[allow]]``.
+- ``crossings``: the two reset synchronisers and the clock gate's enable
+  had no ``[[crossing]]`` entry. The check counted 27 crossings in func and
+  capture; the 24 scan hops among them did not appear again once the port
+  nets were mended, and with the three entries added the check passes.
+- ``equiv`` and ``rtl``: each tile's scan inputs are tied low in the
+  synthesised netlist and driven by the chains in the final one. The
+  comparison now holds them low, as it holds ``scan_en``, which the tile's
+  own comparison holds too. Both checks then pass, with every register
+  matched.
+- ``gatesim``: the run ``test=registers,shift`` fails on the final netlist
+  from every start, at "waiting verdict not taken on the first shift_ph3
+  edge". The shift test runs traffic with ``scan_en`` high, which in the
+  RTL only selects the phase clocks; in a scan-inserted netlist the same pin
+  puts every flop on its chain. The test stays in and the miss is listed in
+  ``signoff/pending``.
+
+The same database also passed ``placement``, ``grid`` and ``macros`` (die
+102,850 um2, core 101,290 um2), and the project's ``shift-cluster``,
+``shift-series`` and ``reset-x`` on its netlist with T5's tile netlist
+(six chains of 7,372 flops, 0 wrong bits in the series join).
+
+10 Not Run
+==========
 
 C6's detailed route was started on the congested global route. Its first
 round ended at 45,995 violations after 18 minutes, and it was stopped in its
