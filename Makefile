@@ -67,6 +67,18 @@ congestion-picture: cluster-groute
 	    $(BUILD)/pfc_tile/views/pfc_tile.lef,$(KIT_LEF)/fakeregfile_128x64.lef,$(KIT_LEF)/fakeram_256x64.lef \
 	    $(BUILD)/pfc_cluster/reports/7_route_congestion.rpt runs/pfc_cluster_congestion.png 2
 
+# Routed cluster and the router's rule markers after the ECO stage, committed
+# under runs/
+.PHONY: routed-pictures
+routed-pictures: cluster-final
+	mkdir -p runs
+	klayout -zz -r flow/common/layout_png.py -rd def=$(BUILD)/pfc_cluster/final.def \
+	    -rd lefs=$(PICTURE_LEFS),$(BUILD)/pfc_tile/views/pfc_tile.lef,$(KIT_LEF)/fakeregfile_128x64.lef,$(KIT_LEF)/fakeram_256x64.lef \
+	    -rd png=runs/pfc_cluster_routed.png -rd width=1200
+	python3 flow/common/congestion_png.py $(BUILD)/pfc_cluster/final.def \
+	    $(BUILD)/pfc_tile/views/pfc_tile.lef,$(KIT_LEF)/fakeregfile_128x64.lef,$(KIT_LEF)/fakeram_256x64.lef \
+	    $(BUILD)/pfc_cluster/reports/7_eco_drc.rpt runs/pfc_cluster_route_drc.png 2
+
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------

@@ -250,7 +250,46 @@ The same database also passed ``placement``, ``grid`` and ``macros`` (die
 ``shift-series`` and ``reset-x`` on its netlist with T5's tile netlist
 (six chains of 7,372 flops, 0 wrong bits in the series join).
 
-10 Not Run
+10 Detailed Route of C7
+=======================
+
+C7's first detailed route (40 rounds at most) was started again at 12
+threads from the same global route and gave the same counts round for round:
+35,576 violations after the first round, then 10,551, 8,380, 2,134, 1,595,
+1,378, 1,147, 1,145, 1,094 and 1,067 after the tenth, 80 minutes in. The
+rounds from the sixth on took 4 to 10 minutes each and ran on about three
+threads, in the few windows that the global route had overflowed, and gained
+about 25 violations a round; at that pace the 40 rounds and the antenna loop
+would not have ended in the session, so the run was stopped. The route stage
+now stops after its rounds run out (``flow/pfc_cluster/settings_droute.tcl``)
+and leaves antenna repair to the ECO stage. Its run at commit 6992e22 (``-droute_end_iter 9``) ended
+after ten rounds (rounds 0 to 9) with 1,067 violations in 56 minutes of
+rounds: 355 shorts, 336 end-of-line keep-outs, 195 metal spacings, 91 cut
+spacings, 72 end-of-line spacings, 9 cut shorts and 9 rechecks, 470 of them
+on M4. Wire length 952,271 um, 823,884 vias; check_antennas found no
+violation.
+
+.. image:: pfc_cluster_route_drc_c7.png
+
+The markers (``runs/pfc_cluster_route_drc_c7.png``, drawn by
+``flow/common/congestion_png.py`` from the router's report) lie where the
+global route had overflowed: a column of the spine at x = 342 um, just east
+of the bank row, the mouth of the south channel between the banks (x 240 to
+280 um, y 60 to 80 um), and one spot at x = 380 um.
+
+The routed database also shows why hold moved. The clock tree stage estimates
+clock wires on M5 (19 ohm/um), but 81% of the leaf nets' routed segments lie
+on M2 and M3, and some leaf nets wander far beyond their registers:
+``clknet_leaf_11_clk_quarter_1`` drives 21 registers within 73 x 9 um, and
+its wire runs over 125 x 71 um with single segments of 1.1 to 3.6 kohm. Its
+registers' clock arrives 270 ps after the leaf buffer's output at FF, which
+makes the worst hold path on the extracted route -559.4 ps (quarter 0's
+``u_ingest.arrival_len[8]`` into quarter 1's ``u_dispatch.u_length``
+registers); setup on the same extraction is -869.3 ps. The next pass needs
+the leaf nets held to M4 and above (the global route's clock layer range
+does not bind the detailed router) or estimated as routed.
+
+11 Not Run
 ==========
 
 C6's detailed route was started on the congested global route. Its first

@@ -1,11 +1,13 @@
 # =============================================================================
 # congestion_png.py
-# Global-route overflow map of a placed level
+# Global-route overflow map of a placed level, or rule-marker map of a
+# routed one
 # =============================================================================
 # usage: congestion_png.py DEF LEF[,LEF...] CONGESTION_REPORT PNG [PIXELS_PER_UM]
 # Draws the macros of the DEF as grey outlines, with their sizes from the
-# LEFs, and every overflow window of the global router's congestion report
-# in red, darker where windows stack.
+# LEFs, and every box of the report in red, darker where boxes stack: the
+# overflow windows of the global router's congestion report, or the markers
+# of the detailed router's rule report, which writes its boxes the same way.
 
 import re
 import struct
@@ -40,7 +42,7 @@ def read_def(path):
 def read_overflow(path):
     boxes = []
     for x0, y0, x1, y1 in re.findall(
-            r"bbox = \(\s*([\d.]+),\s*([\d.]+)\)\s*-\s*\(\s*([\d.]+),\s*([\d.]+)\)", open(path).read()):
+            r"bbox = \(\s*([\d.]+),\s*([\d.]+)\s*\)\s*-\s*\(\s*([\d.]+),\s*([\d.]+)\s*\)", open(path).read()):
         boxes.append((float(x0), float(y0), float(x1), float(y1)))
     if not boxes:
         sys.exit("congestion_png: no overflow window in " + path)
