@@ -285,9 +285,12 @@ its wire runs over 125 x 71 um with single segments of 1.1 to 3.6 kohm. Its
 registers' clock arrives 270 ps after the leaf buffer's output at FF, which
 makes the worst hold path on the extracted route -559.4 ps (quarter 0's
 ``u_ingest.arrival_len[8]`` into quarter 1's ``u_dispatch.u_length``
-registers); setup on the same extraction is -869.3 ps. The next pass needs
-the leaf nets held to M4 and above (the global route's clock layer range
-does not bind the detailed router) or estimated as routed.
+registers); setup on the same extraction is -869.3 ps. The global router's guides for that net are on
+M1 to M3 (96 of 98 boxes): its clock layer range (M4 to M7 here) binds only
+clock nets that drive no register, so leaf nets take the signal range. The
+next pass needs the leaf nets kept short and off M2 and M3 (a non-default
+rule, or an own layer range for them), or the tree stage's wire estimate
+made to match how they are routed.
 
 11 Not Run
 ==========
