@@ -50,6 +50,12 @@ if {[worst_slack -corner SS -max] >= 0 && $hold_before >= 0 && $slew_misses == 0
     write_db $build/7_eco.odb
     exit
 }
+if {!$eco_repair} {
+    puts $out "repair off (settings_eco.tcl), database unchanged"
+    close $out
+    write_db $build/7_eco.odb
+    exit
+}
 
 proc instance_state {block} {
     set state [dict create]
