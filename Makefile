@@ -67,8 +67,10 @@ congestion-picture: cluster-groute
 	    $(BUILD)/pfc_tile/views/pfc_tile.lef,$(KIT_LEF)/fakeregfile_128x64.lef,$(KIT_LEF)/fakeram_256x64.lef \
 	    $(BUILD)/pfc_cluster/reports/7_route_congestion.rpt runs/pfc_cluster_congestion.png 2
 
-# Routed cluster and the router's rule markers after the ECO stage, committed
-# under runs/
+# Routed cluster and the router's last rule markers (the ECO stage's, or the
+# route stage's where the ECO did not reroute), committed under runs/
+ROUTE_DRC_REPORT = $(firstword $(wildcard $(BUILD)/pfc_cluster/reports/7_eco_drc.rpt) \
+                               $(BUILD)/pfc_cluster/reports/7_route_drc.rpt)
 .PHONY: routed-pictures
 routed-pictures: cluster-final
 	mkdir -p runs
@@ -77,7 +79,7 @@ routed-pictures: cluster-final
 	    -rd png=runs/pfc_cluster_routed.png -rd width=1200
 	python3 flow/common/congestion_png.py $(BUILD)/pfc_cluster/final.def \
 	    $(BUILD)/pfc_tile/views/pfc_tile.lef,$(KIT_LEF)/fakeregfile_128x64.lef,$(KIT_LEF)/fakeram_256x64.lef \
-	    $(BUILD)/pfc_cluster/reports/7_eco_drc.rpt runs/pfc_cluster_route_drc.png 2
+	    $(ROUTE_DRC_REPORT) runs/pfc_cluster_route_drc.png 2
 
 # -----------------------------------------------------------------------------
 # Sign-off

@@ -15,33 +15,34 @@ C1 and C2 are placements with ideal clocks. Overflow is the global router's
 total. Figures that involve the SRAMs rest on their typical-only abstracts
 with a 10% derate and are estimates.
 
-===  ===========  =======  =========  ========  ========  =====  ========  ===  ==========  ===============
-Run  Level        Commit   Stage      WNS (ps)  TNS (ps)  Hold   Overflow  DRC  Area (um2)  Record
-===  ===========  =======  =========  ========  ========  =====  ========  ===  ==========  ===============
-T1   pfc_tile     06248ab  placement  +21.3     0         --     --        --   2,938       Trial placement
-T2   pfc_tile     dc67d36  placement  +17.5     0         --     --        --   4,086       Trial placement
-C1   pfc_cluster  dc67d36  placement  -28.3     -55.4     --     --        --   7,030       Trial placement
-C2   pfc_cluster  5d3a236  placement  -0.02     -0.02     --     --        --   7,133       Trial placement
-T3   pfc_tile     6564fcd  tree       -9.8      -44.5     --     --        --   4,691       First full pass
-T3   pfc_tile     6564fcd  g. route   -16.7     -43.0     +15    --        --   4,699       First full pass
-C3   pfc_cluster  6564fcd  tree       -10.6     -10.6     --     --        --   8,742       First full pass
-C3   pfc_cluster  6564fcd  g. route   --        --        --     5,202     --   8,742       First full pass
-T4   pfc_tile     8085b6d  routed     -23.1     -89.0     +6.6   --        0    6,903       First full pass
-C4A  pfc_cluster  (trial)  placement  +2.2      0         --     3,116     --   8,088       Spine floorplan
-C4B  pfc_cluster  (trial)  placement  -33.7     -1,684.5  --     28        --   8,241       Spine floorplan
-C4C  pfc_cluster  (trial)  placement  -1.7      -1.7      --     416       --   8,192       Spine floorplan
-C4D  pfc_cluster  (trial)  placement  -142.3    -142.3    --     310       --   8,136       Spine floorplan
-T5   pfc_tile     d252ced  routed     -12.4     -24.3     +10.6  --        0    4,700       Second full pass
-C5   pfc_cluster  d252ced  placement  +2.6      0         --     --        --   8,196       Second full pass
-C5   pfc_cluster  d252ced  tree       -179.6    -23,949   --     --        --   8,943       Second full pass
-C5   pfc_cluster  06b2ed4  g. route   --        --        --     111       --   8,943       Second full pass
-C6   pfc_cluster  632359e  placement  +6.2      0         --     --        --   8,406       Third full pass
-C6   pfc_cluster  632359e  tree       -89.2     -783.8    --     --        --   8,862       Third full pass
-C6   pfc_cluster  41f7a34  g. route   -1,476.7  -734,444  --     1,982     --   8,862       Third full pass
-C7   pfc_cluster  dbb8ae1  placement  -115.6    -115.6    --     --        --   8,483       Third full pass
-C7   pfc_cluster  dbb8ae1  tree       -117.1    -160.7    --     --        --   8,915       Third full pass
-C7   pfc_cluster  dbb8ae1  g. route   -986.5    -189,407  --     400       --   8,915       Third full pass
-===  ===========  =======  =========  ========  ========  =====  ========  ===  ==========  ===============
+===  ===========  =======  =========  ========  ========  =======  =========  =====  ==========  ===============
+Run  Level        Commit   Stage      WNS (ps)  TNS (ps)  Hold     Overflow   DRC    Area (um2)  Record
+===  ===========  =======  =========  ========  ========  =======  =========  =====  ==========  ===============
+T1   pfc_tile     06248ab  placement  +21.3     0         --       --         --     2,938       Trial placement
+T2   pfc_tile     dc67d36  placement  +17.5     0         --       --         --     4,086       Trial placement
+C1   pfc_cluster  dc67d36  placement  -28.3     -55.4     --       --         --     7,030       Trial placement
+C2   pfc_cluster  5d3a236  placement  -0.02     -0.02     --       --         --     7,133       Trial placement
+T3   pfc_tile     6564fcd  tree       -9.8      -44.5     --       --         --     4,691       First full pass
+T3   pfc_tile     6564fcd  g. route   -16.7     -43.0     +15      --         --     4,699       First full pass
+C3   pfc_cluster  6564fcd  tree       -10.6     -10.6     --       --         --     8,742       First full pass
+C3   pfc_cluster  6564fcd  g. route   --        --        --       5,202      --     8,742       First full pass
+T4   pfc_tile     8085b6d  routed     -23.1     -89.0     +6.6     --         0      6,903       First full pass
+C4A  pfc_cluster  (trial)  placement  +2.2      0         --       3,116      --     8,088       Spine floorplan
+C4B  pfc_cluster  (trial)  placement  -33.7     -1,684.5  --       28         --     8,241       Spine floorplan
+C4C  pfc_cluster  (trial)  placement  -1.7      -1.7      --       416        --     8,192       Spine floorplan
+C4D  pfc_cluster  (trial)  placement  -142.3    -142.3    --       310        --     8,136       Spine floorplan
+T5   pfc_tile     d252ced  routed     -12.4     -24.3     +10.6    --         0      4,700       Second full pass
+C5   pfc_cluster  d252ced  placement  +2.6      0         --       --         --     8,196       Second full pass
+C5   pfc_cluster  d252ced  tree       -179.6    -23,949   --       --         --     8,943       Second full pass
+C5   pfc_cluster  06b2ed4  g. route   --        --        --       111        --     8,943       Second full pass
+C6   pfc_cluster  632359e  placement  +6.2      0         --       --         --     8,406       Third full pass
+C6   pfc_cluster  632359e  tree       -89.2     -783.8    --       --         --     8,862       Third full pass
+C6   pfc_cluster  41f7a34  g. route   -1,476.7  -734,444  --       1,982      --     8,862       Third full pass
+C7   pfc_cluster  dbb8ae1  placement  -115.6    -115.6    --       --         --     8,483       Third full pass
+C7   pfc_cluster  dbb8ae1  tree       -117.1    -160.7    --       --         --     8,915       Third full pass
+C7   pfc_cluster  dbb8ae1  g. route   -986.5    -189,407  --       400        --     8,915       Third full pass
+C7   pfc_cluster  40fc0b3  routed     -869.3    -264,000  -559.4   --         1,067  8,915       Third full pass
+===  ===========  =======  =========  ========  ========  =======  =========  =====  ==========  ===============
 
 Area is the standard-cell area without macros. T1 has two engines a tile and
 T2 three, the count the package now sets. C1 and C2 use the tile views of T2,
@@ -57,10 +58,15 @@ FF setup +385.8 ps, SS hold +34.6 ps) and its area includes fill and decap.
 T5 is T4 after the routed ECO stage; its figures are from the whole sign-off
 run (hold at FF; area without fill). C5 is the cluster on T5's views, from
 synthesis with the clock gates held during the tree build; its global-route
-row is the router's own total before the repair on routed wires.
+row is the router's own total before the repair on routed wires. C7's
+routed row is the whole sign-off of its final database (route stage of
+6992e22, ten detailed-route rounds, ECO repair off at 40fc0b3): TNS is the
+check's total of 264 ns over 1,860 endpoints, hold is at FF, DRC is the
+router's count.
 C6 is the cluster on T5's views with the slew limit, port buffers, ties and
 memory clock buffers of commit 632359e; its global-route row is the stage of
 commit 41f7a34 (15 overflow rounds, no repair), timed on the router's
 estimates. The stage of 632359e left 528 of overflow after 30 rounds and was
 stopped in its repair.
 C7 is C6's flow with the bank row centred on the die (commit dbb8ae1).
+

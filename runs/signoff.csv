@@ -1,4 +1,27 @@
 name,figure,value
+pfc_cluster,bench_contention_cycles_per_packet,4.3
+pfc_cluster,bench_cycles,2187
+pfc_cluster,bench_cycles_per_packet,2.357
+pfc_cluster,bench_eight_class_cycles_per_packet,3.83
+pfc_cluster,bench_engines,24
+pfc_cluster,bench_load_latency_cycles,7
+pfc_cluster,bench_rare_class_ingest_stall_cycles,0
+pfc_cluster,bench_rare_class_wait_cycles,219
+pfc_cluster,bench_spanning_load_latency_cycles,8
+pfc_cluster,cell_area_um2,8914.71
+pfc_cluster,core_area_um2,101288
+pfc_cluster,die_area_um2,102852
+pfc_cluster,engine_cycles_per_packet,56.568
+pfc_cluster,excepted_endpoints,14
+pfc_cluster,exceptions,15
+pfc_cluster,hold_slack_ns,-0.572785
+pfc_cluster,max_delays_ns,1.764
+pfc_cluster,period_ns,1.176
+pfc_cluster,power_mw,129.071
+pfc_cluster,setup_slack_ns,-0.869296
+pfc_cluster,synth_cells,49006
+pfc_cluster,timed_endpoints,61157
+pfc_cluster,wire_length_um,952272
 pfc_tile,bench_contention_cycles_per_packet,4.3
 pfc_tile,bench_cycles,2187
 pfc_tile,bench_cycles_per_packet,2.357

@@ -269,9 +269,9 @@ spacings, 72 end-of-line spacings, 9 cut shorts and 9 rechecks, 470 of them
 on M4. Wire length 952,271 um, 823,884 vias; check_antennas found no
 violation.
 
-.. image:: pfc_cluster_route_drc_c7.png
+.. image:: pfc_cluster_route_drc.png
 
-The markers (``runs/pfc_cluster_route_drc_c7.png``, drawn by
+The markers (``runs/pfc_cluster_route_drc.png``, drawn by
 ``flow/common/congestion_png.py`` from the router's report) lie where the
 global route had overflowed: a column of the spine at x = 342 um, just east
 of the bank row, the mouth of the south channel between the banks (x 240 to
@@ -292,14 +292,78 @@ next pass needs the leaf nets kept short and off M2 and M3 (a non-default
 rule, or an own layer range for them), or the tree stage's wire estimate
 made to match how they are routed.
 
-11 Not Run
+11 ECO, Final Database, GDS and Sign-off of C7
+==============================================
+
+The ECO stage ran once on C7's routed database (commit 6992e22). On the
+extracted route it read setup -869.3 ps at SS, hold -559.4 ps at FF (-560.3
+with the scan hops free) and 2,502 slew misses. ``repair_design`` inserted
+454 buffers and resized 129 cells; setup repair (20% of 1,858 failing
+endpoints, 100 moves) left -677.3 ps; hold repair then inserted 11,581
+buffers against the misrouted clock leaves and left -352.7 ps. Legalising
+with the unchanged cells locked failed (DPL-0036), and the unlocked fallback
+moved no cell more than 6.2 um. 13,090 cells had changed and 20,146 nets
+lost their wires, and the incremental global route of those nets ran on one
+thread for 40 minutes without ending, so the run was stopped. Repair is off
+for C7 (``flow/pfc_cluster/settings_eco.tcl``, commit 40fc0b3): the stage
+writes the routed database unchanged with its figures, and the final stage,
+GDS, chain definitions and sign-off ran on it.
+
+``signoff run signoff/pfc_cluster.toml --record`` on that database (first
+run SIGNOFF FAIL on ``ir`` alone, which had no pending row; the rows of
+``signoff/pending`` now list every open check with its figures):
+
+==================================  ==========================================
+Item                                C7, routed, no ECO repair
+==================================  ==========================================
+die, core                           533.52 x 192.78 um (102,852 um2), core
+                                    101,288 um2
+logic cells, area, utilization      57,748 cells, 8,914.7 um2; 71.9% of the
+                                    core with taps and macros
+wire, vias                          952,272 um, 823,884
+setup / hold, func                  SS -869.3 / -572.8 ps, TT -650.6 / -552.4,
+                                    FF -560.1 / -559.4
+setup / hold, capture               SS +302.8 / -572.8 ps, TT +366.5 / -552.4,
+                                    FF +410.8 / -559.4
+setup / hold, shift                 SS -128.7 / -572.8 ps, TT +90.4 / -541.8,
+                                    FF +219.2 / -527.7
+clock slew, port skew               817 ps at TT on 687 pins; 68.7 ps
+                                    against 58.8 (func), 550 against 500
+                                    (shift_ph0)
+electrical                          2,499 slew and 72 capacitance misses at SS
+power (workload, estimate)          129.07 mW
+static IR drop (estimate)           VDD 8.20% (57.4 mV), VSS 8.54% (59.8 mV),
+                                    against 1.92%
+routing, DRC                        1,067 router violations; 478 deck markers
+                                    in 11 rules on 216 of 1,080 windows
+LVS                                 102 shorts, 864 untapped n-wells at
+                                    x = 466.9 um, VDD and VSS ports without a
+                                    pin shape
+passed                              lock, design, bench, coverage, mutants,
+                                    size, equiv, rtl, structure, crossings,
+                                    placement, macros, grid, power,
+                                    parasitics, corners, sdc, constrained,
+                                    exceptions
+==================================  ==========================================
+
+The hold and clock figures follow from the leaf nets of section 10: the
+registers' clock arrivals spread from 339 to 988 ps at SS in func (the
+project's ``clock-report``). The IR drop peaks at quarter 3's clock buffers
+in the spine between the bank row's memories (x = 254 um), which has not
+been analysed further. The untapped n-wells and the supply ports without a
+pin shape are faults of the floorplan and grid stages that only this run
+could show; they are open. ``gatesim`` fails only the shift run of section
+9. The project's own scripts on the final netlists: ``shift-tile``,
+``shift-cluster``, ``shift-series`` and ``reset-x`` pass; the SLVT share is
+5.35% of the cluster's logic cells and 0.00% of the tile's.
+
+.. image:: pfc_cluster_routed.png
+
+12 Not Run
 ==========
 
 C6's detailed route was started on the congested global route. Its first
 round ended at 45,995 violations after 18 minutes, and it was stopped in its
 second round (15,215 at 80%) once the centred bank row had shown the cause,
-so C6 has no routed database. The new ECO stage (``cluster-eco``) has never run. The
-cluster's final database, GDS, whole sign-off, flat timing across the
-hierarchy, the column 3 legs on routed wires, the top's shift-mode IR drop
-and the scan and reset simulations of its final netlist have not run on any
-pass.
+so C6 has no routed database. The cluster ECO's repair has not completed
+on any pass (section 11).
