@@ -309,9 +309,13 @@ for C7 (``flow/pfc_cluster/settings_eco.tcl``, commit 40fc0b3): the stage
 writes the routed database unchanged with its figures, and the final stage,
 GDS, chain definitions and sign-off ran on it.
 
-``signoff run signoff/pfc_cluster.toml --record`` on that database (first
-run SIGNOFF FAIL on ``ir`` alone, which had no pending row; the rows of
-``signoff/pending`` now list every open check with its figures):
+``signoff run signoff/pfc_cluster.toml --record`` on that database: SIGNOFF
+OPEN, 20 checks passing (the first run was SIGNOFF FAIL on ``ir`` alone,
+which had no pending row yet; the second, with the rows of
+``signoff/pending`` giving every open check its figures, gave the same
+figures). The tile's whole run was repeated beside it, since the cluster's
+``levels`` check found T5's report older than the dispatcher's last change:
+SIGNOFF OPEN, 25 checks passing, figures unchanged.
 
 ==================================  ==========================================
 Item                                C7, routed, no ECO repair

@@ -21,26 +21,25 @@ levels, `pfc_tile` (hardened once, placed eight times) and `pfc_cluster`.
 The placed cluster (run C7, commit dbb8ae1): eight tiles in two rows around
 the spine, logic only in the spine and in the control pins' channel between
 tiles 5 and 6, and the TSV field (cross-hatched) against the north row
-between columns 2 and 3.
+between columns 2 and 3. The routed cluster is `runs/pfc_cluster_routed.png`
+(`make routed-pictures`).
 
 ## Status
 
 The design is not signed off. The tile (T5) is routed to GDS, and its whole
-`signoff run` is SIGNOFF OPEN with 24 checks passing; setup at SS (-12.4 ps
-on 2 endpoints) and clock slew at TT on 20 pins are open and listed in
-`signoff/pending`. The cluster (C6) is placed with the cells' 320 ps slew
-limit held on every net but two constant outputs (349 ps, given a tie each
-in the next stage) and a buffer at every switching port, and has its clock
-trees (setup -89.2 ps, 4,329 hold buffers); its global route is
-congested at the east end of the bank row (1,982 overflow after 15 rounds,
-`runs/third_full_pass.rst`), and its detailed route was stopped. Global-route
-trials put the cause on the bank row's place: centred on the die, it left
-69% less overflow, and the floorplan now centres it (dbb8ae1). Run C7 on
-that floorplan reached global route with 400 of overflow after 15 rounds
-(setup -117.1 ps after the tree). No cluster pass has yet a detailed route,
-ECO, GDS or whole sign-off. The RTL is frozen from commit 52a55a9; commit
-eb3f9fa changed the dispatcher after it, for the worst path of C5's
-tree-stage report.
+`signoff run` is SIGNOFF OPEN; setup at SS (-12.4 ps on 2 endpoints) and
+clock slew at TT on 20 pins are open and listed in `signoff/pending`. The
+cluster (C7, bank row centred on the die) is routed to GDS and has had its
+whole `signoff run`: SIGNOFF OPEN, with 20 checks passing and slack, clocks,
+electrical, routing, drc, lvs, ir, levels and one gatesim run open in
+`signoff/pending`. Its detailed route stopped after ten rounds with 1,067
+violations where the global route had overflowed, and its clock leaf nets
+were routed on M2 and M3, which the tree stage did not foresee: hold misses
+by up to 573 ps and setup by 869 ps. The ECO stage's repair did not finish
+on that route and is off for C7 (`runs/third_full_pass.rst`, sections 10
+and 11). The project's scan, series and reset simulations pass on both final
+netlists. The RTL is frozen from commit 52a55a9; commit eb3f9fa changed the
+dispatcher after it, for the worst path of C5's tree-stage report.
 
 The table gives each target against its measured figure, with the run and
 commit. Bench figures come from `make test` and `signoff run --only bench`.
@@ -54,19 +53,21 @@ figures rest on the SRAMs' typical-only abstracts and are estimates.
 | Eight-class traffic, cycles a packet | above a 100GbE port's rate (5.7) | 3.83 | bench `classes`, 16b78d3 | met |
 | Coverage | 90% lines and branches | cluster 99.8% lines, 99.5% branches; tile 100%, 100% | `signoff --only coverage,mutants` on each level, 09e8394 | met |
 | Mutants | 85% of 30, 70% of 20 | cluster 26 of 30, 19 of 20; tile 30 of 30, 19 of 20 with the tile bench (29 and 16 by the cluster bench alone; one survivor no test reaches, `runs/third_full_pass.rst`) | `signoff --only coverage,mutants` on each level, 09e8394 | met; cluster survivors open |
-| Tile setup / hold, SS, routed | closed | -12.4 / +34.4 ps (2 endpoints, 24.3 ps in all) | T5, sign-off of d252ced | setup open |
-| Tile setup / hold, FF, routed | closed | +384.7 / +10.6 ps | T5, sign-off of d252ced | met |
-| Tile routing and DRC | none | router 0 violations, antennas 0; sign-off routing, drc and lvs pass | T5, sign-off of d252ced | met |
+| Tile setup / hold, SS, routed | closed | -12.4 / +34.4 ps (2 endpoints, 24.3 ps in all) | T5, whole sign-off at 40fc0b3 | setup open |
+| Tile setup / hold, FF, routed | closed | +384.7 / +10.6 ps | T5, whole sign-off at 40fc0b3 | met |
+| Tile routing and DRC | none | router 0 violations, antennas 0; sign-off routing, drc and lvs pass | T5, whole sign-off at 40fc0b3 | met |
 | Tile utilization | 58% at placement | 59.3% placed; 68.2% routed with tree, hold and ECO cells | T2; T5 | met at placement |
-| Cluster setup, SS, with tree | closed | -117.1 ps (TNS -160.7 ps), quarter 0's reset register to `s_axis_tready`, next -14.7 ps; 4,026 hold buffers | C7, dbb8ae1 | open |
-| Cluster routing | routed, M1 to M7 | global route: 400 overflow after 15 rounds (C6: 1,982), `runs/pfc_cluster_congestion.png`; setup on routed estimates -986.5 ps before repair | C7, dbb8ae1 | open: detailed route at 947 violations after 11 rounds, still running at this record |
-| Chains | six, lengths within 5% | 7,372 / 7,373 flops, 0.01% | C3 scan stage | met |
+| Cluster size | about 225,000 cells with the eight tiles | die 533.52 x 192.78 um (core 101,288 um2); 57,748 logic cells, 8,914.7 um2, 71.9% of the core with taps and macros; workload power 129.07 mW (estimate) | C7, whole sign-off at 40fc0b3 | reported |
+| Cluster setup / hold, routed | closed | func: setup -869.3 ps at SS (1,860 endpoints), hold -559.4 ps at FF; capture setup +302.8, hold -572.8 ps; shift setup -128.7, hold -572.8 ps (clock leaf nets routed on M2 and M3, no ECO repair) | C7, whole sign-off at 40fc0b3 | open |
+| Cluster routing and DRC | routed, M1 to M7 | detailed route stopped after 10 rounds: 1,067 violations (355 shorts) in the windows the global route overflowed, `runs/pfc_cluster_route_drc.png`; sign-off drc 478 markers beyond stock blocks', lvs 102 shorts, 864 untapped n-wells, supply ports without pin shapes | C7, route stage of 6992e22; whole sign-off at 40fc0b3 | open |
+| Chains | six, lengths within 5% | 7,372 / 7,373 flops, 0.01% (final netlist) | C7 `cluster-chains` | met |
 | Quarter balance | within 10% of the mean | 2,266 / 2,259 / 2,084 / 2,410 (7.6%) | C3, 52a55a9 | met |
-| SLVT share | at most 32% | tile 0.00% (routed), cluster 5.4% (with tree) | `slvt-share` on T5; C7 tree-stage summary | met |
-| Scan shift and capture, series join | every chain, every bit | tile final netlist: pass (3 chains of 1,467); cluster and series: pass on the placed netlists | `shift-tile` on T5; `verify/`, edf962a | cluster final netlist open |
-| Four-state reset | no control output unknown | pass on the synthesised netlist and RTL | `reset-x`, edf962a | final netlist open |
-| Static IR drop in shift, 1.25x | 0.6% tile, 2.4% top | tile 0.134% (T5, routed); top VSS 2.43% on the first floorplan | `shift-ir` on T5; 8e9114a | top open: not rerun on the spine floorplan (its run on C5's tree stopped on the scan output buffers' supplies, which the final stage joins) |
-| Whole sign-off of each level | SIGNOFF PASS | tile: SIGNOFF OPEN, 24 checks pass, slack and clocks open (signoff/pending); cluster: not run (early run on C6's tree: lock, placement, exceptions, constrained, sdc pass) | `signoff run` on T5 (d252ced); `--early` on C6 (632359e) | open |
+| Column 3 legs (request, return, edge) | within the 1,176 ps cycle | tile 3: 527.7 / 424.7 / 658.0 ps; tile 7: 542.2 / 443.1 / 677.0 ps (placement parasitics, propagated clocks) | `column3-timing` on C7's final database | met |
+| SLVT share | at most 32% | tile 0.00% (routed), cluster 5.35% (routed) | `slvt-share` on T5 and C7 | met |
+| Scan shift and capture, series join | every chain, every bit | tile and cluster final netlists: pass; two cluster final netlists in series: pass | `shift-tile`, `shift-cluster`, `shift-series` on T5 and C7 | met |
+| Four-state reset | no control output unknown | pass on the cluster's final netlist with the tile's | `reset-x` on C7 | met |
+| Static IR drop | 0.6% tile, 2.4% top at 1.25x shift power; 3% a rail at 1.25x workload (1.92% in the limits) | shift: tile 0.134% (T5), cluster 2.43% VDD, 2.52% VSS at the bank row (C7); workload: tile 0.26%, cluster 8.20% VDD, 8.54% VSS (estimates) | `shift-ir` on T5 and C7; sign-off `ir` on T5 and C7 | cluster open |
+| Whole sign-off of each level | SIGNOFF PASS | tile: SIGNOFF OPEN, 25 checks pass, slack and clocks open; cluster: SIGNOFF OPEN, 20 checks pass, gatesim (shift run), routing, ir, drc, lvs, slack, clocks, electrical and levels open (signoff/pending) | `signoff run` on T5 and on C7, both at 40fc0b3 | open |
 
 The open items that the sign-off command judges are listed in
 `signoff/pending` once a whole run has reported them.
@@ -119,6 +120,7 @@ Other targets:
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC, chain definitions and IR maps of both levels |
 | `make pictures` | layout pictures in `runs/` |
 | `make congestion-picture` | the cluster's global-route overflow map, `runs/pfc_cluster_congestion.png` |
+| `make routed-pictures` | the routed cluster and a map of the router's last rule markers, `runs/pfc_cluster_routed.png`, `runs/pfc_cluster_route_drc.png` |
 
 A stage is run again only when the content of its inputs changes. The
 tile's flow runs at `TILE_THREADS` (6) and the cluster's at
