@@ -234,10 +234,19 @@ if {$spef_present} {
         }
         set name [string trim $line]
         if {$section ne "unannotated" || $name eq ""} continue
-        set driver [get_ports -quiet $name]
-        if {![llength $driver]} { set driver [get_pins -quiet $name] }
+        # A top port's net carries the port's name; sta takes only pins
+        # for -of_objects
+        if {[llength [get_ports -quiet $name]]} {
+            set nets [get_nets -quiet $name]
+            if {![llength $nets]} {
+                lappend missing "$name (no net found)"
+                continue
+            }
+        } else {
+            set nets [get_nets -quiet -of_objects [get_pins -quiet $name]]
+        }
         set loads {}
-        foreach net [get_nets -quiet -of_objects $driver] {
+        foreach net $nets {
             set loads [concat $loads [get_pins -quiet -of_objects $net -filter "direction == input"]]
         }
         if {[llength $loads]} {
