@@ -359,7 +359,15 @@ pin shape are faults of the floorplan and grid stages that only this run
 could show; they are open. ``gatesim`` fails only the shift run of section
 9. The project's own scripts on the final netlists: ``shift-tile``,
 ``shift-cluster``, ``shift-series`` and ``reset-x`` pass; the SLVT share is
-5.35% of the cluster's logic cells and 0.00% of the tile's.
+5.35% of the cluster's logic cells and 0.00% of the tile's. ``shift-ir``
+fails on the cluster: 2.43% on VDD and 2.52% on VSS against 2.4% at 1.25
+times shift power (5.45 mW of logic), worst at banks 2 and 3; the tile reads
+0.134%. ``column3-timing`` passes (tile 3: request 527.7 ps, return 424.7
+ps; tile 7: 542.2 and 443.1 ps; placement parasitics). ``flat-timing`` on
+both levels' sign-off netlists and SPEF, after a fix to its lookup of
+unannotated ports (commit 10f4d9d), gives the top's figures in every mode and
+corner: func SS -869.3 / -572.8 ps, FF -539.5 / -559.4 ps (setup / hold),
+with no path inside a tile among the worst.
 
 .. image:: pfc_cluster_routed.png
 

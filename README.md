@@ -67,6 +67,7 @@ figures rest on the SRAMs' typical-only abstracts and are estimates.
 | Scan shift and capture, series join | every chain, every bit | tile and cluster final netlists: pass; two cluster final netlists in series: pass | `shift-tile`, `shift-cluster`, `shift-series` on T5 and C7 | met |
 | Four-state reset | no control output unknown | pass on the cluster's final netlist with the tile's | `reset-x` on C7 | met |
 | Static IR drop | 0.6% tile, 2.4% top at 1.25x shift power; 3% a rail at 1.25x workload (1.92% in the limits) | shift: tile 0.134% (T5), cluster 2.43% VDD, 2.52% VSS at the bank row (C7); workload: tile 0.26%, cluster 8.20% VDD, 8.54% VSS (estimates) | `shift-ir` on T5 and C7; sign-off `ir` on T5 and C7 | cluster open |
+| Flat timing across the hierarchy | closed, SS and FF, every mode | worst setup / hold: func SS -869.3 / -572.8 ps, FF -539.5 / -559.4; capture SS +302.8 / -572.8, FF +410.8 / -559.4; shift SS -128.7 / -572.8, FF +219.2 / -527.7 (the top's own paths; 90,255 endpoints) | `flat-timing` on the sign-off netlists and SPEF of T5 and C7 | open |
 | Whole sign-off of each level | SIGNOFF PASS | tile: SIGNOFF OPEN, 25 checks pass, slack and clocks open; cluster: SIGNOFF OPEN, 20 checks pass, gatesim (shift run), routing, ir, drc, lvs, slack, clocks, electrical and levels open (signoff/pending) | `signoff run` on T5 and on C7, both at 40fc0b3 | open |
 
 The open items that the sign-off command judges are listed in
