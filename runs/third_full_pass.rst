@@ -367,7 +367,9 @@ ps; tile 7: 542.2 and 443.1 ps; placement parasitics). ``flat-timing`` on
 both levels' sign-off netlists and SPEF, after a fix to its lookup of
 unannotated ports (commit 10f4d9d), gives the top's figures in every mode and
 corner: func SS -869.3 / -572.8 ps, FF -539.5 / -559.4 ps (setup / hold),
-with no path inside a tile among the worst.
+the worst paths being the top's own; the worst paths across the tile
+boundary are listed apart in each report (SS func: tile 5's load request
+into the crossbar's entry registers).
 
 .. image:: pfc_cluster_routed.png
 
