@@ -83,3 +83,9 @@ max = 80.0
 [[goal]]
 figure = "bench_load_latency_cycles"
 max = 9
+
+# outline at RTL freeze: two rows of four tiles at their outline, three 12 um
+# channels, 6 um edges and the 60 um spine between the rows
+[[goal]]
+figure = "die_area_um2"
+max = 104000

@@ -24,3 +24,9 @@ period_ns = 10.0
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.035]
+
+# outline at RTL freeze: the placed logic (4,086 um2 with scan flip-flops) at
+# 58% utilization, 2:1, with the 1.08 um core margin
+[[goal]]
+figure = "die_area_um2"
+max = 7450
