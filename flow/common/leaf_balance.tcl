@@ -146,8 +146,12 @@ proc balance_leaves {roots corner buffer step rounds limit report} {
                     if {[string match leaf_delay_* [$driver getName]]} {
                         buffer_ahead $driver A $buffer $name
                     } else {
-                        # The leaf's registers move behind a buffer of their own
-                        insert_buffer -buffer_cell $buffer -net [$object getName] -load_pins $pins \
+                        # The leaf's registers move behind a buffer of their own, as
+                        # strong as the leaf's driver: a delay buffer's strength gave
+                        # 68 ps of slew on 18 registers at SS
+                        set strength [[$driver getMaster] getName]
+                        if {![string match BUF* $strength]} { set strength $buffer }
+                        insert_buffer -buffer_cell $strength -net [$object getName] -load_pins $pins \
                             -location [centroid $pins] -buffer_name $name -net_name ${name}_clock
                         set first  [lindex $pins 0]
                         set object [[[$block findInst [file dirname $first]] findITerm [file tail $first]] getNet]

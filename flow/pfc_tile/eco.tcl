@@ -1,20 +1,23 @@
 # =============================================================================
 # eco.tcl
-# Tile ECO on the routed database: port buffers of the scan outputs and the
-# last setup misses, with incremental routing
+# One tile ECO round: scan output buffers, setup and hold misses
 # =============================================================================
-# Read with the parasitics that eco_extract.tcl wrote from the same routed
-# database (a session of its own, since extraction reorders the database's
-# wires). Only nets whose pins were added, resized or moved lose their wires;
-# the router keeps the rest.
+# Read with the parasitics that eco_extract.tcl wrote from the same database
+# (a session of its own, since extraction reorders the database's wires).
+# Only nets whose pins were added, resized or moved lose their wires; the
+# router keeps the rest. Rounds repeat on the new extraction until one finds
+# nothing to repair, since the repair's own view of the rerouted nets read
+# 22.7 ps better than their extraction.
 
 source flow/pfc_tile/settings.tcl
 source flow/pfc_tile/settings_route.tcl
 source flow/pfc_tile/settings_eco.tcl
 source flow/common/platform.tcl
 source flow/common/stage_report.tcl
+source flow/common/eco_state.tcl
 
-read_db $tile_build/7_route.odb
+set round $::env(ECO_ROUND)
+read_db $::env(ECO_INPUT)
 read_platform_corners $repair_corners
 set_platform_rules $allow_slvt
 set mode func
@@ -25,21 +28,24 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-read_spef $tile_build/7_route.spef
+read_spef $::env(ECO_SPEF)
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
-set out   [open $tile_build/reports/7_eco.txt w]
+set out   [open $tile_build/reports/7_eco_$round.txt w]
 puts $out [format "%-22s %10.1f ps" setup_SS_before [worst_slack -corner SS -max]]
 puts $out [format "%-22s %10.1f ps" hold_FF_before  [worst_slack -corner FF -min]]
 
-# Placement and master of every instance, to find what the ECO touched
-proc instance_state {block} {
-    set state [dict create]
-    foreach inst [$block getInsts] {
-        dict set state [$inst getName] [list [$inst getOrigin] [$inst getOrient] [[$inst getMaster] getName]]
-    }
-    return $state
+# A round that finds nothing to do ends the ECO
+set buffered 1
+for {set segment 0} {$segment < $scan_segments} {incr segment} {
+    if {[$block findInst scan_out_buffer_$segment] eq "NULL"} { set buffered 0 }
+}
+if {$buffered && [worst_slack -corner SS -max] >= 0 && [worst_slack -corner FF -min] >= 0} {
+    puts $out "no repair needed"
+    close $out
+    write_db $::env(ECO_OUTPUT)
+    exit
 }
 
 remove_fillers
@@ -85,27 +91,11 @@ puts $out [format "%-22s %10d" scan_port_buffers [llength $added]]
 # -----------------------------------------------------------------------------
 repair_timing -setup -setup_margin $eco_setup_margin -max_iterations $eco_iterations -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -verbose
-detailed_placement
-check_placement
+legalise_changed $block $before
 
-# Nets of every added, resized or moved instance lose their wires
-set after [instance_state $block]
-set touched {}
-set touched_instances 0
-dict for {name state} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-        incr touched_instances
-        foreach term [[$block findInst $name] getITerms] {
-            set net [$term getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-        }
-    }
-}
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
+lassign [unwire_changed $block $before] touched_instances rerouted_nets
 puts $out [format "%-22s %10d" touched_instances $touched_instances]
-puts $out [format "%-22s %10d" rerouted_nets [dict size $touched]]
+puts $out [format "%-22s %10d" rerouted_nets $rerouted_nets]
 puts $out [format "%-22s %10.1f ps" setup_SS_placed [worst_slack -corner SS -max]]
 puts $out [format "%-22s %10.1f ps" hold_FF_placed  [worst_slack -corner FF -min]]
 global_route -end_incremental
@@ -134,4 +124,4 @@ check_placement
 global_connect
 
 close $out
-write_db $tile_build/7_eco.odb
+write_db $::env(ECO_OUTPUT)

@@ -73,14 +73,24 @@ tile-route: tile-groute
 	    $(TILE_BUILD)/7_groute.odb $(TILE_BUILD)/7_route.guide $(TILE_ROUTE_SETUP) $(TILE_FLOW)/droute.tcl -- \
 	    env TILE_BUILD=$(TILE_BUILD) $(TILE_OPENROAD) $(TILE_FLOW)/droute.tcl
 
-# ECO on the routed database: scan output buffers and the last setup misses.
+# ECO on the routed database: scan output buffers and the last setup and hold
+# misses, in rounds on a fresh extraction until one finds nothing to repair.
 # Extraction runs in a session of its own, since it reorders the wires of the
 # database that it reads.
+TILE_ECO_ROUNDS ?= 3
 tile-eco: tile-route
 	flow/run_stage.sh $(TILE_STAMP)/eco --out $(TILE_BUILD)/7_eco.odb \
-	    $(TILE_BUILD)/7_route.odb $(TILE_ROUTE_SETUP) $(TILE_FLOW)/settings_eco.tcl $(TILE_FLOW)/eco.tcl $(TILE_FLOW)/eco_extract.tcl -- \
-	    bash -c 'env TILE_BUILD=$(TILE_BUILD) $(TILE_OPENROAD) $(TILE_FLOW)/eco_extract.tcl && \
-	        env TILE_BUILD=$(TILE_BUILD) $(TILE_OPENROAD) $(TILE_FLOW)/eco.tcl'
+	    $(TILE_BUILD)/7_route.odb $(TILE_ROUTE_SETUP) $(TILE_FLOW)/settings_eco.tcl $(TILE_FLOW)/eco.tcl \
+	    $(TILE_FLOW)/eco_extract.tcl flow/common/eco_state.tcl -- \
+	    bash -c 'set -e; input=$(TILE_BUILD)/7_route.odb; \
+	    for round in $$(seq 1 $(TILE_ECO_ROUNDS)); do \
+	        eco="TILE_BUILD=$(TILE_BUILD) ECO_ROUND=$$round ECO_INPUT=$$input ECO_SPEF=$(TILE_BUILD)/7_eco_$$round.spef"; \
+	        env $$eco $(TILE_OPENROAD) $(TILE_FLOW)/eco_extract.tcl; \
+	        env $$eco ECO_OUTPUT=$(TILE_BUILD)/7_eco_$$round.odb $(TILE_OPENROAD) $(TILE_FLOW)/eco.tcl; \
+	        input=$(TILE_BUILD)/7_eco_$$round.odb; \
+	        if grep -q "no repair needed" $(TILE_BUILD)/reports/7_eco_$$round.txt; then break; fi; \
+	    done; \
+	    cp $$input $(TILE_BUILD)/7_eco.odb'
 
 tile-final: tile-eco
 	flow/run_stage.sh $(TILE_STAMP)/final --out $(TILE_BUILD)/8_final.odb \

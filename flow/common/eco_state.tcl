@@ -1,0 +1,56 @@
+# =============================================================================
+# eco_state.tcl
+# Instance state and rewiring for ECOs on routed databases
+# =============================================================================
+
+# Placement and master of every instance, to find what the ECO touched
+proc instance_state {block} {
+    set state [dict create]
+    foreach inst [$block getInsts] {
+        dict set state [$inst getName] [list [$inst getOrigin] [$inst getOrient] [[$inst getMaster] getName]]
+    }
+    return $state
+}
+
+# Legalisation with the cells that the repair left as they were locked, so
+# that only new and resized cells move and few nets lose their wires. Where
+# that finds no room, every cell may move.
+proc legalise_changed {block before} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {[dict exists $before $name] &&
+            [dict get $before $name] eq [list [$inst getOrigin] [$inst getOrient] [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    puts "eco: [llength $locked] unchanged cells locked in legalisation"
+    set failed [catch {detailed_placement} message]
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    if {$failed} {
+        puts "eco: legalisation with unchanged cells locked failed ($message); every cell may move"
+        detailed_placement
+    }
+    check_placement
+}
+
+# Nets of every added, resized or moved instance lose their wires. Returns
+# the counts of changed instances and of nets to route again.
+proc unwire_changed {block before} {
+    set touched [dict create]
+    set instances 0
+    dict for {name state} [instance_state $block] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+        incr instances
+        foreach term [[$block findInst $name] getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    return [list $instances [dict size $touched]]
+}
