@@ -9,6 +9,7 @@
 source [file join [file dirname [info script]] settings_route.tcl]
 source [file join [file dirname [info script]] settings_droute.tcl]
 source [file join [file dirname [info script]] settings_eco.tcl]
+source flow/common/eco_state.tcl
 
 read_db $build/7_route.odb
 read_platform_corners $repair_corners [list $lib_dir/fakeregfile_128x64.lib \
@@ -57,14 +58,6 @@ if {!$eco_repair} {
     exit
 }
 
-proc instance_state {block} {
-    set state [dict create]
-    foreach inst [$block getInsts] {
-        dict set state [$inst getName] [list [$inst getOrigin] [$inst getOrient] [[$inst getMaster] getName]]
-    }
-    return $state
-}
-
 remove_fillers
 set before [instance_state $block]
 global_route -start_incremental
@@ -82,46 +75,12 @@ source [file join [file dirname [info script]] scan_hold.tcl]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# Cells that the repair left as they were keep their place, so that only new
-# and resized cells move in legalisation and few nets lose their wires. Where
-# that finds no room, every cell may move.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [$inst getOrigin] [$inst getOrient] [[$inst getMaster] getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-puts "eco: [llength $locked] unchanged cells locked in legalisation"
-set locked_placement [catch {detailed_placement} message]
-foreach inst $locked { $inst setPlacementStatus PLACED }
-if {$locked_placement} {
-    puts "eco: legalisation with unchanged cells locked failed ($message); every cell may move"
-    detailed_placement
-}
-check_placement
+legalise_changed $block $before
 global_connect
 
-# Nets of every added, resized or moved instance lose their wires
-set after [instance_state $block]
-set touched [dict create]
-set touched_instances 0
-dict for {name state} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-    incr touched_instances
-    foreach term [[$block findInst $name] getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-    }
-}
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
+lassign [unwire_changed $block $before] touched_instances rerouted_nets
 puts $out [format "%-22s %10d" touched_instances $touched_instances]
-puts $out [format "%-22s %10d" rerouted_nets [dict size $touched]]
+puts $out [format "%-22s %10d" rerouted_nets $rerouted_nets]
 puts $out [format "%-22s %10.1f ps" setup_SS_placed [worst_slack -corner SS -max]]
 puts $out [format "%-22s %10.1f ps" hold_FF_placed  [worst_slack -corner FF -min]]
 close $out

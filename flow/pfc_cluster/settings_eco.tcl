@@ -9,13 +9,11 @@ set eco_setup_margin   10          ;# ps
 set eco_hold_margin    10          ;# ps
 set eco_iterations     100
 
-# Repair is off for run C7. On its routed database hold repair added 11,581
-# buffers against clock leaf nets routed on M2 and M3 (up to 270 ps of wire
-# at FF), 13,090 cells changed and 20,146 nets lost their wires, and the
-# incremental global route of those nets had not ended after 40 minutes. The
-# stage then writes the routed database unchanged, with its figures; repair
-# returns once the leaf nets are routed as the tree stage estimates them.
-set eco_repair         0
+# On C7's routed database, with its clock leaf nets on M2 and M3, hold
+# repair added 11,581 buffers and the incremental global route of the 20,146
+# nets that lost their wires had not ended after 40 minutes. With 0 the stage
+# writes the routed database unchanged, with its figures.
+set eco_repair         1
 
 # Incremental route of the changed nets, then one round of antenna repair
 # (none in the route stage). The rounds are bounded, since the windows that
