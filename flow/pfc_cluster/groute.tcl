@@ -83,8 +83,33 @@ estimate_parasitics -global_routing
 # route: after repair_antennas here the router's routes were gone and
 # parasitics could not be estimated (EST-0005).
 check_placement
-write_guides $build/7_route.guide
-write_db $build/7_groute.odb
 set stage 7_groute
 set parasitics global_routing
 source [file join [file dirname [info script]] report.tcl]
+
+# =============================================================================
+# Clock nets on the clock layers
+# =============================================================================
+# The router's clock layer range binds only nets above the leaves, so C7's
+# leaf nets took the signal range: 81% of their wire lay on M2 and M3, some
+# far beyond their registers (270 ps of wire at FF on one). A rule that made
+# M2 and M3 costly for them was dropped again net by net wherever overflow
+# stayed (GRT-0273), each time with a new series of overflow rounds. So the
+# clock nets are routed once more on their own, with the signal nets set
+# aside, on the clock layers; the other nets keep their guides.
+set set_aside {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![$net isSpecial]} {
+        $net setSpecial
+        lappend set_aside $net
+    }
+}
+set_routing_layers -signal $clock_min-$signal_max -clock $clock_min-$signal_max
+global_route -congestion_iterations $groute_rounds -allow_congestion -verbose
+foreach net $set_aside { $net clearSpecial }
+set_routing_layers -signal $signal_min-$signal_max -clock $clock_min-$signal_max
+source flow/common/clock_routes.tcl
+check_clock_routes $build/reports/7_groute_clock_nets.txt $clock_min 0.1 10 20
+
+write_guides $build/7_route.guide
+write_db $build/7_groute.odb

@@ -102,7 +102,7 @@ cluster-cts: cluster-place
 cluster-groute: cluster-cts
 	flow/run_stage.sh $(CLUSTER_STAMP)/groute --out $(CLUSTER_BUILD)/7_groute.odb --out $(CLUSTER_BUILD)/7_route.guide \
 	    $(CLUSTER_BUILD)/6_cts.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_VIEWS)/pfc_tile_FF.lib $(CLUSTER_FLOW)/scan_hold.tcl \
-	    $(CLUSTER_FLOW)/groute.tcl $(CLUSTER_FLOW)/report.tcl -- \
+	    $(CLUSTER_FLOW)/groute.tcl flow/common/clock_routes.tcl $(CLUSTER_FLOW)/report.tcl -- \
 	    bash -c 'set -o pipefail && mkdir -p $(CLUSTER_LOG) && \
 	    $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/groute.tcl 2>&1 | tee $(CLUSTER_LOG)/7_groute.log'
 
@@ -119,7 +119,7 @@ cluster-eco: cluster-route
 	flow/run_stage.sh $(CLUSTER_STAMP)/eco --out $(CLUSTER_BUILD)/7_eco.odb \
 	    $(CLUSTER_BUILD)/7_route.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_VIEWS)/pfc_tile_FF.lib \
 	    $(CLUSTER_FLOW)/scan_hold.tcl $(CLUSTER_FLOW)/settings_droute.tcl $(CLUSTER_FLOW)/settings_eco.tcl \
-	    $(CLUSTER_FLOW)/eco_extract.tcl \
+	    $(CLUSTER_FLOW)/eco_extract.tcl flow/common/eco_state.tcl \
 	    $(CLUSTER_FLOW)/eco.tcl $(CLUSTER_FLOW)/route_finish.tcl -- \
 	    bash -c 'set -o pipefail && mkdir -p $(CLUSTER_LOG) && \
 	    $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/eco_extract.tcl 2>&1 | tee $(CLUSTER_LOG)/7_eco.log && \
