@@ -103,23 +103,22 @@ signoff-build: tile-gds tile-views tile-chains cluster-gds cluster-chains
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
-# GDS, LEF, Liberty by corner, netlist, SPEF, SDC and chain definitions of
-# both levels, gathered in one folder for the chip. The IR maps are those of
-# the sign-off runs and of the shift-mode drop check.
-HANDOFF := $(BUILD)/handoff
+# GDS, LEF, Liberty by corner, netlist, SPEF by corner, SDC, chain
+# definitions and IR maps of both levels, gathered in one folder for the
+# chip. The IR maps are those of the sign-off runs and of the shift-mode drop
+# check, which must have run. scripts/handoff.sh runs by itself on existing
+# results, as do the checks below, which start no flow stage.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_THREADS ?= 2
 
-.PHONY: handoff
+.PHONY: handoff handoff-check handoff-cases
 handoff: tile-gds tile-views tile-chains cluster-gds cluster-views cluster-chains
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/pfc_tile $(HANDOFF)/pfc_cluster
-	cp $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef \
-	    $(TILE_BUILD)/pfc_tile_chains.txt $(TILE_BUILD)/views/pfc_tile.lef \
-	    $(TILE_BUILD)/views/pfc_tile_*.lib $(TILE_BUILD)/views/pfc_tile_latency.txt $(TILE_SDC) $(HANDOFF)/pfc_tile/
-	cp $(CLUSTER_BUILD)/final.gds $(CLUSTER_BUILD)/final.v $(CLUSTER_BUILD)/final.spef \
-	    $(CLUSTER_BUILD)/pfc_cluster_chains.txt $(CLUSTER_BUILD)/views/pfc_cluster.lef \
-	    $(CLUSTER_BUILD)/views/pfc_cluster_*.lib $(CLUSTER_SDC) $(HANDOFF)/pfc_cluster/
-	for maps in $(BUILD)/signoff/pfc_tile/ir $(BUILD)/signoff/pfc_cluster/ir $(ANALYSIS)/shift_ir; do \
-	    [ -d $$maps ] || { echo "handoff: no IR maps in $$maps, run make signoff first" >&2; exit 1; }; \
-	done
-	cp -r $(BUILD)/signoff/pfc_tile/ir $(HANDOFF)/pfc_tile/ir_workload
-	cp -r $(BUILD)/signoff/pfc_cluster/ir $(HANDOFF)/pfc_cluster/ir_workload
-	cp -r $(ANALYSIS)/shift_ir $(HANDOFF)/shift_ir
+	env HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_SHIFT_IR=$(IR_WORK) scripts/handoff.sh $(BUILD) $(HANDOFF)
+
+# Views linked as the chip links them, chains against the shift runs
+handoff-check:
+	scripts/handoff_check.sh $(HANDOFF) $(VERIFY_BUILD) $(BUILD)/handoff_check
+
+# Each check on its faulty copy of the hand-off, which must fail
+handoff-cases:
+	tests/cases/handoff_cases.sh $(HANDOFF) $(VERIFY_BUILD) $(BUILD)/handoff_cases
