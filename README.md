@@ -84,7 +84,7 @@ The open items that the sign-off command judges are listed in
 | `constraints/` | SDC of each level and mode (func, capture, shift) |
 | `flow/` | synthesis settings and the project's own Tcl stages, synthesis to GDS |
 | `verify/` | scan shift and capture of the netlists, clusters in series, four-state reset |
-| `scripts/` | flat timing, SLVT share, clock figures, shift-mode IR drop, column 3 legs |
+| `scripts/` | flat timing, SLVT share, clock figures, shift-mode IR drop, column 3 legs, hand-off and its checks |
 | `signoff/` | sign-off configurations, the specification's limits, open items |
 | `designs/` | design descriptions of both levels |
 | `doc/` | specification, interface, unit boundaries, review, integration |
@@ -118,7 +118,9 @@ Other targets:
 | `make analysis` | flat timing, SLVT share, clock figures, shift IR drop, column 3 legs (`scripts/README.rst`) |
 | `make shift-tile shift-cluster shift-series reset-x` | scan and reset simulations of the final netlists (`verify/README.rst`) |
 | `make verify-cases analysis-cases` | each own check on its bad input, which must fail |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC, chain definitions and IR maps of both levels |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each corner or mode, chain definitions and IR maps of both levels in `build/handoff` (`scripts/handoff.sh`, `scripts/README.rst`) |
+| `make handoff-check` | the hand-off's files, its views linked as the chip links them, its chains against the shift runs; no flow stage runs |
+| `make handoff-cases` | each hand-off check on its faulty copy of the hand-off, which must fail |
 | `make pictures` | layout pictures in `runs/` |
 | `make congestion-picture` | the cluster's global-route overflow map, `runs/pfc_cluster_congestion.png` |
 | `make routed-pictures` | the routed cluster and a map of the router's last rule markers, `runs/pfc_cluster_routed.png`, `runs/pfc_cluster_route_drc.png` |
