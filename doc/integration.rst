@@ -1,7 +1,7 @@
 ..
    =============================================================================
    integration.rst
-   What the cluster expects of the chip around it
+   What the chip provides to the cluster and receives from it
    =============================================================================
 
 #############################
@@ -9,50 +9,91 @@ Topsail-PFC Integration Notes
 #############################
 
 Topsail-PFC is delivered as one hardened block, ``pfc_cluster``, which holds
-eight placed instances of the hardened tile ``pfc_tile``. The chip places four
-clusters. These notes give what a cluster expects of its surroundings. Its
-ports, registers and behaviour are defined in the Topsail-PFC Interface
-Specification, and its architecture, floorplan and clocking in the Topsail-PFC
+eight placed copies of the hardened tile ``pfc_tile``, twelve SRAM macros and
+the logic of the spine. The chip places four clusters. This chapter gives
+what the chip must provide to a cluster and what it can rely on. Ports,
+registers and behaviour are defined in the Topsail-PFC Interface
+Specification, and architecture, floorplan and clocking in the Topsail-PFC
 Specification.
+
+Figures measured on a layout come from the tile run T5 and the cluster run
+C7. Neither level is signed off. The whole sign-off of each is SIGNOFF
+OPEN, and C7 misses timing, routing, LVS and IR drop (Run Record: Third
+Full Pass, section 11). Figures that involve the SRAMs rest on their
+typical-only abstract views and are estimates. Rows that read "from the
+release run" are filled by the run that signs off.
 
 1 Clocks
 ========
 
+1.1 Clock Inputs
+----------------
+
 The clock inputs must be driven as below.
 
-================  ================================================================================
-Input             Requirement
-================  ================================================================================
-``core_clk``      850 MHz in func and 100 MHz from the tester in capture. Low whenever ``scan_en``
-                  changes.
-``ctrl_clk_en``   Driven by a ``core_clk`` register in the chip clock generator. High in the core
-                  cycle before each rising edge of the chip's 425 MHz control clock, that is in
-                  every other core cycle. Ignored in capture and shift.
-``test_clk``      400 MHz from the tester, asynchronous to ``core_clk``, shared by the four
-                  clusters. Low whenever ``scan_en`` changes.
-================  ================================================================================
+=================  ==========================================================================
+Input              Requirement
+=================  ==========================================================================
+``core_clk``       850 MHz (1.176 ns) in func, 100 MHz from the tester in capture. Low
+                   whenever ``scan_en`` changes, and held low while the cluster shifts.
+``ctrl_clk_en``    From a ``core_clk`` register of the chip clock generator with no logic after
+                   it. High in the core cycle before each rising edge of the chip's 425 MHz
+                   control clock, which is every other core cycle. Held low in shift and
+                   ignored in capture, where ``test_mode`` holds the control clock gate open.
+``test_clk``       400 MHz (2.5 ns) from the tester, asynchronous to ``core_clk``, shared by
+                   the four clusters. Low whenever ``scan_en`` changes. It may run in func and
+                   capture, where the phase counter stays at phase 0.
+=================  ==========================================================================
 
-The cluster makes ``ctrl_clk`` from ``core_clk`` with a clock gate, so the
-AXI4-Lite master must run on the chip control clock from which ``ctrl_clk_en``
-is derived. The master and the cluster then see the same control clock edges.
-The chip paths to and from the ports must fit the budgets of the Topsail-PFC
-Specification, section 6.1, which are counted from the mean clock arrival at
-the port registers. The Liberty models give the clock insertion delay of the
-cluster for balancing.
+The cluster makes ``ctrl_clk`` from ``core_clk`` with a clock gate, whose
+rising edges are the ``core_clk`` edges that follow a core cycle with
+``ctrl_clk_en`` high. The AXI4-Lite master must therefore run on the chip
+control clock from which ``ctrl_clk_en`` is derived, so that both see the
+same edges. The cluster times ``ctrl_clk_en`` with an input delay of 0 ps
+on ``core_clk`` and bounds its path from the port to the gate to 588 ps,
+half a core cycle.
+
+1.2 Clock Insertion Delay
+-------------------------
+
+The chip balances its clock trees against the cluster's insertion delay,
+which the Liberty models carry. The register clock arrivals below are the
+sign-off's figures for C7, whose clock leaf nets were routed on M2 and M3
+and have no ECO repair. They serve for planning only.
+
+=================================  ==========  ==========  ==========  =====================================
+Clock                              SS          TT          FF          Run
+=================================  ==========  ==========  ==========  =====================================
+``core_clk``, func                 868 ps      658 ps      543 ps      C7, whole sign-off at 40fc0b3
+``ctrl_clk``, func                 1,028 ps    794 ps      660 ps      C7, whole sign-off at 40fc0b3
+``shift_ph0`` to ``shift_ph3``     1,025 to    794 to      668 to      C7, whole sign-off at 40fc0b3
+                                   1,580 ps    1,212 ps    1,012 ps
+all clocks                         from the    from the    from the    release run
+                                   release     release     release
+                                   run         run         run
+=================================  ==========  ==========  ==========  =====================================
+
+The tile's own mean register arrival at SS, 373.6 ps in T5's views, is
+delivered beside its timing models (``pfc_tile_latency.txt``). The cluster
+flow balances each tile's clock pin against it.
 
 2 Resets
 ========
 
-Both resets are active low and may assert and release at any time, because
-each passes a two-stage synchroniser in the cluster. The surroundings must
-behave as below.
+Both resets are active low and asynchronous at the port. Each passes a
+two-stage synchroniser on its own clock. Every register has a synchronous
+reset, and a reset therefore takes effect only while its clock runs. The
+SDC bounds the wire from each reset port to its first synchroniser stage to
+1,176 ps and checks no hold on it. The lengths and the behaviour of the
+neighbours are listed below.
 
 ==================  ================================================================================
 Neighbour           Requirement
 ==================  ================================================================================
-reset source        Holds each reset low for at least its minimum length (Topsail-PFC Interface
-                    Specification, section 4.2), with ``core_clk`` running and, for ``ctrl_rst_n``,
-                    ``ctrl_clk_en`` toggling.
+reset source        Holds ``core_rst_n`` low for at least 8 ``core_clk`` cycles, and ``ctrl_rst_n``
+                    for at least 8 ``core_clk`` cycles in which ``ctrl_clk_en`` toggles (4
+                    ``ctrl_clk`` edges). The ports accept transfers again at most 8 ``core_clk``
+                    cycles after the reset port rises.
 ingest source       Is reset with the core domain. It abandons a packet that the reset cuts and
                     starts again with a first beat.
 verdict sink        Takes the first verdict after a core reset as that of the first packet whose
@@ -64,14 +105,183 @@ software            Restores the class map after a core reset, which returns cla
                     Programs survive both resets.
 ==================  ================================================================================
 
-3 Test
-======
+3 Outline and Pins
+==================
 
-3.1 Tester Rules
+3.1 Outline
+-----------
+
+The cluster outline is 533.52 x 192.78 um in C7. Tiles 0 to 3 form the north
+row and tiles 4 to 7 the south row, with their pins facing the 60 um spine
+between the rows. The cluster routes signals on M1 to M7 and carries its
+power grid on M8 and M9.
+
+3.2 Signal Pins
+---------------
+
+The signal pins lie on three sides, as listed below for C7's final database
+(final stage at 40fc0b3). No pin lies on the north side.
+
+==================  ===============================================  ======  ===================  ======  ====
+Interface           Ports                                            Side    Place (um)           Layers  Pins
+==================  ===============================================  ======  ===================  ======  ====
+ingest              ``s_axis_*``                                     west    y 92.69 to 105.08    M4, M6  294
+verdicts            ``m_verdict_*``                                  east    y 95.58 to 97.16     M4      34
+control             ``s_axil_*``                                     south   x 260.79 to 269.53   M3, M5  110
+clocks and resets   ``core_clk``, ``ctrl_clk_en``, ``core_rst_n``,   south   x 266.75 to 269.58   M5      4
+                    ``ctrl_rst_n``
+test                ``test_clk``, ``test_mode``, ``scan_en``,        south   x 260.94 to 269.29   M3, M5  15
+                    ``scan_in``, ``scan_out``
+==================  ===============================================  ======  ===================  ======  ====
+
+The south pins lie in the channel between the south tiles of columns 1 and
+2 (tiles 5 and 6). Each switching port has its own buffer at its pin, and
+each constant output its own tie cell.
+
+3.3 Port Budgets
 ----------------
 
-The modes are set by ``test_mode`` and ``scan_en`` as given in the Topsail-PFC
-Specification, section 5.2. The tester must follow the rules below.
+The chip paths to and from the ports must fit the budgets below. Every
+budget is the cluster SDC's input or output delay, counted from the mean
+clock arrival at the cluster's port registers, with a minimum delay of 0 ps.
+The SDC drives each input with a ``BUFx2_ASAP7_75t_R`` and loads each output
+with 10 fF, and every net is held to a slew of 320 ps.
+
+==========================  ==========================  ==========================  ==========================
+Ports                       Func                        Capture                     Shift
+==========================  ==========================  ==========================  ==========================
+``s_axis_*``                590 ps on ``core_clk``      590 ps on ``core_clk``      590 ps on ``shift_ph0``
+``m_verdict_*``             530 ps on ``core_clk``      530 ps on ``core_clk``      530 ps on ``shift_ph3``
+``s_axil_*``                940 ps on ``ctrl_clk``      940 ps on ``core_clk``      940 ps on ``shift_ph3``
+``scan_in``, ``scan_out``   588 ps on ``core_clk``      5,000 ps on ``core_clk``    5,000 ps on ``shift_ph0``
+==========================  ==========================  ==========================  ==========================
+
+In func mode this leaves 551 ps of the 1,176 ps core cycle inside the
+cluster for ingest, 611 ps for verdicts and 1,377 ps of the 2,352 ps control
+cycle for control, after the 35 ps setup uncertainty. ``ctrl_clk_en`` and
+the resets have no budget of this kind (sections 1.1 and 2).
+
+4 Power
+=======
+
+4.1 Bump Map
+------------
+
+VDD and VSS bumps alternate on a 50 um pitch, in 11 columns and 4 rows
+centred on the cluster. Each 16 um pad covers a VDD and a VSS strap of M9
+(column) and of M8 (row), and the bump lands on the strap of its own net.
+In C7 the strap pairs are centred at x = 17.04 + 50i um and y = 21.67 + 50j
+um, for column i from 0 (west) and row j from 0 (south). A bump is VDD
+where i + j is even and VSS where it is odd. The site at column 8, row 2
+(417.04, 121.67 um) lies over the TSV field and has no bump. The map is
+given below, north row first.
+
+=====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+Row    0     1     2     3     4     5     6     7     8     9     10
+=====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+3      VSS   VDD   VSS   VDD   VSS   VDD   VSS   VDD   VSS   VDD   VSS
+2      VDD   VSS   VDD   VSS   VDD   VSS   VDD   VSS   none  VSS   VDD
+1      VSS   VDD   VSS   VDD   VSS   VDD   VSS   VDD   VSS   VDD   VSS
+0      VDD   VSS   VDD   VSS   VDD   VSS   VDD   VSS   VDD   VSS   VDD
+=====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+
+The cluster thus has 21 VDD and 22 VSS bumps. The feed points that the
+sign-off and the shift-mode drop check take for them, three on the net's
+M9 strap under each pad, are listed in ``flow/pfc_cluster/bumps.toml``,
+which ``flow/pfc_cluster/bumps.py`` writes from the grid.
+
+4.2 Supply Pins
+---------------
+
+The cluster is supplied only through its bumps. Its grid runs from the M8
+and M9 straps under the bumps down through M7 straps, which join the tiles'
+M6 supply pins, and M5 and M6 straps over the rails of the spine. In C7
+the supply ports VDD and VSS have no pin shape in the database, and the
+cluster LEF lists both pins without a shape, which the sign-off's LVS
+reports open. The chip must not take supply from the LEF pins until the
+release run gives them shapes.
+
+4.3 Static IR Drop
+------------------
+
+The specification limits static drop to 3% of the supply per rail at 1.25
+times the power. Because the drops of the two levels add, the limit is
+shared as 2.4% for the top and 0.6% for the tile, measured from the bumps. Any drop
+ahead of the bumps belongs to the chip's budget. The ``signoff`` command
+measures drop at the sustained workload's own power. Drop scales with
+power, and its limits are therefore 1.92% for the top and 0.48% for the
+tile. A project
+script measures drop in shift directly at 1.25 times the shift power, with
+half the flip-flops toggling. The figures are listed below.
+
+=========================  =======  =====  =========================  ==============================================
+Condition                  Level    Limit  Measured, VDD / VSS        Run
+=========================  =======  =====  =========================  ==============================================
+workload, 1.0 x            tile     0.48%  0.26% / 0.25%              T5, whole sign-off at 40fc0b3
+workload, 1.0 x            cluster  1.92%  8.20% / 8.54% (estimate)   C7, whole sign-off at 40fc0b3
+shift, 1.25 x              tile     0.6%   0.134% / 0.126%, worst     ``shift-ir`` on T5 in C7 (Run Record: Third
+                                           of the eight copies        Full Pass, section 11)
+shift, 1.25 x              cluster  2.4%   2.43% / 2.52% (estimate)   ``shift-ir`` on C7, as above
+both conditions            both     as     from the release run       release run
+                                    above
+=========================  =======  =====  =========================  ==============================================
+
+C7's workload drop peaks at quarter 3's clock buffers in the spine between
+the bank row's memories, and its shift drop at banks 2 and 3.
+
+4.4 Power by Mode
+-----------------
+
+The power of each mode is listed below at TT (0.7 V). Workload power is the
+sign-off's, with the switching activity of the testbench run of 64-byte
+packets with every engine busy. Shift power is the shift-mode drop check's,
+with every register output toggling at a density of 0.5 a 10 ns shift
+cycle. Both count 1.5 mW for each packet bank and 0.5 mW for each program
+memory. These are assumed figures, and every cluster figure is an estimate.
+
+=======  =======  ==========================================================  ==============================
+Mode     Level    Power                                                       Run
+=======  =======  ==========================================================  ==============================
+func     tile     5.35 mW (clock 2.78, sequential 1.65, combinational 0.92)    T5, whole sign-off at 40fc0b3
+func     cluster  129.07 mW, of which 24.84 in the top's cells and 104.23 in    C7, whole sign-off at 40fc0b3
+                  the tiles and memories as the sign-off counts them
+shift    tile     3.81 mW                                                     ``shift-ir`` on T5 (Run Record:
+                                                                              Third Full Pass, section 11)
+shift    cluster  49.90 mW (top cells 5.45, memories 14.00, eight tiles        ``shift-ir`` on C7
+                  30.45)
+capture  both     from the release run                                        release run
+=======  =======  ==========================================================  ==============================
+
+Each of the four phases of a shift cycle clocks about a quarter of the
+flip-flops. The four clusters' phases fire together (section 6.4), and the
+peak shift current of the chip is four times that of one phase of one
+cluster. The peak current of a phase is from the release run.
+
+5 TSV Field
+===========
+
+The stacked capture-memory die connects through a 40 x 40 um TSV field
+inside the cluster. In C7 it lies at x 380.18 to 420.18 um and y 86.30 to
+126.30 um, in the spine against the north row and in line with the channel
+between columns 2 and 3. The field holds no cells, no metal below M8 and no
+bump. The cluster marks it with a placement blockage and routing
+obstructions on M1 to M7 and splits its rows around it. One VDD and one VSS
+strap of each of M8 and M9 cross it.
+
+The cluster has no port for the stacked die. Its connections land in the
+field itself, and the chip must add nothing there below M8, fill included.
+The cluster LEF obstructs M1 to M9 over the whole outline and does not show
+the field. The chip takes its place from this section.
+
+6 Test
+======
+
+6.1 Modes and Tester Rules
+--------------------------
+
+The modes are set by ``test_mode`` and ``scan_en`` as given in the
+Topsail-PFC Specification, section 5.2. The tester must follow the rules
+below.
 
 =====  ====================================================================================
 Rule   Requirement
@@ -85,74 +295,139 @@ Rule   Requirement
        falls.
 =====  ====================================================================================
 
-3.2 Scan Chains
+6.2 Shift Phases
+----------------
+
+A one-hot counter on ``test_clk`` opens four phase clock gates in turn. It is
+held at phase 0 while ``scan_en`` is low, so every shift burst starts with
+phase 0. ``shift_ph<k>`` rises at ``test_clk`` edge 2k + 1 of each shift
+cycle, 2.5k ns into it, and is high for half a ``test_clk`` period. Phase 0
+clocks the tiles of column 0 (tiles 0 and 4) and quarter 0 of the top, and
+so on to phase 3, which clocks column 3 and quarter 3.
+
+6.3 Scan Chains
 ---------------
 
-A cluster has six scan chains of equal length, one for each ``scan_in`` and
-``scan_out`` pair. Their cells and lengths are listed in the chain definitions
-of the hand-off. The chip's six test pin pairs serve the four clusters, which
-are joined in series with ``scan_out[c]`` of one cluster driving
-``scan_in[c]`` of the next. The head flip-flop and tail latch of each chain
-make the join exact, and no lock-up latch is added between clusters. Loading
-the four clusters takes four times the chain length of one cluster in shift
-cycles.
+A cluster has six chains, one for each ``scan_in[c]`` and ``scan_out[c]``
+pair. Chain c passes its groups in the order below, each on the phase
+given. Chains 0 to 2 pass the north tiles and chains 3 to 5 the south tiles.
 
-All clusters take the same ``test_clk``, ``test_mode`` and ``scan_en``. Their
-phase counters start together at phase 0, so the clusters shift in step and
-their phases fire at the same time. The hold margin at a join is half a
-``test_clk`` period, 1.25 ns, less the skew of ``test_clk`` between the two
-clusters, and the ``test_clk`` tree of the chip must keep that skew well below
-1.25 ns. The peak shift current of the chip is four times that of one phase of
-a cluster.
+=====  ========================================================  =============
+Order  Group of chain c                                          Clock
+=====  ========================================================  =============
+1      head flip-flop at ``scan_in[c]``                          ``shift_ph0``
+2      segment c mod 3 of tile 3 (c below 3) or tile 7           ``shift_ph3``
+3      flops of quarter 3                                        ``shift_ph3``
+4      segment c mod 3 of tile 2 or tile 6                       ``shift_ph2``
+5      flops of quarter 2                                        ``shift_ph2``
+6      segment c mod 3 of tile 1 or tile 5                       ``shift_ph1``
+7      flops of quarter 1                                        ``shift_ph1``
+8      segment c mod 3 of tile 0 or tile 4                       ``shift_ph0``
+9      flops of quarter 0                                        ``shift_ph0``
+10     lock-up latch at ``scan_out[c]``                          ``shift_ph0``
+=====  ========================================================  =============
 
-4 Power and TSV Field
-=====================
+The chain runs from each phase into the one that fires 2.5 ns before it,
+and from the head flip-flop into phase 3, which fires 7.5 ns after it.
+Every crossing between phases therefore has 7.5 ns for setup and about
+2.5 ns of hold margin. Each tile segment ends in a lock-up latch on the tile
+clock, which covers the skew between the tile's tree and the top's on the
+same phase. The head flip-flop takes its bit on phase 0 and passes it to
+the first phase 3 flip-flop in the same shift cycle, so it adds no shift
+cycle. The tail latch is transparent while ``shift_ph0`` is low.
 
-The chip bump map must match the VDD and VSS bumps of the cluster, which
-alternate as given in the Topsail-PFC Specification, section 8.1, with no bump
-above the TSV field. The cluster's grid starts at the bumps on M8 and M9. The
-static drop limits of the Topsail-PFC Specification, section 8.2, are measured
-from the bumps, and any drop ahead of the bumps belongs to the budget of the
-chip.
+The lengths of C7's chains are listed below, from its chain definitions. The
+``shift-cluster`` simulation of C7's final netlist shifts each chain in
+exactly its shift cycles, and the hand-off check compares the two.
 
-The TSV field of the stacked capture-memory die lies inside the cluster, at
-the place given in the Topsail-PFC Specification, section 7.4. It holds no
-cells, no metal below M8 and no bump. The chip must add nothing there below
-M8, fill included.
+=====  =====  ============  ============  ====================  ==============
+Chain  Flops  Shift cycles  Each tile     Quarters 3, 2, 1, 0   Inverted at
+                            segment                             ``scan_out``
+=====  =====  ============  ============  ====================  ==============
+0      7,373  7,372         1,467         402, 347, 377, 378    yes
+1      7,372  7,371         1,467         402, 347, 377, 377    no
+2      7,372  7,371         1,467         402, 347, 377, 377    no
+3      7,372  7,371         1,467         402, 347, 376, 378    no
+4      7,372  7,371         1,467         401, 348, 376, 378    no
+5      7,372  7,371         1,467         401, 348, 376, 378    no
+=====  =====  ============  ============  ====================  ==============
 
-5 Hand-off Views
+A chain of the release run may differ in length and inversion, which the
+chain definitions of its hand-off give.
+
+6.4 Clusters in Series
+----------------------
+
+The chip's six pairs of scan pins serve the four clusters, which are joined
+in series with ``scan_out[c]`` of one cluster driving ``scan_in[c]`` of the
+next. All clusters take the same ``test_clk``, ``test_mode`` and
+``scan_en``. Their phase counters therefore start together at phase 0, and
+their phases fire at the same time. The head flip-flop and tail latch of each
+chain make the join exact, and no lock-up latch is added between clusters.
+The hold margin at a join is half a ``test_clk`` period, 1.25 ns, less the
+skew of ``test_clk`` between the two clusters, and the chip's ``test_clk``
+tree must keep that skew well below 1.25 ns.
+
+Loading the four clusters takes four times the shift cycles of one cluster,
+29,488 shift cycles for chain 0 of C7, or 295 us at 10 ns a shift cycle. A
+chain that inverts in one cluster inverts once in each, so chain 0 of C7
+does not invert through four clusters. The ``shift-series`` simulation of
+two C7 netlists in series passes every chain.
+
+7 Hand-off Views
 ================
 
-The views below are delivered for both levels, ``pfc_tile`` and
-``pfc_cluster``. The repository's Makefile builds them from the routed
-databases.
+The views below are delivered for both levels in one folder, with a
+manifest that gives each file's size, SHA-256 and source. ``make handoff``
+gathers them with ``scripts/handoff.sh`` and ``make handoff-check`` checks
+them (Topsail-PFC Own Analyses, section 9).
 
-==================  ======================================================================
-View                Content
-==================  ======================================================================
-GDS                 layout of each level, the cluster's including the tiles
-LEF                 abstract of each level with outline, pins and blockages
-Liberty             timing model of each level at SS (0.63 V, 100 C) and at FF
-                    (0.77 V, 0 C)
-netlist             Verilog of each level after scan insertion and ECOs
-SPEF                parasitics of each level extracted from the routed design
-SDC                 constraints of each level for func, capture and shift
-chain definitions   order, kind, clock and inversion of every element of each chain of
-                    the cluster and each segment of the tile, traced from the final
-                    netlist (format in the file's header)
-IR maps             static drop of each level at sustained workload power and at 1.25 x
-                    shift power
-==================  ======================================================================
+=========================  ================================================  ==========================================
+View                       Content                                           Use on the chip
+=========================  ================================================  ==========================================
+``LEVEL.gds``              layout, the cluster's with the tiles              stream-in for the chip's GDS, DRC, LVS
+``LEVEL.lef``              outline, pins, obstructions                       floorplan, placement and routing
+``LEVEL_SS.lib`` (TT, FF)  timing model at SS (0.63 V, 100 C), TT (0.7 V,    chip timing and clock balance
+                           25 C) and FF (0.77 V, 0 C)
+``LEVEL.v``                netlist after scan insertion and ECO              chip netlist, simulation, LVS, scan
+``LEVEL_SS.spef`` (TT,     parasitics of the final database                  flat timing of the chip with the
+FF)                                                                          netlist
+``LEVEL_MODE.sdc``         constraints of func, capture and shift            block budgets, flat timing
+``LEVEL_chains.txt``       every element of every chain, in shift order      ATPG and pattern translation
+``LEVEL_scan.txt``         ports, lengths, inversion, groups with their      tester set-up, chain order across the
+                           phases and lock-up latches                        four clusters
+``pfc_tile_latency.txt``   the tile's mean register arrival at SS            clock balance of a level that places it
+``ir/workload_*``          voltage and current maps at workload power        the chip's static drop analysis
+``ir/shift_*``             voltage maps at 1.25 x shift power, drop          the chip's shift-mode drop analysis
+                           reports, shift power
+=========================  ================================================  ==========================================
 
-``make handoff`` gathers the views of both levels in ``build/handoff`` after
-``make signoff``. The tile's Liberty models are written from its routed
-database with extracted parasitics, one corner a session, from an SDC without
-a driving cell on ``clk``, so the top's tree is not counted twice. The tile's
-mean register arrival at SS is delivered beside them, for the clock balance
-of a top that places it.
+The final stage of the flow writes one SPEF. The kit's extraction rules hold
+one process model, and the SS, TT and FF files are each extracted from the
+final database with that model. They carry the same parasitics. The corners
+differ in the cell timing of the Liberty files. The SDC files source the
+sign-off command's ``sdc.tcl`` for the mean clock arrival that the budgets
+count from, and the tile's mode files set ``mode`` and source
+``pfc_tile.sdc``. The tile's shift voltage maps are those of tile 7's feeds,
+and the drop reports of all eight copies are delivered.
 
-The SRAM macros have typical-only abstract views. The Liberty models and the
-IR maps are therefore estimates wherever the macros take part, and the macro
-timing carries a 10% derate. Until both levels sign off, the views come from
-the best routed database, and the README says that the design is not signed
-off.
+The tile's timing models are written from its routed database with
+extracted parasitics, one corner a session, from an SDC without a driving
+cell on ``clk``, so the top's tree is not counted twice. The memory timing
+carries a 10% derate, because the memories have typical views only.
+
+The hand-off of T5 and C7 and its check at 1ba241d, with the cluster's
+views written from C7's final database by ``flow/pfc_cluster/views.tcl``,
+gave the results below.
+
+==================  ======  ======================================================================
+Check               Result  Finding
+==================  ======  ======================================================================
+``files``           pass    48 required views present, 67 files as listed in the manifest
+``tile-link``       pass    8 tiles of 227 signal pins linked in the cluster netlist
+``cluster-link``    fail    VDD and VSS have no shape in the cluster LEF (section 4.2). The 457
+                            signal pins link in four clusters.
+``tile-chains``     pass    3 segments of 1,467 shift cycles, as ``shift-tile`` shifted them
+``cluster-chains``  pass    6 chains of 7,371 and 7,372 shift cycles, as ``shift-cluster``
+                            shifted them
+==================  ======  ======================================================================

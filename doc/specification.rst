@@ -319,7 +319,7 @@ into each gate enable. Every shift burst therefore starts with phase 0, and no
 partial pulse reaches a clock mux, as long as the tester shifts in whole
 groups of four ``test_clk`` cycles and changes ``scan_en`` only while
 ``test_clk`` and ``core_clk`` are low. The tester rules are listed in the
-Topsail-PFC Integration Notes, section 3.1.
+Topsail-PFC Integration Notes, section 6.1.
 
 5.4 Scan Chains
 ---------------

@@ -118,8 +118,8 @@ Other targets:
 | `make analysis` | flat timing, SLVT share, clock figures, shift IR drop, column 3 legs (`scripts/README.rst`) |
 | `make shift-tile shift-cluster shift-series reset-x` | scan and reset simulations of the final netlists (`verify/README.rst`) |
 | `make verify-cases analysis-cases` | each own check on its bad input, which must fail |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each corner or mode, chain definitions and IR maps of both levels in `build/handoff` (`scripts/handoff.sh`, `scripts/README.rst`) |
-| `make handoff-check` | the hand-off's files, its views linked as the chip links them, its chains against the shift runs; no flow stage runs |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each corner or mode, chain definitions and IR maps of both levels in `build/handoff` (`scripts/handoff.sh`, Topsail-PFC Own Analyses, section 9) |
+| `make handoff-check` | the hand-off's files, its views linked as the chip links them, its chains against the shift runs, without running a flow stage |
 | `make handoff-cases` | each hand-off check on its faulty copy of the hand-off, which must fail |
 | `make pictures` | layout pictures in `runs/` |
 | `make congestion-picture` | the cluster's global-route overflow map, `runs/pfc_cluster_congestion.png` |
