@@ -245,6 +245,43 @@ if {$points == 0} {
     fail "no bump feed points in $bump_file"
 }
 
+# Supply pins: M9 pins at the bumps, and every feed point on a pin of its net
+foreach net_name {VDD VSS} {
+    set boxes {}
+    foreach bterm [[$block findNet $net_name] getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] ne "M9"} {
+                    fail "$net_name pin on [[$box getTechLayer] getName], not M9"
+                }
+                lappend boxes $box
+            }
+        }
+    }
+    if {![llength $boxes]} {
+        fail "$net_name has no pin"
+        continue
+    }
+    set section ""
+    foreach line [split [exec cat $bump_file] \n] {
+        regexp {^sources\.(\S+)\s*=} $line -> section
+        if {$section ne $net_name} continue
+        if {![regexp {\["M9", ([0-9.]+), ([0-9.]+)\]} $line -> x y]} continue
+        set x [expr {round($x * $dbu)}]
+        set y [expr {round($y * $dbu)}]
+        set on_pin 0
+        foreach box $boxes {
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                set on_pin 1
+                break
+            }
+        }
+        if {!$on_pin} {
+            fail "$net_name feed point at [um $x] [um $y] um lies on no $net_name pin"
+        }
+    }
+}
+
 # =============================================================================
 # Pins
 # =============================================================================
