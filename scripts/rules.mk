@@ -9,6 +9,8 @@ ANALYSIS_TILE_DB  ?= $(BUILD)/pfc_tile/8_final.odb
 ANALYSIS_TOP_DB   ?= $(BUILD)/pfc_cluster/8_final.odb
 ANALYSIS_VIEWS    ?= $(BUILD)/pfc_tile/views
 ANALYSIS_BUMPS    ?= flow/pfc_cluster/bumps.toml
+ANALYSIS_TILE_GDS ?= $(BUILD)/pfc_tile/final.gds
+ANALYSIS_TOP_GDS  ?= $(BUILD)/pfc_cluster/final.gds
 
 # Development runs on placed databases: ideal clocks, no extracted parasitics
 # and supplies of unconnected cells joined in the session
@@ -31,9 +33,9 @@ ANALYSIS_OPENROAD  = openroad -exit -no_init -no_splash -threads $(ANALYSIS_THRE
 ANALYSIS_STA       = sta -no_init -no_splash -exit -threads $(ANALYSIS_THREADS)
 
 .PHONY: analysis analysis-dev analysis-cases flat-timing flat-timing-dev slvt-share \
-        clock-report shift-ir column3-timing
+        clock-report shift-ir column3-timing wells
 
-analysis: flat-timing slvt-share clock-report shift-ir column3-timing
+analysis: flat-timing slvt-share clock-report shift-ir column3-timing wells
 
 analysis-dev: ANALYSIS_DEV = 1
 analysis-dev: flat-timing-dev slvt-share clock-report shift-ir column3-timing
@@ -73,6 +75,18 @@ slvt-share:
 	    env SLVT_DB=$$db $(ANALYSIS_OPENROAD) scripts/slvt_share.tcl 2>&1 | grep -v '^\[INFO ORD' | grep -v '^OpenROAD\|^Features\|^This program\|^Components'; \
 	    [ $${PIPESTATUS[0]} -eq 0 ] || failed=1; \
 	done; exit $$failed
+
+# -----------------------------------------------------------------------------
+# N-wells of each level's own rows
+# -----------------------------------------------------------------------------
+# The sign-off's lvs check of the cluster counts the n-wells inside the
+# tiles' layouts but not the tap cells there, which it does not trace. This
+# check takes the cluster's own rows, and the tile's run takes the tile's.
+wells:
+	@failed=0; \
+	klayout -zz -r scripts/wells_check.py -rd gds=$(ANALYSIS_TILE_GDS) -rd top=pfc_tile || failed=1; \
+	klayout -zz -r scripts/wells_check.py -rd gds=$(ANALYSIS_TOP_GDS) -rd top=pfc_cluster || failed=1; \
+	exit $$failed
 
 # -----------------------------------------------------------------------------
 # Utilization and clocks
@@ -161,6 +175,10 @@ analysis-cases:
 	    env FLAT_CORNER=SS FLAT_MODE=func FLAT_CLUSTER=$(FLAT_TOP_RUN) FLAT_TILE=$(FLAT_TILE_RUN) \
 	        FLAT_DEV=$(ANALYSIS_DEV) FLAT_SDC=tests/cases/pfc_cluster_func_cut.sdc FLAT_REPORT=$(CASES)/flat_cut.rpt \
 	        $(ANALYSIS_STA) scripts/flat_timing.tcl; \
+	klayout -zz -r tests/cases/wells_no_taps.py -rd gds=$(ANALYSIS_TILE_GDS) -rd top=pfc_tile \
+	    -rd out=$(CASES)/wells_no_taps.gds > $(CASES)/wells_no_taps_make.log 2>&1 || failed=1; \
+	expect wells_no_taps '^wells: FAIL, [0-9]* n-wells reach no tap' \
+	    klayout -zz -r scripts/wells_check.py -rd gds=$(CASES)/wells_no_taps.gds -rd top=pfc_tile; \
 	expect clock_no_tree '^clock: FAIL, no clock tree' \
 	    env CLOCK_DB=$(CASE_PLACED_DB) CLOCK_LEVEL=pfc_tile CLOCK_CORNER=SS CLOCK_MODE=func CLOCK_TREE=built \
 	        CLOCK_REPORT=$(CASES)/clock_no_tree.rpt $(ANALYSIS_OPENROAD) scripts/clock_report.tcl; \
