@@ -572,17 +572,30 @@ the memories too, is held to the cells' slew limit of 320 ps.
 8.1 Grid
 --------
 
-VDD and VSS bumps alternate on a 50 um pitch over the die, except above the
-TSV field. The grid is built on the layers below.
+VDD and VSS bumps alternate on a 50 um pitch over the die, in 11 columns
+and 4 rows, except where a 16 um pad would reach the TSV field, which leaves
+43 bumps (21 VDD, 22 VSS). Each bump has a supply pin on every M9 strap of
+its net under the pad, and the sign-off's feed points are taken from those
+pins. The grid is built on the layers below.
 
-========  ==========  ======================================================================
-Level     Layers      Structure
-========  ==========  ======================================================================
-cluster   M8, M9      straps fed from the bumps
-cluster   M7          straps over the tiles, joining the tile pins on M6
-cluster   M5, M6      straps over the rails of the spine
-tile      M5, M6      straps over the rails, power pins on M6
-========  ==========  ======================================================================
+========  ======  ===============================  ===============================================
+Level     Layer   Straps (width, pitch of a pair)  Role
+========  ======  ===============================  ===============================================
+cluster   M9      2 um, 6 um                       bump pins, mesh with M8
+cluster   M8      2 um, 6 um                       mesh with M9 (2 um is M8's widest)
+cluster   M7      0.544 um, 5.4 um                 joins M8 to the tile pins on M6 and to M6
+cluster   M6      0.288 um, 5.4 um                 spine, channels and edges
+cluster   M5      0.12 um, 2.7 um                  over the rails, and 0.216 um over the memories
+cluster   M1, M2  rails                            standard-cell rows
+tile      M6      0.288 um, 5.4 um                 power pins
+tile      M5      0.12 um, 5.4 um                  over the rails
+========  ======  ===============================  ===============================================
+
+M8 and M9 carry no signals, so they are nearly solid. The current of a bump
+(about 9 mA at the workload) then spreads with little loss, and most of the
+drop that is left lies between M7 and the rails of the bank row, where the
+power density is highest. M5 and M7 are therefore twice as dense as M6,
+which carries the spine's east-west buses.
 
 8.2 Static IR Drop
 ------------------
