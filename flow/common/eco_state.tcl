@@ -54,3 +54,28 @@ proc unwire_changed {block before} {
     }
     return [list $instances [dict size $touched]]
 }
+
+# Detailed route that survives a pin without an access point. An ECO's
+# route stopped on DRT-1231 at a flop's SI pin whose net it had not touched;
+# that net loses its wires too and the route runs again.
+proc detailed_route_retry {args} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 5} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$args} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} return
+        if {![regexp {Pin (\S+) does not have access point} $log -> pin]} {
+            error $message
+        }
+        set slash [string last / $pin]
+        set inst_name [string range $pin 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+        if {$inst eq "NULL"} { error "eco: no instance $inst_name for $pin" }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        puts "eco: $pin has no access point (DRT-1231), so [$net getName] loses its wires and the route runs again"
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    error "eco: detailed route failed five times on pins without access points"
+}

@@ -5,13 +5,14 @@
 # Sourced by the routing and ECO stages, which name the databases and
 # reports and set the round counts (settings_droute.tcl, settings_eco.tcl).
 
-detailed_route -output_drc $drc_report -droute_end_iter $droute_iterations \
+source flow/common/eco_state.tcl
+detailed_route_retry -output_drc $drc_report -droute_end_iter $droute_iterations \
     -or_seed 1 -verbose 1
 # Kept at once, so that a stop in antenna repair loses no routing
 write_db $build/$droute_db
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
     repair_antennas
-    detailed_route -output_drc $drc_report -droute_end_iter $antenna_droute_iterations \
+    detailed_route_retry -output_drc $drc_report -droute_end_iter $antenna_droute_iterations \
         -or_seed 1 -verbose 1
 }
 check_antennas -report_file $antenna_report

@@ -110,7 +110,7 @@ cluster-route: cluster-groute
 	flow/run_stage.sh $(CLUSTER_STAMP)/route --out $(CLUSTER_BUILD)/7_route.odb \
 	    $(CLUSTER_BUILD)/7_groute.odb $(CLUSTER_BUILD)/7_route.guide $(CLUSTER_ROUTE_SETUP) \
 	    $(CLUSTER_VIEWS)/pfc_tile_FF.lib $(CLUSTER_FLOW)/settings_droute.tcl $(CLUSTER_FLOW)/droute.tcl \
-	    $(CLUSTER_FLOW)/route_finish.tcl -- \
+	    $(CLUSTER_FLOW)/route_finish.tcl flow/common/eco_state.tcl -- \
 	    bash -c 'set -o pipefail && mkdir -p $(CLUSTER_LOG) && \
 	    $(CLUSTER_ROUTE_OPENROAD) $(CLUSTER_FLOW)/droute.tcl 2>&1 | tee $(CLUSTER_LOG)/7_route.log'
 

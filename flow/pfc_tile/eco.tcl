@@ -98,17 +98,18 @@ puts $out [format "%-22s %10d" touched_instances $touched_instances]
 puts $out [format "%-22s %10d" rerouted_nets $rerouted_nets]
 puts $out [format "%-22s %10.1f ps" setup_SS_placed [worst_slack -corner SS -max]]
 puts $out [format "%-22s %10.1f ps" hold_FF_placed  [worst_slack -corner FF -min]]
+flush $out
 global_route -end_incremental
 
 # -----------------------------------------------------------------------------
 # Detailed route, antennas, fill
 # -----------------------------------------------------------------------------
-detailed_route -output_drc $tile_build/reports/7_eco_drc.rpt -droute_end_iter 64 \
+detailed_route_retry -output_drc $tile_build/reports/7_eco_drc.rpt -droute_end_iter 64 \
     -or_seed 1 -verbose 1
 set iteration 1
 while {[check_antennas] && $iteration < $antenna_iterations} {
     repair_antennas
-    detailed_route -output_drc $tile_build/reports/7_eco_drc.rpt -droute_end_iter 64 \
+    detailed_route_retry -output_drc $tile_build/reports/7_eco_drc.rpt -droute_end_iter 64 \
         -or_seed 1 -verbose 1
     incr iteration
 }
