@@ -59,10 +59,12 @@ models=("$cells"/asap7sc7p5t_SEQ_RVT_TT_220101.v "$cells"/asap7sc7p5t_AO_RVT_TT_
 
 # Build
 # The bench's main process makes one very large C++ file unless the output
-# is split, and the compiler then takes most of the build on that file
+# is split. The compiler took over 20 minutes on that file at -Os or -O1 and
+# under a minute at -O0, so the model is compiled without optimisation.
 verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
     --x-initial unique --x-assign unique -j "$threads" --build-jobs "$threads" \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
     --output-split 20000 --output-split-cfuncs 2000 \
     --top-module "$top" -Mdir "$out/obj" -o bench "${models[@]}" "${sources[@]}" > "$out/build.log" 2>&1 || {
     tail -40 "$out/build.log"
