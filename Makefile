@@ -31,6 +31,35 @@ include verify/rules.mk
 test:
 	tb/run_bench.sh
 
+# Bench on a cluster netlist, whose tiles stay RTL
+BENCH_NETLIST ?= $(BUILD)/pfc_cluster/final.v
+BENCH_RUNS    ?= +test=registers,shift
+
+.PHONY: test-netlist shift-cases
+test-netlist: $(BENCH_NETLIST)
+	env BUILD=$(BUILD) THREADS=$(THREADS) NETLIST=$(BENCH_NETLIST) RUNS="$(BENCH_RUNS)" tb/run_bench.sh
+
+# Shift faults on the RTL and on the netlist. Each must fail in its run; a
+# case that passes, or stops in its build, fails this target.
+SHIFT_CASES := $(BUILD)/shift-cases
+SHIFT_RUN   := +test=registers,shift
+define expect_bench_failure
+	@if $(1) > $(SHIFT_CASES)/$(2).log 2>&1; then \
+	    echo "shift-cases: $(2) passed, the shift run missed the fault" >&2; exit 1; \
+	elif ! grep -q '^FAIL ' $(SHIFT_CASES)/$(2).log; then \
+	    echo "shift-cases: $(2) did not reach its run, log $(SHIFT_CASES)/$(2).log" >&2; exit 1; \
+	else \
+	    echo "shift-cases: $(2) failed as it must"; grep -h 'error at' $(BUILD)/bench-$(2)/*.log; \
+	fi
+endef
+
+shift-cases: $(BENCH_NETLIST)
+	mkdir -p $(SHIFT_CASES)
+	python3 tests/cases/tile_phase_swap.py $(BENCH_NETLIST) $(SHIFT_CASES)/tile_phase_swap_netlist.v
+	$(call expect_bench_failure,env BUILD=$(BUILD) THREADS=$(THREADS) CASE=tests/cases/shift_phase1 RUNS="$(SHIFT_RUN)" tb/run_bench.sh,shift_phase1)
+	$(call expect_bench_failure,env BUILD=$(BUILD) THREADS=$(THREADS) CASE=tests/cases/tile_phase_swap RUNS="$(SHIFT_RUN)" tb/run_bench.sh,tile_phase_swap)
+	$(call expect_bench_failure,env BUILD=$(BUILD) THREADS=$(THREADS) NETLIST=$(SHIFT_CASES)/tile_phase_swap_netlist.v RUNS="$(SHIFT_RUN)" tb/run_bench.sh,tile_phase_swap_netlist)
+
 # Lint of the RTL
 # Units import the whole package, so constants that a unit leaves unused are
 # not reported.

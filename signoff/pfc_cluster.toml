@@ -36,6 +36,14 @@ lef   = "$tile_views/pfc_tile.lef"
 gds   = "build/pfc_tile/final.gds"
 lib   = { slow = "$tile_views/pfc_tile_SS.lib", typical = "$tile_views/pfc_tile_TT.lib", fast = "$tile_views/pfc_tile_FF.lib" }
 
+# The shift run again with probes on the clock pins of the tiles and
+# memories, which the bench itself may not hold, since it must not reach
+# inside the design
+[[extra_bench]]
+top      = "pfc_cluster_tb"
+files    = ["model/pfc_model_pkg.sv", "tb/pfc_tb_pkg.sv", "tb/pfc_cluster_tb.sv", "tb/pfc_clock_probes.sv"]
+plusargs = ["+test=registers,shift"]
+
 # Modes
 [[mode]]
 name = "func"

@@ -1887,10 +1887,9 @@ module pfc_cluster_tb;
 
   localparam real TEST_HALF_NS  = 1.25;
   localparam int  SHIFT_PROGRAM = 28;
-  localparam int  SHIFT_BURST   = 40;
-  localparam int  SHIFT_TIMEOUT = 600;
+  localparam int  SHIFT_CYCLES  = 64;
 
-  // Filter without packet loads, because the bank enables are off in shift
+  // Filter without packet loads
   function automatic program_t shift_program();
     program_t code;
     program_fill(code, ret_k(32'h0));
@@ -1914,31 +1913,29 @@ module pfc_cluster_tb;
     return code;
   endfunction
 
-  // Edges of test_clk, counted from 1 at the first edge after scan_en rises
-  int      test_edges;
-  realtime test_edge_time;
-  bit      shift_watch;
-  bit      quiet_watch;
-
-  initial begin
-    test_edges = 0;
-    test_edge_time = 0;
-    forever begin
-      @(posedge test_clk);
-      test_edges++;
-      test_edge_time = $realtime;
-    end
-  end
-
   // Every output comes from a register of quarter 0 (ingest) or quarter 3
-  // (verdicts, control). In shift it may move only on an edge of its phase,
-  // and with scan_en low and core_clk stopped it may not move at all.
+  // (verdicts, control), and scan_out from the tail latch of its chain, which
+  // opens as shift_ph0 falls. In shift an output may move only on an edge of
+  // its phase, and with scan_en low and core_clk stopped not at all. This
+  // holds whether the registers run their function (RTL) or their chain.
+  int shift_moves [3];
+
   function automatic void check_phase_edge(string name, int phase);
     if (quiet_watch) fail($sformatf("%s moved while scan_en was low and core_clk stopped", name));
-    if (shift_watch && ($realtime != test_edge_time || (test_edges - 1) % 4 != phase)) begin
+    if (shift_watch && ($realtime != shift_rise_time || (shift_edges - 1) % 4 != phase)) begin
       fail($sformatf("%s moved at %0.3f ns, not on a shift_ph%0d edge (test_clk edge %0d of the burst at %0.3f ns)",
-                     name, $realtime, phase, test_edges, test_edge_time));
+                     name, $realtime, phase, shift_edges, shift_rise_time));
     end
+    if (shift_watch) shift_moves[phase / 3]++;
+  endfunction
+
+  function automatic void check_tail_latch();
+    if (quiet_watch) fail("scan_out moved while scan_en was low and core_clk stopped");
+    if (shift_watch && ($realtime != shift_fall_time || (shift_edges - 1) % 4 != 0)) begin
+      fail($sformatf("scan_out moved at %0.3f ns, not as shift_ph0 fell (test_clk edge %0d of the burst)",
+                     $realtime, shift_edges));
+    end
+    if (shift_watch) shift_moves[2]++;
   endfunction
 
   initial forever begin
@@ -1957,153 +1954,57 @@ module pfc_cluster_tb;
     check_phase_edge("AXI4-Lite output", 3);
   end
 
-  // Ports in shift
-  packet_t     shift_source [$];
-  bit          shift_sink_ready;
-  bit          shift_resetting;
-  int          shift_cycles;
-  bit          shift_read_busy;
-  logic [31:0] shift_read_data;
-  logic [1:0]  shift_read_response;
-  bit          shift_write_busy;
-  logic [1:0]  shift_write_response;
+  initial forever begin
+    @(scan_out);
+    check_tail_latch();
+  end
 
-  // The bench drives and samples in the middle of the low phase
+  // The bench drives in the middle of the low phase. Each edge is counted
+  // before it is driven, so a probe that it reaches sees its own count.
   task automatic test_clk_pulse();
     #(TEST_HALF_NS / 2.0);
+    shift_edges++;
+    shift_rise_time = $realtime;
     test_clk = 1'b1;
     #(TEST_HALF_NS);
+    shift_fall_time = $realtime;
     test_clk = 1'b0;
     #(TEST_HALF_NS / 2.0);
+    if (probe_errors.size() != 0) fail(probe_errors[0]);
   endtask
 
-  task automatic shift_drive_beat();
-    packet_t packet;
-    if (shift_source.size() == 0) begin
-      s_axis_tvalid = 1'b0;
+  // Every probe rose once a shift cycle. The probes are the two clock pins
+  // of each bank, the four program memories and the eight tiles, two on
+  // each phase, and only the project's own builds compile them. The tiles
+  // have none where they are flattened into the top.
+  task automatic check_clock_probes(int cycles);
+    int memories;
+    int tiles [4];
+    if (clock_probes.size() == 0) begin
+      note("no clock probes in this build, the ports alone are checked");
       return;
     end
-    packet = shift_source[0];
-    for (int j = 0; j < 32; j++) s_axis_tdata[8 * j +: 8] = packet.slice[j];
-    s_axis_tkeep = (packet.length >= 32) ? 32'hffff_ffff : ((32'h1 << packet.length) - 1);
-    s_axis_tlast = 1'b1;
-    s_axis_tuser = 3'(packet.class_id);
-    s_axis_tvalid = 1'b1;
-  endtask
-
-  // One shift cycle of four test_clk periods. Ingest takes beats on
-  // shift_ph0, the verdict port and the control block on shift_ph3, so each
-  // port is sampled before its edge and driven after it.
-  task automatic shift_cycle();
-    packet_t     packet;
-    bit          beat_taken;
-    bit          verdict_taken;
-    bit          verdict_held;
-    logic [31:0] verdict;
-    bit          aw_fire;
-    bit          w_fire;
-    bit          ar_fire;
-    bit          b_fire;
-    bit          r_fire;
-    logic [1:0]  b_response;
-    logic [31:0] r_data;
-    logic [1:0]  r_response;
-
-    // shift_ph0
-    beat_taken = s_axis_tvalid && s_axis_tready;
-    test_clk_pulse();
-    if (beat_taken) begin
-      packet = shift_source.pop_front();
-      void'(model.arrive(packet.class_id, packet.slice, packet.length, packet.number, cycle));
-    end
-    shift_drive_beat();
-
-    // shift_ph1 and shift_ph2
-    test_clk_pulse();
-    test_clk_pulse();
-
-    // shift_ph3
-    verdict_taken = m_verdict_tvalid && m_verdict_tready;
-    verdict_held = m_verdict_tvalid && !m_verdict_tready;
-    verdict = m_verdict_tdata;
-    aw_fire = s_axil_awvalid && s_axil_awready;
-    w_fire = s_axil_wvalid && s_axil_wready;
-    ar_fire = s_axil_arvalid && s_axil_arready;
-    b_fire = s_axil_bvalid && s_axil_bready;
-    r_fire = s_axil_rvalid && s_axil_rready;
-    b_response = s_axil_bresp;
-    r_data = s_axil_rdata;
-    r_response = s_axil_rresp;
-    test_clk_pulse();
-    if (verdict_held && !shift_resetting && (!m_verdict_tvalid || m_verdict_tdata != verdict)) begin
-      fail("verdict changed or withdrawn in shift before it was taken");
-    end
-    if (verdict_taken) take_verdict(verdict);
-    m_verdict_tready = shift_sink_ready;
-    if (aw_fire) s_axil_awvalid = 1'b0;
-    if (w_fire) s_axil_wvalid = 1'b0;
-    if (ar_fire) s_axil_arvalid = 1'b0;
-    if (b_fire && shift_write_busy) begin
-      shift_write_busy = 1'b0;
-      shift_write_response = b_response;
-    end
-    if (r_fire && shift_read_busy) begin
-      shift_read_busy = 1'b0;
-      shift_read_data = r_data;
-      shift_read_response = r_response;
-    end
-    shift_cycles++;
-  endtask
-
-  task automatic shift_read_expect(logic [13:0] address, logic [31:0] expected);
-    s_axil_araddr = address;
-    s_axil_arvalid = 1'b1;
-    s_axil_rready = 1'b1;
-    shift_read_busy = 1'b1;
-    for (int i = 0; shift_read_busy; i++) begin
-      if (i > 40) fail($sformatf("read %04h in shift not answered", address));
-      shift_cycle();
-    end
-    if (shift_read_response !== RESP_OKAY || shift_read_data !== expected) begin
-      fail($sformatf("read %04h in shift = %08h (response %0d), expected %08h", address, shift_read_data,
-                     shift_read_response, expected));
-    end
-  endtask
-
-  task automatic shift_set_class(int class_id, int program_id);
-    model.remap_begin(class_id, 5'(program_id));
-    s_axil_awaddr = class_address(class_id);
-    s_axil_wdata = 32'(program_id);
-    s_axil_wstrb = 4'hf;
-    s_axil_awvalid = 1'b1;
-    s_axil_wvalid = 1'b1;
-    s_axil_bready = 1'b1;
-    shift_write_busy = 1'b1;
-    for (int i = 0; shift_write_busy; i++) begin
-      if (i > 40) fail("class map write in shift not answered");
-      shift_cycle();
-    end
-    if (shift_write_response !== RESP_OKAY) fail($sformatf("class map write in shift answered %0d", shift_write_response));
-    model.remap_end(class_id, 1'b1);
-  endtask
-
-  task automatic shift_send(int count);
-    packet_t packet;
-    for (int i = 0; i < count; i++) begin
-      packet = make_packet(next_number(), 0, $urandom_range(1, 32));
-      shift_source.push_back(packet);
-    end
-    shift_drive_beat();
-  endtask
-
-  task automatic shift_wait_verdicts();
-    for (int i = 0; shift_source.size() != 0 || model.expected.size() != 0; i++) begin
-      if (i > SHIFT_TIMEOUT) begin
-        fail($sformatf("%0d packets outstanding and %0d unsent after %0d shift cycles",
-                       model.expected.size(), shift_source.size(), SHIFT_TIMEOUT));
+    memories = 0;
+    tiles = '{0, 0, 0, 0};
+    foreach (clock_probes[i]) begin
+      if (clock_probes[i].edges != cycles) begin
+        fail($sformatf("clock of %s rose %0d times in %0d shift cycles", clock_probes[i].name,
+                       clock_probes[i].edges, cycles));
       end
-      shift_cycle();
+      if (clock_probes[i].tile) begin
+        tiles[clock_probes[i].phase]++;
+      end else begin
+        memories++;
+      end
     end
+    if (memories != 20) fail($sformatf("%0d memory clock pins probed, expected 20", memories));
+    if (tiles.sum() == 0) begin
+      note("no pfc_tile instance in this build, tile clocks not probed");
+    end else if (tiles[0] != 2 || tiles[1] != 2 || tiles[2] != 2 || tiles[3] != 2) begin
+      fail($sformatf("tile clock probes by phase %p, expected two on each", tiles));
+    end
+    note($sformatf("%0d clock pins each rose once in each of %0d shift cycles, on their own phase",
+                   clock_probes.size(), cycles));
   endtask
 
   // Clocks stop low before test_mode and scan_en change, and the bench
@@ -2126,25 +2027,11 @@ module pfc_cluster_tb;
   endtask
 
   task automatic test_shift();
-    logic [31:0] states [8];
-    bit          spread;
+    if (probe_errors.size() != 0) fail(probe_errors[0]);
 
-    // Load-free filter held by every tile
+    // A verdict waits at the stalled sink while the clocks stop
     write_program(SHIFT_PROGRAM, shift_program(), 31);
     set_class(0, SHIFT_PROGRAM);
-    spread = 1'b0;
-    for (int round = 0; round < 4 && !spread; round++) begin
-      for (int i = 0; i < 3 * engines; i++) void'(send_new(0, 32));
-      wait_verdicts();
-      read_tile_states(states);
-      spread = 1'b1;
-      for (int t = 0; t < 8; t++) begin
-        if (states[t][4:0] != 5'(SHIFT_PROGRAM) || !states[t][8]) spread = 1'b0;
-      end
-    end
-    if (!spread) fail("one class did not come to be held by every tile");
-
-    // A verdict waits at the port while the clocks stop
     sink_ready_percent = 0;
     void'(send_new(0, 20));
     wait_source_idle();
@@ -2153,74 +2040,64 @@ module pfc_cluster_tb;
     test_mode = 1'b1;
     #(period_ns);
 
-    // test_clk alone with scan_en low: the verdict and a beat are offered,
-    // and no register may see an edge
-    shift_source.delete();
-    shift_send(1);
+    // test_clk alone with scan_en low: a beat and the verdict are offered,
+    // and no register or memory may see an edge
+    s_axis_tdata = {8{$urandom()}};
+    s_axis_tkeep = 32'hffff_ffff;
+    s_axis_tlast = 1'b1;
+    s_axis_tuser = 3'd0;
+    s_axis_tvalid = 1'b1;
     m_verdict_tready = 1'b1;
     quiet_watch = 1'b1;
     repeat (8) test_clk_pulse();
     quiet_watch = 1'b0;
     if (!m_verdict_tvalid) fail("verdict taken with scan_en low");
 
-    // Shift. The first burst starts with shift_ph0, so the waiting verdict
-    // leaves on edge 4.
+    // Shift with one-beat packets offered and the sink ready. The RTL runs
+    // them through the tiles and a netlist shifts its chains instead, so
+    // only where and when the outputs move is checked, not what they carry.
+    s_axis_tuser = 3'd0;
+    m_verdict_tready = 1'b1;
     scan_en = 1'b1;
-    test_edges = 0;
+    shift_edges = 0;
+    foreach (clock_probes[i]) clock_probes[i].edges = 0;
+    shift_moves = '{0, 0, 0};
     shift_watch = 1'b1;
-    shift_cycles = 0;
-    shift_sink_ready = 1'b0;
-    shift_cycle();
-    if (m_verdict_tvalid || verdicts_taken != model.verdicts || model.expected.size() != 1) begin
-      fail("waiting verdict not taken on the first shift_ph3 edge");
-    end
-
-    // Every engine of every tile, slots of both table halves held at once
-    shift_send(SHIFT_BURST - 1);
-    repeat (150) shift_cycle();
-    if (shift_source.size() != 0) fail("shift burst not taken by ingest");
-    shift_read_expect(ADDR_STATUS, 32'(64 - SHIFT_BURST));
-    shift_read_expect(ADDR_PACKET_COUNT, 32'(model.packets));
-    shift_read_expect(ADDR_VERDICT_COUNT, 32'(model.verdicts));
-    for (int t = 0; t < 8; t++) begin
-      shift_read_expect(ADDR_TILE_STATE + 14'(4 * t), 32'h0000_0100 | 32'(SHIFT_PROGRAM));
-    end
-    shift_sink_ready = 1'b1;
-    shift_wait_verdicts();
-    note($sformatf("%0d packets filtered in %0d shift cycles", SHIFT_BURST, shift_cycles));
-
-    // Core reset in shift drops a waiting verdict and the tile copies, and
-    // ingest takes beats again. A new copy would read the program memories
-    // with their enables off, so no packet follows in shift.
-    shift_sink_ready = 1'b0;
-    shift_send(1);
-    for (int i = 0; !m_verdict_tvalid; i++) begin
-      if (i > 100) fail("no verdict in shift");
-      shift_cycle();
-    end
-    core_rst_n = 1'b0;
-    shift_resetting = 1'b1;
-    repeat (4) shift_cycle();
-    if (s_axis_tready || m_verdict_tvalid) fail("core reset in shift did not reach the ports");
-    model.reset_core();
-    clear_switched();
-    core_rst_n = 1'b1;
-    shift_sink_ready = 1'b1;
-    repeat (8) shift_cycle();
-    shift_resetting = 1'b0;
-    if (!s_axis_tready) fail("ingest not ready 8 shift cycles after core reset");
-    shift_set_class(0, SHIFT_PROGRAM);
-    shift_read_expect(class_address(0), 32'(SHIFT_PROGRAM));
-    shift_read_expect(ADDR_STATUS, 32'h0000_0040);
-
-    // Back to func
+    repeat (4 * SHIFT_CYCLES) test_clk_pulse();
     shift_watch = 1'b0;
+    s_axis_tvalid = 1'b0;
+    note($sformatf("in %0d shift cycles the outputs of quarter 0 moved %0d times, of quarter 3 %0d, scan_out %0d",
+                   SHIFT_CYCLES, shift_moves[0], shift_moves[1], shift_moves[2]));
+    check_clock_probes(SHIFT_CYCLES);
+
+    // Back to func under both resets, which clear what a netlist's chains
+    // left in its registers. Until the resets act, such a register may
+    // write a program memory, so the program is written again.
     scan_en = 1'b0;
     #(period_ns);
     test_mode = 1'b0;
     #(period_ns);
+    checking = 1'b0;
+    core_rst_n = 1'b0;
+    ctrl_rst_n = 1'b0;
+    core_fall_cycle = cycle;
+    core_rise_cycle = NEVER;
+    ctrl_fall_cycle = cycle;
+    ctrl_rise_cycle = NEVER;
+    model.reset_core();
+    clear_switched();
     sink_ready_percent = 100;
     start_core_clk();
+    wait_cycles(RESET_CYCLES);
+    fork
+      core_reset_end();
+      ctrl_reset_end();
+    join
+    wait_cycles(12);
+    checking = 1'b1;
+    check_reset_values();
+    write_program(SHIFT_PROGRAM, shift_program(), 31);
+    set_class(0, SHIFT_PROGRAM);
     set_class(1, SHIFT_PROGRAM);
     for (int i = 0; i < 30; i++) void'(send_new($urandom_range(0, 1), random_length()));
     wait_verdicts();

@@ -789,4 +789,87 @@ package pfc_tb_pkg;
     return code;
   endfunction
 
+  // ===========================================================================
+  // Shift clock probes
+  // ===========================================================================
+
+  // A probe sits on the clock pin of each tile and packet and program memory,
+  // in the RTL and in the netlists alike, and knows its place by its
+  // instance name. Tiles k and k+4 shift on shift_ph<k>, bank b in quarter
+  // b div 2, and the program memories in the loader's quarter 1.
+  typedef struct {
+    string name;
+    bit    tile;
+    int    phase;
+    int    edges;
+  } clock_probe_t;
+
+  clock_probe_t clock_probes [$];
+  string        probe_errors [$];
+
+  // test_clk edges of the burst, counted from 1 after scan_en rises
+  int           shift_edges;
+  realtime      shift_rise_time;
+  realtime      shift_fall_time;
+  bit           shift_watch;
+  bit           quiet_watch;
+
+  // Number in brackets behind key, or -1
+  function automatic int name_index(string name, string key);
+    int value;
+    int position;
+    for (int i = 0; i + key.len() < name.len(); i++) begin
+      if (name.substr(i, i + key.len() - 1) == key) begin
+        position = i + key.len();
+        if (name[position] < "0" || name[position] > "9") return -1;
+        value = 0;
+        while (position < name.len() && name[position] >= "0" && name[position] <= "9") begin
+          value = 10 * value + int'(name[position] - "0");
+          position++;
+        end
+        return value;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int clock_probe_add(string name);
+    clock_probe_t probe;
+    int           tile;
+    int           bank;
+    int           memory;
+    tile = name_index(name, "g_tile[");
+    bank = name_index(name, "u_bank[");
+    memory = name_index(name, "u_pgm[");
+    probe.name = name;
+    probe.tile = tile >= 0;
+    probe.edges = 0;
+    if (tile >= 0 && tile < 8) begin
+      probe.phase = tile % 4;
+    end else if (bank >= 0 && bank < 8) begin
+      probe.phase = bank / 2;
+    end else if (memory >= 0 && memory < 4) begin
+      probe.phase = 1;
+    end else begin
+      probe.phase = -1;
+      probe_errors.push_back($sformatf("clock probe %s is in no known tile or memory", name));
+    end
+    clock_probes.push_back(probe);
+    return clock_probes.size() - 1;
+  endfunction
+
+  function automatic void clock_probe_edge(int index, realtime now);
+    if (quiet_watch) begin
+      probe_errors.push_back($sformatf("clock of %s rose at %0.3f ns with scan_en low and core_clk stopped",
+                                       clock_probes[index].name, now));
+    end else if (shift_watch) begin
+      if (now != shift_rise_time || (shift_edges - 1) % 4 != clock_probes[index].phase) begin
+        probe_errors.push_back($sformatf("clock of %s rose at %0.3f ns, not on a shift_ph%0d edge (test_clk edge %0d of the burst at %0.3f ns)",
+                                         clock_probes[index].name, now, clock_probes[index].phase, shift_edges,
+                                         shift_rise_time));
+      end
+      clock_probes[index].edges++;
+    end
+  endfunction
+
 endpackage

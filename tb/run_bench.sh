@@ -18,16 +18,33 @@ if [ -n "$case_dir" ]; then
     [ -d "$case_dir" ] || { echo "bench: no case folder $case_dir" >&2; exit 1; }
     out=$out-$(basename "$case_dir")
 fi
+
+# NETLIST stands for the RTL of the top, and its tiles stay RTL as in the
+# sign-off's netlist simulation, for example
+# NETLIST=build/pfc_cluster/final.v RUNS="+test=registers,shift"
+netlist=${NETLIST:-}
+if [ -n "$netlist" ]; then
+    [ -f "$netlist" ] || { echo "bench: no netlist $netlist" >&2; exit 1; }
+    [ -z "$case_dir" ] || { echo "bench: CASE and NETLIST together" >&2; exit 1; }
+    out=$out-$(basename "$netlist" .v)
+fi
 mkdir -p "$out"
 
 # Sources from the design description
 mapfile -t sources < <(python3 -c '
 import json, sys
 d = json.load(open(sys.argv[1]))
-for f in d["files"]: print(f)
+rtl = json.load(open(sys.argv[3]))["files"] if sys.argv[2] else d["files"]
+for f in rtl: print(f)
+if sys.argv[2]: print(sys.argv[2])
 for f in ["macros/fakeregfile_128x64.sv", "macros/fakeram_256x64.sv"]: print(f)
 for f in d["bench"]["files"]: print(f)
-' "$design")
+' "$design" "$netlist" designs/pfc_tile.json)
+
+# Clock probes of the shift run, which bind into the tiles and memories. The
+# sign-off's bench may not reach inside the design, so they are left out of
+# design.json and the sign-off takes them through an extra bench.
+sources+=(tb/pfc_clock_probes.sv)
 mapfile -t runs < <(python3 -c '
 import json, sys
 for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]: print(p)
@@ -52,10 +69,15 @@ print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])
 ' "$design")
 top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design")
 
-# Kit cells that the RTL instantiates
+# Kit cells that the RTL instantiates, or those of the netlist
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 models=("$cells"/asap7sc7p5t_SEQ_RVT_TT_220101.v "$cells"/asap7sc7p5t_AO_RVT_TT_201020.v
         "$cells"/asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+if [ -n "$netlist" ]; then
+    mapfile -t kit < <(verify/scan/kit_models.sh "$out/models")
+    python3 verify/scan/cell_models.py --out "$out/cells.v" --models "${kit[@]}" --netlists "$netlist"
+    models=("$out/cells.v")
+fi
 
 # Build
 # The bench's main process makes one very large C++ file unless the output

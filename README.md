@@ -39,7 +39,11 @@ by up to 573 ps and setup by 869 ps. The ECO stage's repair did not finish
 on that route and is off for C7 (`runs/third_full_pass.rst`, sections 10
 and 11). The project's scan, series and reset simulations pass on both final
 netlists. The RTL is frozen from commit 52a55a9; commit eb3f9fa changed the
-dispatcher after it, for the worst path of C5's tree-stage report.
+dispatcher after it, for the worst path of C5's tree-stage report. The
+bench's shift run was rewritten after that whole run to check only what each
+phase clocks. It passes the sign-off's netlist simulation on C7's
+synthesised and final netlists (`signoff --only gatesim`, all 24 runs from
+every start), and its pending row is removed.
 
 The table gives each target against its measured figure, with the run and
 commit. Bench figures come from `make test` and `signoff run --only bench`.
@@ -109,6 +113,8 @@ Other targets:
 | Target | Result |
 |---|---|
 | `make lint` | Verilator lint of the whole cluster |
+| `make test-netlist` | the bench on a cluster netlist (`BENCH_NETLIST`, the final one unless set) with RTL tiles, runs `BENCH_RUNS` (the shift run unless set) |
+| `make shift-cases` | the shift run on its RTL and netlist faults, each of which must fail (`tb/README.rst`, section 4) |
 | `make tile-synth` ... `tile-place`, `tile-cts`, `tile-groute`, `tile-route`, `tile-eco`, `tile-final`, `tile-gds` | tile stages, one database each under `build/pfc_tile/`; `tile-eco` buffers the scan outputs and repairs the last setup misses on the routed database |
 | `make tile-views`, `tile-views-cts`, `tile-views-place` | tile LEF and Liberty (SS, TT, FF, one session each) of the routed tile, of its tree, of its placement |
 | `make cluster-synth` ... `cluster-scan`, `cluster-place`, `cluster-cts`, `cluster-groute`, `cluster-route`, `cluster-eco`, `cluster-final`, `cluster-gds` | cluster stages under `build/pfc_cluster/`; `cluster-eco` repairs the last slew, setup and hold misses on the routed database |
