@@ -55,8 +55,8 @@ figures rest on the SRAMs' typical-only abstracts and are estimates.
 | Cycles a packet x engines, sustained 64-byte workload | at most 80 | 2.357 x 24 = 56.6 | bench `workload`, 16b78d3 | met |
 | Load latency, uncontended | at most 9 cycles | 7 (8 spanning) | bench `latency`, 16b78d3 | met |
 | Eight-class traffic, cycles a packet | above a 100GbE port's rate (5.7) | 3.83 | bench `classes`, 16b78d3 | met |
-| Coverage | 90% lines and branches | cluster 99.8% lines, 99.5% branches; tile 100%, 100% | `signoff --only coverage,mutants` on each level, 09e8394 | met |
-| Mutants | 85% of 30, 70% of 20 | cluster 26 of 30, 19 of 20; tile 30 of 30, 19 of 20 with the tile bench (29 and 16 by the cluster bench alone; one survivor no test reaches, `runs/third_full_pass.rst`) | `signoff --only coverage,mutants` on each level, 09e8394 | met; cluster survivors open |
+| Coverage | 90% lines and branches | cluster 99.8% lines, 99.5% branches; tile 100%, 100% | `signoff --only coverage,mutants` on each level, 4600782 | met |
+| Mutants | 85% of 30, 70% of 20 | cluster 27 of 30, 19 of 20 with the shift run's clock probes (24 and 19 by the cluster bench alone); tile 30 of 30, 19 of 20 with the tile bench (29 and 16 by the cluster bench alone); the survivors are reached by no input within the specification (`runs/shift_run_and_mutants.rst`) | `signoff --only coverage,mutants` on each level, 4600782 | met; cluster bench alone 80%, under the bar that binds at a release |
 | Tile setup / hold, SS, routed | closed | -12.4 / +34.4 ps (2 endpoints, 24.3 ps in all) | T5, whole sign-off at 40fc0b3 | setup open |
 | Tile setup / hold, FF, routed | closed | +384.7 / +10.6 ps | T5, whole sign-off at 40fc0b3 | met |
 | Tile routing and DRC | none | router 0 violations, antennas 0; sign-off routing, drc and lvs pass | T5, whole sign-off at 40fc0b3 | met |
