@@ -39,7 +39,11 @@ by up to 573 ps and setup by 869 ps. The ECO stage's repair did not finish
 on that route and is off for C7 (`runs/third_full_pass.rst`, sections 10
 and 11). The project's scan, series and reset simulations pass on both final
 netlists. The RTL is frozen from commit 52a55a9; commit eb3f9fa changed the
-dispatcher after it, for the worst path of C5's tree-stage report.
+dispatcher after it, for the worst path of C5's tree-stage report. The
+bench's shift run was rewritten after that whole run to check only what each
+phase clocks. It passes the sign-off's netlist simulation on C7's
+synthesised and final netlists (`signoff --only gatesim`, all 24 runs from
+every start), and its pending row is removed.
 
 The table gives each target against its measured figure, with the run and
 commit. Bench figures come from `make test` and `signoff run --only bench`.
@@ -51,8 +55,8 @@ figures rest on the SRAMs' typical-only abstracts and are estimates.
 | Cycles a packet x engines, sustained 64-byte workload | at most 80 | 2.357 x 24 = 56.6 | bench `workload`, 16b78d3 | met |
 | Load latency, uncontended | at most 9 cycles | 7 (8 spanning) | bench `latency`, 16b78d3 | met |
 | Eight-class traffic, cycles a packet | above a 100GbE port's rate (5.7) | 3.83 | bench `classes`, 16b78d3 | met |
-| Coverage | 90% lines and branches | cluster 99.8% lines, 99.5% branches; tile 100%, 100% | `signoff --only coverage,mutants` on each level, 09e8394 | met |
-| Mutants | 85% of 30, 70% of 20 | cluster 26 of 30, 19 of 20; tile 30 of 30, 19 of 20 with the tile bench (29 and 16 by the cluster bench alone; one survivor no test reaches, `runs/third_full_pass.rst`) | `signoff --only coverage,mutants` on each level, 09e8394 | met; cluster survivors open |
+| Coverage | 90% lines and branches | cluster 99.8% lines, 99.5% branches; tile 100%, 100% | `signoff --only coverage,mutants` on each level, 4600782 | met |
+| Mutants | 85% of 30, 70% of 20 | cluster 27 of 30, 19 of 20 with the shift run's clock probes (24 and 19 by the cluster bench alone); tile 30 of 30, 19 of 20 with the tile bench (29 and 16 by the cluster bench alone); the survivors are reached by no input within the specification (`runs/shift_run_and_mutants.rst`) | `signoff --only coverage,mutants` on each level, 4600782 | met; cluster bench alone 80%, under the bar that binds at a release |
 | Tile setup / hold, SS, routed | closed | -12.4 / +34.4 ps (2 endpoints, 24.3 ps in all) | T5, whole sign-off at 40fc0b3 | setup open |
 | Tile setup / hold, FF, routed | closed | +384.7 / +10.6 ps | T5, whole sign-off at 40fc0b3 | met |
 | Tile routing and DRC | none | router 0 violations, antennas 0; sign-off routing, drc and lvs pass | T5, whole sign-off at 40fc0b3 | met |
@@ -109,6 +113,8 @@ Other targets:
 | Target | Result |
 |---|---|
 | `make lint` | Verilator lint of the whole cluster |
+| `make test-netlist` | the bench on a cluster netlist (`BENCH_NETLIST`, the final one unless set) with RTL tiles, runs `BENCH_RUNS` (the shift run unless set) |
+| `make shift-cases` | the shift run on its RTL and netlist faults, each of which must fail (`tb/README.rst`, section 4) |
 | `make tile-synth` ... `tile-place`, `tile-cts`, `tile-groute`, `tile-route`, `tile-eco`, `tile-final`, `tile-gds` | tile stages, one database each under `build/pfc_tile/`; `tile-eco` buffers the scan outputs and repairs the last setup misses on the routed database |
 | `make tile-views`, `tile-views-cts`, `tile-views-place` | tile LEF and Liberty (SS, TT, FF, one session each) of the routed tile, of its tree, of its placement |
 | `make cluster-synth` ... `cluster-scan`, `cluster-place`, `cluster-cts`, `cluster-groute`, `cluster-route`, `cluster-eco`, `cluster-final`, `cluster-gds` | cluster stages under `build/pfc_cluster/`; `cluster-eco` repairs the last slew, setup and hold misses on the routed database |
