@@ -36,15 +36,35 @@ proc legalise_changed {block before} {
     check_placement
 }
 
-# Nets of every added, resized or moved instance lose their wires. Returns
-# the counts of changed instances and of nets to route again.
+# Nets of every added, resized or moved instance lose their wires, and so do
+# those of the cells that now abut one: T6's ECO route stopped on DRT-1231
+# at a flop's SI pin beside a new hold buffer, on a net it had not touched.
+# Returns the counts of changed instances and of nets to route again.
 proc unwire_changed {block before} {
     set touched [dict create]
-    set instances 0
+    set changed {}
     dict for {name state} [instance_state $block] {
         if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-        incr instances
-        foreach term [[$block findInst $name] getITerms] {
+        lappend changed [$block findInst $name]
+    }
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isCore]} continue
+        dict lappend rows [[$inst getBBox] yMin] $inst
+    }
+    set neighbours {}
+    foreach inst $changed {
+        set box [$inst getBBox]
+        if {![dict exists $rows [$box yMin]]} continue
+        foreach other [dict get $rows [$box yMin]] {
+            set other_box [$other getBBox]
+            if {[$other_box xMax] >= [$box xMin] && [$other_box xMin] <= [$box xMax] && $other ne $inst} {
+                lappend neighbours $other
+            }
+        }
+    }
+    foreach inst [concat $changed $neighbours] {
+        foreach term [$inst getITerms] {
             set net [$term getNet]
             if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
         }
@@ -52,7 +72,7 @@ proc unwire_changed {block before} {
     dict for {name net} $touched {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    return [list $instances [dict size $touched]]
+    return [list [llength $changed] [dict size $touched]]
 }
 
 # Detailed route that survives a pin without an access point. An ECO's
