@@ -14,9 +14,12 @@ proc instance_state {block} {
 
 # Legalisation with the cells that the repair left as they were locked, so
 # that only new and resized cells move and few nets lose their wires. Where
-# that finds no room, every cell may move.
+# that finds no room, every cell may move. New and resized cells keep a site
+# from their neighbours: beside a new hold buffer, a flop's SI pin of T6 had
+# no access point left (DRT-1231), whatever wires were taken off.
 proc legalise_changed {block before} {
     set locked {}
+    set moving {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED"} continue
         set name [$inst getName]
@@ -24,7 +27,12 @@ proc legalise_changed {block before} {
             [dict get $before $name] eq [list [$inst getOrigin] [$inst getOrient] [[$inst getMaster] getName]]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
+        } elseif {[[$inst getMaster] isCore]} {
+            lappend moving [sta::find_instance $name]
         }
+    }
+    if {[llength $moving]} {
+        set_placement_padding -instances $moving -left 1 -right 1
     }
     puts "eco: [llength $locked] unchanged cells locked in legalisation"
     set failed [catch {detailed_placement} message]
