@@ -105,7 +105,10 @@ foreach net [$block getNets] {
     }
 }
 set_routing_layers -signal $clock_min-$signal_max -clock $clock_min-$signal_max
-global_route -congestion_iterations $groute_rounds -allow_congestion -verbose
+# A report file of its own: without one the router wrote its congestion
+# report under a garbled name in the working folder
+global_route -congestion_iterations $groute_rounds -allow_congestion -verbose \
+    -congestion_report_file $build/reports/7_route_clock_congestion.rpt
 foreach net $set_aside { $net clearSpecial }
 set_routing_layers -signal $signal_min-$signal_max -clock $clock_min-$signal_max
 source flow/common/clock_routes.tcl
