@@ -105,10 +105,16 @@ routed-pictures: cluster-final
 	mkdir -p runs
 	klayout -zz -r flow/common/layout_png.py -rd def=$(BUILD)/pfc_cluster/final.def \
 	    -rd lefs=$(PICTURE_LEFS),$(BUILD)/pfc_tile/views/pfc_tile.lef,$(KIT_LEF)/fakeregfile_128x64.lef,$(KIT_LEF)/fakeram_256x64.lef \
-	    -rd png=runs/pfc_cluster_routed.png -rd width=1200
+	    -rd png=runs/pfc_cluster_routed.png -rd width=1200 -rd hide=M8,V7,V8,M9
 	python3 flow/common/congestion_png.py $(BUILD)/pfc_cluster/final.def \
 	    $(BUILD)/pfc_tile/views/pfc_tile.lef,$(KIT_LEF)/fakeregfile_128x64.lef,$(KIT_LEF)/fakeram_256x64.lef \
 	    $(ROUTE_DRC_REPORT) runs/pfc_cluster_route_drc.png 2
+
+# Static drop maps of the cluster's last sign-off run, committed under runs/
+.PHONY: ir-pictures
+ir-pictures:
+	python3 flow/common/ir_png.py $(BUILD)/signoff/pfc_cluster/ir/VDD.voltage.csv 0.7 runs/pfc_cluster_ir_vdd.png 2
+	python3 flow/common/ir_png.py $(BUILD)/signoff/pfc_cluster/ir/VSS.voltage.csv 0.7 runs/pfc_cluster_ir_vss.png 2
 
 # -----------------------------------------------------------------------------
 # Sign-off

@@ -3,7 +3,7 @@
 # Render a DEF with its LEFs to a PNG picture
 # =============================================================================
 # Run as: klayout -zz -r layout_png.py -rd def=X.def -rd lefs=A.lef,B.lef
-#         -rd png=X.png -rd width=1200
+#         -rd png=X.png -rd width=1200 [-rd hide=M8,V8,M9]
 import pya
 
 def_path = globals()["def"]
@@ -33,6 +33,19 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
 view.zoom_fit()
+
+# Layers left out, such as a supply mesh that covers the whole die
+hidden = [name for name in globals().get("hide", "").split(",") if name]
+layout = view.cellview(0).layout()
+layers = view.begin_layers()
+while not layers.at_end():
+    properties = layers.current()
+    if properties.layer_index() >= 0:
+        info = layout.get_info(properties.layer_index())
+        if info.name.split(".")[0] in hidden:
+            properties.visible = False
+            view.set_layer_properties(layers, properties)
+    layers.next()
 
 bbox = view.cellview(0).cell.dbbox()
 height_px = max(200, int(width_px * bbox.height() / max(bbox.width(), 1e-3)))

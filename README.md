@@ -130,6 +130,7 @@ Other targets:
 | `make pictures` | layout pictures in `runs/` |
 | `make congestion-picture` | the cluster's global-route overflow map, `runs/pfc_cluster_congestion.png` |
 | `make routed-pictures` | the routed cluster and a map of the router's last rule markers, `runs/pfc_cluster_routed.png`, `runs/pfc_cluster_route_drc.png` |
+| `make ir-pictures` | static drop maps of VDD and VSS from the cluster's last sign-off run, `runs/pfc_cluster_ir_vdd.png`, `runs/pfc_cluster_ir_vss.png` |
 
 A stage is run again only when the content of its inputs changes. The
 tile's flow runs at `TILE_THREADS` (6) and the cluster's at
