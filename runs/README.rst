@@ -42,6 +42,11 @@ C7   pfc_cluster  dbb8ae1  placement  -115.6    -115.6    --       --         --
 C7   pfc_cluster  dbb8ae1  tree       -117.1    -160.7    --       --         --     8,915       Third full pass
 C7   pfc_cluster  dbb8ae1  g. route   -986.5    -189,407  --       400        --     8,915       Third full pass
 C7   pfc_cluster  40fc0b3  routed     -869.3    -264,000  -559.4   --         1,067  8,915       Third full pass
+T6   pfc_tile     d0bddef  tree       +7.7      0         --       --         --     4,665       Fourth full pass
+T6   pfc_tile     d0bddef  g. route   +0.8      0         --       --         --     4,674       Fourth full pass
+T6   pfc_tile     d14f3a0  routed     -1.1      -1.1      (below)  --         0      (below)     Fourth full pass
+C8   pfc_cluster  63f798c  g. route   -964.4    -208,280  --       552        --     8,915       Fourth full pass
+C8   pfc_cluster  d14f3a0  routed     -859.9    -171,400  -42.0    --         1,539  8,915       Fourth full pass
 ===  ===========  =======  =========  ========  ========  =======  =========  =====  ==========  ===============
 
 Area is the standard-cell area without macros. T1 has two engines a tile and

@@ -142,3 +142,43 @@ piles are 362 crossbar cells in the 6 um inside the east wall, which the
 buses cross on M2 to M6. Both trials leave the overflow where it was, so
 the region stays as it was and the overflow is open.
 
+7 C8: Cluster on T5's Views
+===========================
+
+C8 is the cluster rebuilt from synthesis with the grid, the bump pins and
+the clock routing above, on a frozen copy of T5's views, while T6 was routed
+(build folder of its own; ``make cluster-final BUILD=... CLUSTER_VIEWS=...``
+at ``CLUSTER_ROUTE_THREADS=9``). Placement and tree came out as C7's
+(57,748 cells, -117.1 ps at the tree stage). Global route: 552 of overflow
+after 15 rounds, then the clock nets again on their own, all 722 within
+their layers. Detailed route: 39,608, 14,603, 11,612, 3,140, 2,195, 2,029,
+1,742, 1,630, 1,601 and 1,539 violations after its ten rounds, about two
+hours on 9 threads beside T6's route.
+
+The ECO stage's repair on that route added 1,218 hold buffers (C7: 11,581)
+and brought setup to -529.1 ps in its own view, but the first round of its
+detailed route left 78,184 violations on the 5,003 nets that had lost their
+wires, in the congested windows, so it was stopped. The final stage, GDS,
+chains and the whole sign-off then ran on the route stage's database (the
+ECO's output replaced by it, by hand).
+
+Whole sign-off of C8 (root at d14f3a0, SIGNOFF OPEN):
+
+=====================================  ==========================  ==========================
+Item                                   C7                          C8
+=====================================  ==========================  ==========================
+func setup SS / TT / FF                -869.3 / -650.6 / -560.1    -859.9 / -572.9 / -447.6
+func hold SS / FF                      -572.8 / -559.4             -57.5 / -42.0
+clock slew at TT (func)                817 ps on 687 pins          94.5 ps on 117 pins
+port skew                              68.7 ps against 58.8        pass
+IR drop VDD / VSS (workload)           8.20% / 8.54%               1.29% / 1.54%
+LVS ports and opens                    VDD and VSS without pins    pass
+LVS shorts                             102                         108
+router violations                      1,067                       1,539
+=====================================  ==========================  ==========================
+
+The worst setup path starts at ``quarter_rst_n[0]``, whose tree of buffers
+spans the die, and ends at tile 5's FIFO read pointers; 778 ps of it lie in
+one NAND2x1 on a net detoured round the overflow, and 2,503 pins miss the
+slew limit. The setup misses therefore follow the congestion, which stays
+open, and the reset tree's reach.

@@ -26,24 +26,39 @@ between columns 2 and 3. The routed cluster is `runs/pfc_cluster_routed.png`
 
 ## Status
 
-The design is not signed off. The tile (T5) is routed to GDS, and its whole
-`signoff run` is SIGNOFF OPEN; setup at SS (-12.4 ps on 2 endpoints) and
-clock slew at TT on 20 pins are open and listed in `signoff/pending`. The
-cluster (C7, bank row centred on the die) is routed to GDS and has had its
-whole `signoff run`: SIGNOFF OPEN, with 20 checks passing and slack, clocks,
-electrical, routing, drc, lvs, ir, levels and one gatesim run open in
-`signoff/pending`. Its detailed route stopped after ten rounds with 1,067
-violations where the global route had overflowed, and its clock leaf nets
-were routed on M2 and M3, which the tree stage did not foresee: hold misses
-by up to 573 ps and setup by 869 ps. The ECO stage's repair did not finish
-on that route and is off for C7 (`runs/third_full_pass.rst`, sections 10
-and 11). The project's scan, series and reset simulations pass on both final
-netlists. The RTL is frozen from commit 52a55a9; commit eb3f9fa changed the
-dispatcher after it, for the worst path of C5's tree-stage report. The
-bench's shift run was rewritten after that whole run to check only what each
-phase clocks. It passes the sign-off's netlist simulation on C7's
-synthesised and final netlists (`signoff --only gatesim`, all 24 runs from
-every start), and its pending row is removed.
+The design is not signed off. The latest runs are T6 (tile) and C8
+(cluster); `runs/fourth_full_pass.rst` records them.
+
+The tile's two open items of T5 had one cause, the leaf balance's last delay
+buffer driving 18 registers, which now has the leaf driver's strength. T6 is
+routed with 0 violations and misses setup by 1.1 ps at SS on one endpoint
+(sign-off of the route stage's database). Its ECO stage, which repairs that
+path and buffers the scan outputs, stopped in every attempt on a pin
+without an access point (DRT-1231, a scan input in engine 2) and falls back
+to a full detailed route, which did not finish this pass. T5 remains the
+tile's last complete run (SIGNOFF OPEN, -12.4 ps).
+
+C8 is the cluster on a frozen copy of T5's views, with a new power grid
+(solid M8/M9 meshes, M5 and M7 twice as dense), supply pins at every bump
+and the clock nets routed again on their own on M4 to M7. Against C7 its
+whole sign-off gives hold -57.5 ps at SS (C7: -572.8), clock slew 94.5 ps on
+117 pins (C7: 817 ps on 687), IR drop 1.29% / 1.54% (C7: 8.20% / 8.54%,
+limit 1.92%), and LVS ports and opens pass. Setup (-859.9 ps at SS), slew,
+routing (1,539 router violations), DRC, LVS shorts and shift-mode hold stay
+open: the global route still overflows (552) at the crossbar FIFO region's
+east wall and at the south pin channel's mouth, and nets detour round them.
+The ECO's repair on C8 (1,218 hold buffers) left 78,184 router violations
+after its first round and was stopped. C8's sign-off ran on T5's views, so
+its `levels` item reads T5's verdict.
+
+The sign-off's cluster LVS counts the n-wells inside the eight tile layouts
+but not their taps, which it does not trace; that item is listed with a
+reason starting 'tool:', and the project's `make wells` checks each level's
+own rows instead. The bench's shift run now checks what each phase clocks,
+through clock probes in an extra bench, and passes on the RTL and on C7's
+netlists; the cluster's own bench alone then catches 24 of 30 mutants, under
+the 85% that binds at a release. The RTL is frozen from commit 52a55a9;
+commit eb3f9fa changed the dispatcher after it.
 
 The table gives each target against its measured figure, with the run and
 commit. Bench figures come from `make test` and `signoff run --only bench`.
@@ -57,22 +72,23 @@ figures rest on the SRAMs' typical-only abstracts and are estimates.
 | Eight-class traffic, cycles a packet | above a 100GbE port's rate (5.7) | 3.83 | bench `classes`, 16b78d3 | met |
 | Coverage | 90% lines and branches | cluster 99.8% lines, 99.5% branches; tile 100%, 100% | `signoff --only coverage,mutants` on each level, 4600782 | met |
 | Mutants | 85% of 30, 70% of 20 | cluster 27 of 30, 19 of 20 with the shift run's clock probes (24 and 19 by the cluster bench alone); tile 30 of 30, 19 of 20 with the tile bench (29 and 16 by the cluster bench alone); the survivors are reached by no input within the specification (`runs/shift_run_and_mutants.rst`) | `signoff --only coverage,mutants` on each level, 4600782 | met; cluster bench alone 80%, under the bar that binds at a release |
-| Tile setup / hold, SS, routed | closed | -12.4 / +34.4 ps (2 endpoints, 24.3 ps in all) | T5, whole sign-off at 40fc0b3 | setup open |
+| Tile setup / hold, SS, routed | closed | -1.1 ps on 1 endpoint (route stage, no ECO); T5 with its ECO: -12.4 / +34.4 ps | T6, whole sign-off of the route stage at d14f3a0; T5 at 40fc0b3 | setup open |
 | Tile setup / hold, FF, routed | closed | +384.7 / +10.6 ps | T5, whole sign-off at 40fc0b3 | met |
 | Tile routing and DRC | none | router 0 violations, antennas 0; sign-off routing, drc and lvs pass | T5, whole sign-off at 40fc0b3 | met |
 | Tile utilization | 58% at placement | 59.3% placed; 68.2% routed with tree, hold and ECO cells | T2; T5 | met at placement |
-| Cluster size | about 225,000 cells with the eight tiles | die 533.52 x 192.78 um (core 101,288 um2); 57,748 logic cells, 8,914.7 um2, 71.9% of the core with taps and macros; workload power 129.07 mW (estimate) | C7, whole sign-off at 40fc0b3 | reported |
-| Cluster setup / hold, routed | closed | func: setup -869.3 ps at SS (1,860 endpoints), hold -559.4 ps at FF; capture setup +302.8, hold -572.8 ps; shift setup -128.7, hold -572.8 ps (clock leaf nets routed on M2 and M3, no ECO repair) | C7, whole sign-off at 40fc0b3 | open |
-| Cluster routing and DRC | routed, M1 to M7 | detailed route stopped after 10 rounds: 1,067 violations (355 shorts) in the windows the global route overflowed, `runs/pfc_cluster_route_drc.png`; sign-off drc 478 markers beyond stock blocks', lvs 102 shorts, 864 untapped n-wells, supply ports without pin shapes | C7, route stage of 6992e22; whole sign-off at 40fc0b3 | open |
+| Cluster size | about 225,000 cells with the eight tiles | die 533.52 x 192.78 um (core 101,288 um2); 57,748 logic cells, 8,914.7 um2, 71.9% of the core with taps and macros; 246,832 cells with the tiles; workload power 128.8 mW (estimate) | C8, whole sign-off at d14f3a0 | reported |
+| Cluster setup / hold, routed | closed | func setup -859.9 / -572.9 / -447.6 ps at SS / TT / FF (1,478 endpoints at SS), hold -57.5 ps at SS, -42.0 at FF; capture setup +160.5, hold -57.5 ps; shift setup +163.7, hold -253.1 ps (no ECO repair; C7: setup -869.3, hold -572.8) | C8, whole sign-off at d14f3a0 | open |
+| Cluster clock slew and port skew | 60 ps at TT; port skew within the limits | slew 94.5 ps at TT on 117 of 9,023 pins (func), 159.6 ps on 124 pins in shift; port skew passes (C7: 817 ps on 687 pins, port skew 68.7 ps); every clock net routed on M4 to M7 (stage check) | C8, whole sign-off at d14f3a0 | slew open |
+| Cluster routing and DRC | routed, M1 to M7 | global route 552 overflow after 15 rounds; detailed route stopped after 10 rounds with 1,539 violations in the overflowed windows (`runs/pfc_cluster_route_drc.png`, `runs/pfc_cluster_congestion.png`); sign-off drc 522 markers beyond stock blocks' on 216 of 1,080 windows, lvs 108 shorts; supply pins and opens pass | C8, whole sign-off at d14f3a0 | open |
 | Chains | six, lengths within 5% | 7,372 / 7,373 flops, 0.01% (final netlist) | C7 `cluster-chains` | met |
 | Quarter balance | within 10% of the mean | 2,266 / 2,259 / 2,084 / 2,410 (7.6%) | C3, 52a55a9 | met |
 | Column 3 legs (request, return, edge) | within the 1,176 ps cycle | tile 3: 527.7 / 424.7 / 658.0 ps; tile 7: 542.2 / 443.1 / 677.0 ps (placement parasitics, propagated clocks) | `column3-timing` on C7's final database | met |
 | SLVT share | at most 32% | tile 0.00% (routed), cluster 5.35% (routed) | `slvt-share` on T5 and C7 | met |
 | Scan shift and capture, series join | every chain, every bit | tile and cluster final netlists: pass; two cluster final netlists in series: pass | `shift-tile`, `shift-cluster`, `shift-series` on T5 and C7 | met |
 | Four-state reset | no control output unknown | pass on the cluster's final netlist with the tile's | `reset-x` on C7 | met |
-| Static IR drop | 0.6% tile, 2.4% top at 1.25x shift power; 3% a rail at 1.25x workload (1.92% in the limits) | shift: tile 0.134% (T5), cluster 2.43% VDD, 2.52% VSS at the bank row (C7); workload: tile 0.26%, cluster 8.20% VDD, 8.54% VSS (estimates) | `shift-ir` on T5 and C7; sign-off `ir` on T5 and C7 | cluster open |
+| Static IR drop | 0.6% tile, 2.4% top at 1.25x shift power; 3% a rail at 1.25x workload (1.92% in the limits) | workload: cluster 1.29% VDD, 1.54% VSS at the bank row (`runs/pfc_cluster_ir_vss.png`), tile 0.26% (T5); shift: tile 0.10 to 0.12% (T5 copies in C8's grid), cluster (below) (estimates) | sign-off `ir` on C8 at d14f3a0 and T5; `shift-ir` on C8 | met at workload |
 | Flat timing across the hierarchy | closed, SS and FF, every mode | worst setup / hold: func SS -869.3 / -572.8 ps, FF -539.5 / -559.4; capture SS +302.8 / -572.8, FF +410.8 / -559.4; shift SS -128.7 / -572.8, FF +219.2 / -527.7 (the top's own paths; 90,255 endpoints) | `flat-timing` on the sign-off netlists and SPEF of T5 and C7 | open |
-| Whole sign-off of each level | SIGNOFF PASS | tile: SIGNOFF OPEN, 25 checks pass, slack and clocks open; cluster: SIGNOFF OPEN, 20 checks pass, gatesim (shift run), routing, ir, drc, lvs, slack, clocks, electrical and levels open (signoff/pending) | `signoff run` on T5 and on C7, both at 40fc0b3 | open |
+| Whole sign-off of each level | SIGNOFF PASS | tile: T6 route stage SIGNOFF OPEN (slack, scan output buffers); T5 SIGNOFF OPEN; cluster C8: 20 checks pass, routing, drc, lvs, slack, clocks, electrical and levels open, record renewed | `signoff run` on T6's route stage and C8 at d14f3a0 | open |
 
 The open items that the sign-off command judges are listed in
 `signoff/pending` once a whole run has reported them.
