@@ -44,7 +44,7 @@ C7   pfc_cluster  dbb8ae1  g. route   -986.5    -189,407  --       400        --
 C7   pfc_cluster  40fc0b3  routed     -869.3    -264,000  -559.4   --         1,067  8,915       Third full pass
 T6   pfc_tile     d0bddef  tree       +7.7      0         --       --         --     4,665       Fourth full pass
 T6   pfc_tile     d0bddef  g. route   +0.8      0         --       --         --     4,674       Fourth full pass
-T6   pfc_tile     d14f3a0  routed     -1.1      -1.1      (below)  --         0      (below)     Fourth full pass
+T6   pfc_tile     d14f3a0  routed     -1.1      -1.1      +8.2     --         0      4,674       Fourth full pass
 C8   pfc_cluster  63f798c  g. route   -964.4    -208,280  --       552        --     8,915       Fourth full pass
 C8   pfc_cluster  d14f3a0  routed     -859.9    -171,400  -42.0    --         1,539  8,915       Fourth full pass
 ===  ===========  =======  =========  ========  ========  =======  =========  =====  ==========  ===============
@@ -74,4 +74,11 @@ commit 41f7a34 (15 overflow rounds, no repair), timed on the router's
 estimates. The stage of 632359e left 528 of overflow after 30 rounds and was
 stopped in its repair.
 C7 is C6's flow with the bank row centred on the die (commit dbb8ae1).
+T6 is T5's placement with the leaf balance's register buffers at the leaf
+driver's strength (commit d0bddef); its routed row is the whole sign-off of
+the route stage's database at d14f3a0 (hold at FF), since its ECO stage did
+not finish. C8 is the cluster from synthesis on a frozen copy of T5's views
+with the grid, bump pins and clock routing of the fourth pass; its routed
+row is the whole sign-off at d14f3a0 of the route stage's database (ECO
+stopped), hold at FF (-57.5 ps at SS, -253.1 ps in shift at SS).
 

@@ -182,3 +182,45 @@ spans the die, and ends at tile 5's FIFO read pointers; 778 ps of it lie in
 one NAND2x1 on a net detoured round the overflow, and 2,503 pins miss the
 slew limit. The setup misses therefore follow the congestion, which stays
 open, and the reset tree's reach.
+8 T6 and its ECO
+================
+
+T6 is T5's placement rebuilt from the tree with the leaf buffers of
+section 1. Its detailed route ended with 0 violations (11,638, 2,247, 1,688,
+94, 0 after its rounds). The ECO's extraction read -1.1 ps of setup at SS
+and +6.4 ps of hold at FF; its first round repaired 18 to 22 cells and
+reached +10.1 ps in its own view, and its detailed route then stopped:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin g_engine\[2\].u_engine.a_q\[17\]$_SDFFE_PP0P_/SI does not have access point
+
+Four attempts met the same pin: as it was, with the cells that abut a
+changed cell losing their nets' wires, with new and resized cells a site
+from their neighbours, and with the flip-flops kept from setup repair (which
+also kept hold repair from buffering their outputs, RSZ-3009, so that change
+was withdrawn). The route stage now takes the failing pin's net off and
+routes again in the same session, but that second route re-routed the
+whole tile (741 violations after its first round, about 20 minutes a round)
+and did not finish in this pass. The cause is not found.
+
+The whole sign-off of the route stage's own database (final stage and GDS
+on a copy, T6 row of the runs table) gives setup -1.1 ps at SS on one
+endpoint (engine 0's x register to its instruction register), hold +8.2 ps
+at FF, clock slew within 60 ps at TT (the three pending rows of T5 were
+removed), IR 0.254% at the workload, and the scan outputs without their
+port buffers, which only the ECO adds.
+
+9 Open after this Pass
+======================
+
+* Tile: the ECO's DRT-1231, then setup (1.1 ps) and the scan output buffers.
+  T6's views were not written, so C8 ran on T5's.
+* Cluster: overflow at the FIFO region's east wall and the south channel's
+  mouth, which the detailed route cannot clear (1,539 violations), and the
+  slew, setup and LVS shorts that follow from it; the worst setup path is
+  the quarter reset's tree to tile 5's FIFO pointers. The ECO cannot repair
+  on such a route: its first round of 5,003 re-routed nets left 78,184
+  violations.
+* Not run on C8: flat timing, column 3, the scan and reset simulations and
+  the chain check (C7's figures stand in the README with their run named).

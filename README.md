@@ -73,8 +73,8 @@ figures rest on the SRAMs' typical-only abstracts and are estimates.
 | Coverage | 90% lines and branches | cluster 99.8% lines, 99.5% branches; tile 100%, 100% | `signoff --only coverage,mutants` on each level, 4600782 | met |
 | Mutants | 85% of 30, 70% of 20 | cluster 27 of 30, 19 of 20 with the shift run's clock probes (24 and 19 by the cluster bench alone); tile 30 of 30, 19 of 20 with the tile bench (29 and 16 by the cluster bench alone); the survivors are reached by no input within the specification (`runs/shift_run_and_mutants.rst`) | `signoff --only coverage,mutants` on each level, 4600782 | met; cluster bench alone 80%, under the bar that binds at a release |
 | Tile setup / hold, SS, routed | closed | -1.1 ps on 1 endpoint (route stage, no ECO); T5 with its ECO: -12.4 / +34.4 ps | T6, whole sign-off of the route stage at d14f3a0; T5 at 40fc0b3 | setup open |
-| Tile setup / hold, FF, routed | closed | +384.7 / +10.6 ps | T5, whole sign-off at 40fc0b3 | met |
-| Tile routing and DRC | none | router 0 violations, antennas 0; sign-off routing, drc and lvs pass | T5, whole sign-off at 40fc0b3 | met |
+| Tile setup / hold, FF, routed | closed | +387.5 / +8.2 ps (T5 with its ECO: +384.7 / +10.6) | T6, whole sign-off of the route stage at d14f3a0 | met |
+| Tile routing and DRC | none | router 0 violations, antennas 0; sign-off routing, drc and lvs pass; clock slew at TT passes (T5: 62.0 ps on 20 pins) | T6, whole sign-off of the route stage at d14f3a0 | met |
 | Tile utilization | 58% at placement | 59.3% placed; 68.2% routed with tree, hold and ECO cells | T2; T5 | met at placement |
 | Cluster size | about 225,000 cells with the eight tiles | die 533.52 x 192.78 um (core 101,288 um2); 57,748 logic cells, 8,914.7 um2, 71.9% of the core with taps and macros; 246,832 cells with the tiles; workload power 128.8 mW (estimate) | C8, whole sign-off at d14f3a0 | reported |
 | Cluster setup / hold, routed | closed | func setup -859.9 / -572.9 / -447.6 ps at SS / TT / FF (1,478 endpoints at SS), hold -57.5 ps at SS, -42.0 at FF; capture setup +160.5, hold -57.5 ps; shift setup +163.7, hold -253.1 ps (no ECO repair; C7: setup -869.3, hold -572.8) | C8, whole sign-off at d14f3a0 | open |
@@ -86,7 +86,7 @@ figures rest on the SRAMs' typical-only abstracts and are estimates.
 | SLVT share | at most 32% | tile 0.00% (routed), cluster 5.35% (routed) | `slvt-share` on T5 and C7 | met |
 | Scan shift and capture, series join | every chain, every bit | tile and cluster final netlists: pass; two cluster final netlists in series: pass | `shift-tile`, `shift-cluster`, `shift-series` on T5 and C7 | met |
 | Four-state reset | no control output unknown | pass on the cluster's final netlist with the tile's | `reset-x` on C7 | met |
-| Static IR drop | 0.6% tile, 2.4% top at 1.25x shift power; 3% a rail at 1.25x workload (1.92% in the limits) | workload: cluster 1.29% VDD, 1.54% VSS at the bank row (`runs/pfc_cluster_ir_vss.png`), tile 0.26% (T5); shift: tile 0.10 to 0.12% (T5 copies in C8's grid), cluster (below) (estimates) | sign-off `ir` on C8 at d14f3a0 and T5; `shift-ir` on C8 | met at workload |
+| Static IR drop | 0.6% tile, 2.4% top at 1.25x shift power; 3% a rail at 1.25x workload (1.92% in the limits) | workload: cluster 1.29% VDD, 1.54% VSS at the bank row (`runs/pfc_cluster_ir_vss.png`), tile 0.26% (T5); shift at 1.25x: cluster 0.37% VDD, 0.41% VSS, tile copies 0.10 to 0.12% (estimates) | sign-off `ir` on C8 at d14f3a0 and T5; `shift-ir` on C8 | met at workload |
 | Flat timing across the hierarchy | closed, SS and FF, every mode | worst setup / hold: func SS -869.3 / -572.8 ps, FF -539.5 / -559.4; capture SS +302.8 / -572.8, FF +410.8 / -559.4; shift SS -128.7 / -572.8, FF +219.2 / -527.7 (the top's own paths; 90,255 endpoints) | `flat-timing` on the sign-off netlists and SPEF of T5 and C7 | open |
 | Whole sign-off of each level | SIGNOFF PASS | tile: T6 route stage SIGNOFF OPEN (slack, scan output buffers); T5 SIGNOFF OPEN; cluster C8: 20 checks pass, routing, drc, lvs, slack, clocks, electrical and levels open, record renewed | `signoff run` on T6's route stage and C8 at d14f3a0 | open |
 
