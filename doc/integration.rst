@@ -168,12 +168,12 @@ the resets have no budget of this kind (sections 1.1 and 2).
 ------------
 
 VDD and VSS bumps alternate on a 50 um pitch, in 11 columns and 4 rows
-centred on the cluster. Each 16 um pad covers a VDD and a VSS strap of M9
-(column) and of M8 (row), and the bump lands on the strap of its own net.
-In C7 the strap pairs are centred at x = 17.04 + 50i um and y = 21.67 + 50j
-um, for column i from 0 (west) and row j from 0 (south). A bump is VDD
-where i + j is even and VSS where it is odd. The site at column 8, row 2
-(417.04, 121.67 um) lies over the TSV field and has no bump. The map is
+centred on the cluster, at x = 16.76 + 50i um and y = 21.39 + 50j um for
+column i from 0 (west) and row j from 0 (south). A bump is VDD where i + j
+is even and VSS where it is odd. M8 and M9 are solid meshes of 2 um VDD and
+VSS straps 1 um apart, so each 16 um pad covers two or three M9 straps of
+its own net. The site at column 8, row 2 (416.76, 121.39 um) reaches the TSV
+field and has no bump. The map is
 given below, north row first.
 
 =====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
@@ -186,20 +186,19 @@ Row    0     1     2     3     4     5     6     7     8     9     10
 =====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
 
 The cluster thus has 21 VDD and 22 VSS bumps. The feed points that the
-sign-off and the shift-mode drop check take for them, three on the net's
-M9 strap under each pad, are listed in ``flow/pfc_cluster/bumps.toml``,
-which ``flow/pfc_cluster/bumps.py`` writes from the grid.
+sign-off and the shift-mode drop check take for them, three along each bump
+pin, are listed in ``flow/pfc_cluster/bumps.toml``, which
+``flow/pfc_cluster/bumps.py`` writes from the pins.
 
 4.2 Supply Pins
 ---------------
 
-The cluster is supplied only through its bumps. Its grid runs from the M8
-and M9 straps under the bumps down through M7 straps, which join the tiles'
-M6 supply pins, and M5 and M6 straps over the rails of the spine. In C7
-the supply ports VDD and VSS have no pin shape in the database, and the
-cluster LEF lists both pins without a shape, which the sign-off's LVS
-reports open. The chip must not take supply from the LEF pins until the
-release run gives them shapes.
+The cluster is supplied only through its bumps. Each bump has a supply pin
+on every M9 strap of its net under its pad (47 VDD and 52 VSS pins from C8
+on), and the LEF carries them. The grid runs from the M8 and M9 meshes down
+through M7 straps, which join the tiles' M6 supply pins, and M5 and M6
+straps over the rails of the spine. C7 had no supply pin shapes; C8's LVS
+passes its ports and opens.
 
 4.3 Static IR Drop
 ------------------
@@ -218,16 +217,17 @@ half the flip-flops toggling. The figures are listed below.
 Condition                  Level    Limit  Measured, VDD / VSS        Run
 =========================  =======  =====  =========================  ==============================================
 workload, 1.0 x            tile     0.48%  0.26% / 0.25%              T5, whole sign-off at 40fc0b3
-workload, 1.0 x            cluster  1.92%  8.20% / 8.54% (estimate)   C7, whole sign-off at 40fc0b3
-shift, 1.25 x              tile     0.6%   0.134% / 0.126%, worst     ``shift-ir`` on T5 in C7 (Run Record: Third
-                                           of the eight copies        Full Pass, section 11)
-shift, 1.25 x              cluster  2.4%   2.43% / 2.52% (estimate)   ``shift-ir`` on C7, as above
+workload, 1.0 x            cluster  1.92%  1.29% / 1.54% (estimate)   C8, whole sign-off at d14f3a0
+shift, 1.25 x              tile     0.6%   0.118% worst, both nets,    ``shift-ir`` on T5 in C8
+                                           of the eight copies
+shift, 1.25 x              cluster  2.4%   0.37% / 0.41% (estimate)   ``shift-ir`` on C8
 both conditions            both     as     from the release run       release run
                                     above
 =========================  =======  =====  =========================  ==============================================
 
-C7's workload drop peaks at quarter 3's clock buffers in the spine between
-the bank row's memories, and its shift drop at banks 2 and 3.
+C8's workload drop peaks at quarter 3's clock buffers in the spine between
+the bank row's memories (x = 254 um), and its shift drop at a tile's pins
+and bank 4.
 
 4.4 Power by Mode
 -----------------
