@@ -347,6 +347,57 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 dict for {mux count} $added {
     puts $clock_structure [format "%-28s %d delay buffers" $mux $count]
 }
+
+# Shift balance of the control tree
+# In shift the control registers and quarter 3 both take phase 3 through
+# their muxes' shift inputs (B1), which have none of the functional input's
+# delay buffers. C8's control registers were then clocked 222 ps before
+# quarter 3's at FF, and every scan or data hop from the control block into
+# quarter 3 missed hold in shift by up to 153 ps (253 ps at SS). The
+# earlier of the two gets delay buffers at its shift input. A group's shift
+# arrival is taken as the arrival at B1 plus its tree below the mux. With
+# scan_en free the phase gates pass test_clk to B1, which the functional
+# constraints cut from Y, so the registers still see core_clk alone.
+proc shift_arrival {mux tree} {
+    set block [ord::get_db_block]
+    set below [expr {[tree_arrival [$block findNet $tree]] - [pin_arrival "$mux.u_mux/A1"]}]
+    return [expr {[pin_arrival "$mux.u_mux/B1"] + $below}]
+}
+set shift_groups [list u_ctrl_clock_mux clk_control \
+                       [indexed u_quarter_clock_mux $scan_ctrl_quarter] clk_quarter_$scan_ctrl_quarter]
+set shift_added [dict create]
+unset_case_analysis [get_ports scan_en]
+for {set round 0} {$round < $balance_rounds} {incr round} {
+    set arrivals [dict create]
+    foreach {mux tree} $shift_groups { dict set arrivals $mux [shift_arrival $mux $tree] }
+    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+    puts $clock_structure [format "shift round %d, target %.1f ps" $round $target]
+    set changed 0
+    dict for {mux arrival} $arrivals {
+        set count [expr {int(($target - $arrival) / $balance_step)}]
+        puts $clock_structure [format "  %-28s %7.1f ps, %d buffers more at B1" $mux $arrival [expr {max($count, 0)}]]
+        if {$count < 1} continue
+        set changed 1
+        set mux_cell [$block findInst "$mux.u_mux"]
+        set iterm    [$mux_cell findITerm B1]
+        lassign [centre [$mux_cell getBBox]] x y
+        for {set buffer 0} {$buffer < $count} {incr buffer} {
+            set index [expr {[dict exists $shift_added $mux] ? [dict get $shift_added $mux] : 0}]
+            set tag   [string map {\\ "" \[ _ \] ""} $mux]
+            insert_buffer -buffer_cell $balance_buffer -net [[$iterm getNet] getName] \
+                -load_pins [list "[$mux_cell getName]/B1"] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name "shift_delay_${tag}_$index" -net_name "shift_delay_${tag}_${index}_clock"
+            dict set shift_added $mux [expr {$index + 1}]
+        }
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
+}
+set_case_analysis 0 [get_ports scan_en]
+dict for {mux count} $shift_added {
+    puts $clock_structure [format "%-28s %d shift delay buffers" $mux $count]
+}
 detailed_placement
 close $clock_structure
 
@@ -354,12 +405,14 @@ close $clock_structure
 # Repair
 # =============================================================================
 # Port budgets follow the built tree. Repair frees the mode pins so that
-# shift paths get hold repair too.
+# shift paths get hold repair too. Scan hops between core and control
+# registers are repaired like any other path: func sign-off times them
+# between core_clk and ctrl_clk, and C8, whose repair left them out, missed
+# hold there by 57.5 ps at SS.
 set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
-source [file join [file dirname [info script]] scan_hold.tcl]
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -skip_gate_cloning -skip_buffer_removal \
     -max_iterations $repair_iterations -verbose

@@ -39,7 +39,6 @@ puts $out [format "%-22s %10.1f ps" hold_FF_before  [worst_slack -corner FF -min
 
 # A clean routed database passes unchanged
 unset_case_analysis [get_ports {scan_en test_mode}]
-source [file join [file dirname [info script]] scan_hold.tcl]
 set hold_before [worst_slack -corner FF -min]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set slew_misses [sta::max_slew_violation_count]
@@ -71,7 +70,6 @@ repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -skip_buffer_removal \
     -max_iterations $eco_iterations -repair_tns $repair_tns_percent -verbose
 unset_case_analysis [get_ports {scan_en test_mode}]
-source [file join [file dirname [info script]] scan_hold.tcl]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 

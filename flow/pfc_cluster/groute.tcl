@@ -75,13 +75,16 @@ global_route -congestion_iterations $groute_rounds -allow_congestion -verbose \
     -congestion_report_file $build/reports/7_route_congestion.rpt
 estimate_parasitics -global_routing
 
-# Repair waits for the routed database
-# Each repair move here re-routes its nets through the congested global
-# route: repair_design alone took 55 minutes on C5 and had not ended after
-# 15 on C6. Slew, setup and hold are repaired by the ECO stage instead, on
-# the extracted routed database. Antennas are repaired with the detailed
-# route: after repair_antennas here the router's routes were gone and
-# parasitics could not be estimated (EST-0005).
+# No repair on the global routes
+# Each repair move re-routes its nets through the global route:
+# repair_design alone took 55 minutes on C5's congested route and had not
+# ended after 15 on C6's. After the clock nets' own route (below) the
+# router holds only the clock nets, and repair_design stopped on a signal
+# net there (C9 trial: signal 11 in GlobalRouter::getPinGridPositions).
+# The routed cluster therefore rests on the tree stage's repair, with hold
+# margin for the change to extracted routes. Antennas are repaired with the
+# detailed route: after repair_antennas here the router's routes were gone
+# and parasitics could not be estimated (EST-0005).
 check_placement
 set stage 7_groute
 set parasitics global_routing

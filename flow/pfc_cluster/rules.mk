@@ -94,14 +94,14 @@ cluster-place: cluster-scan
 
 cluster-cts: cluster-place
 	flow/run_stage.sh $(CLUSTER_STAMP)/cts --out $(CLUSTER_BUILD)/6_cts.odb \
-	    $(CLUSTER_BUILD)/5_place.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_VIEWS)/pfc_tile_FF.lib $(CLUSTER_FLOW)/scan_hold.tcl \
+	    $(CLUSTER_BUILD)/5_place.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_VIEWS)/pfc_tile_FF.lib \
 	    $(CLUSTER_VIEWS)/pfc_tile_latency.txt $(CLUSTER_FLOW)/cts.tcl $(CLUSTER_FLOW)/report.tcl -- \
 	    bash -c 'set -o pipefail && mkdir -p $(CLUSTER_LOG) && \
 	    $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/cts.tcl 2>&1 | tee $(CLUSTER_LOG)/6_cts.log'
 
 cluster-groute: cluster-cts
 	flow/run_stage.sh $(CLUSTER_STAMP)/groute --out $(CLUSTER_BUILD)/7_groute.odb --out $(CLUSTER_BUILD)/7_route.guide \
-	    $(CLUSTER_BUILD)/6_cts.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_VIEWS)/pfc_tile_FF.lib $(CLUSTER_FLOW)/scan_hold.tcl \
+	    $(CLUSTER_BUILD)/6_cts.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_VIEWS)/pfc_tile_FF.lib \
 	    $(CLUSTER_FLOW)/groute.tcl flow/common/clock_routes.tcl $(CLUSTER_FLOW)/report.tcl -- \
 	    bash -c 'set -o pipefail && mkdir -p $(CLUSTER_LOG) && \
 	    $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/groute.tcl 2>&1 | tee $(CLUSTER_LOG)/7_groute.log'
@@ -118,7 +118,7 @@ cluster-route: cluster-groute
 cluster-eco: cluster-route
 	flow/run_stage.sh $(CLUSTER_STAMP)/eco --out $(CLUSTER_BUILD)/7_eco.odb \
 	    $(CLUSTER_BUILD)/7_route.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_VIEWS)/pfc_tile_FF.lib \
-	    $(CLUSTER_FLOW)/scan_hold.tcl $(CLUSTER_FLOW)/settings_droute.tcl $(CLUSTER_FLOW)/settings_eco.tcl \
+	    $(CLUSTER_FLOW)/settings_droute.tcl $(CLUSTER_FLOW)/settings_eco.tcl \
 	    $(CLUSTER_FLOW)/eco_extract.tcl flow/common/eco_state.tcl \
 	    $(CLUSTER_FLOW)/eco.tcl $(CLUSTER_FLOW)/route_finish.tcl -- \
 	    bash -c 'set -o pipefail && mkdir -p $(CLUSTER_LOG) && \

@@ -19,7 +19,7 @@ source flow/common/eco_state.tcl
 set round $::env(ECO_ROUND)
 read_db $::env(ECO_INPUT)
 read_platform_corners $repair_corners
-set_platform_rules $allow_slvt
+set_platform_rules $eco_allow_slvt
 set mode func
 set ::clock_tree_built 1
 read_sdc $tile_sdc

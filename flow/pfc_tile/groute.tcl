@@ -10,7 +10,12 @@ source flow/common/stage_report.tcl
 
 read_db $tile_build/6_cts.odb
 read_platform_corners $repair_corners
-set_platform_rules $allow_slvt
+# The repair on global routes may use SLVT cells, which the earlier stages
+# leave out. The no-bubble jump path missed setup at SS on every pass by a
+# few picoseconds (T5 -12.4 ps routed, T6 -1.1 ps, T7 -6.5 ps at this stage
+# with RVT and LVT alone), and the specification allows up to 32% SLVT.
+set route_allow_slvt 1
+set_platform_rules $route_allow_slvt
 set mode func
 set ::clock_tree_built 1
 read_sdc $tile_sdc
@@ -39,7 +44,7 @@ estimate_parasitics -global_routing
 # Routed wires move little from the estimates, so fewer moves are allowed
 # than after the tree
 set route_repair_iterations 150
-repair_timing -setup -setup_margin 0 -repair_tns $repair_tns_percent \
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns $repair_tns_percent \
     -max_iterations $route_repair_iterations -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 global_route -start_incremental

@@ -143,7 +143,18 @@ for {set segment 0} {$segment < $scan_segments} {incr segment} {
     set output [odb::dbNet_create $block [$port getName]]
     [$latch findITerm CLK] connect $clock
     [$latch findITerm D] connect $previous
-    [$latch findITerm Q] connect $output
+
+    # The latch drives the port through a buffer of known strength, placed
+    # and routed with the rest. Added only by the ECO before, it left the
+    # routed tile's scan outputs unbuffered whenever the ECO could not route
+    # (DRT-1231). Its area, 0.3 um2 a segment, is not in the floorplan's
+    # sizing.
+    set latch_net [odb::dbNet_create $block "scan_lockup_${segment}_q"]
+    [$latch findITerm Q] connect $latch_net
+    set buffer [odb::dbInst_create $block [$db findMaster $scan_port_buffer] "scan_out_buffer_$segment"]
+    [$buffer findITerm A] connect $latch_net
+    [$buffer findITerm Y] connect $output
+    $buffer setDoNotTouch 1
     $port connect $output
     puts $chain_report "$segment scan_lockup_$segment"
 }

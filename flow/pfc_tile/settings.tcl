@@ -48,6 +48,8 @@ set strap_m6_offset    0.513
 set scan_segments      3
 set scan_strip_width   4.32        ;# column width of the serpentine order
 set lockup_cell        DLLx1_ASAP7_75t_R
+# Each lock-up latch drives its scan_out port through this buffer
+set scan_port_buffer   BUFx4f_ASAP7_75t_R
 
 # -----------------------------------------------------------------------------
 # Placement

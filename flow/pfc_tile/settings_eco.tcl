@@ -5,11 +5,10 @@
 # Kept apart from the routing settings, so that a change here redoes only the
 # ECO and the stages after it.
 
-# Each lock-up latch drives its scan_out port through this buffer
-set scan_port_buffer   BUFx4f_ASAP7_75t_R
-
 # Margins cover the gap between the ECO's view of the changed nets (their
 # extraction is stale until the final stage) and the final extraction.
 set eco_setup_margin   10          ;# ps
 set eco_hold_margin    10          ;# ps, flat timing reads hold worse inside a block
 set eco_iterations     200
+# As on the global routes, the repair may use SLVT cells
+set eco_allow_slvt    1

@@ -25,6 +25,11 @@ set hold_margin        15          ;# ps, flat timing reads hold worse inside a 
 set repair_iterations  300
 set repair_tns_percent 20
 set hold_buffer        BUFx2_ASAP7_75t_R
+# Setup margin of the repair on global routes: T6 read +0.8 ps there and
+# -1.1 ps on its extracted routes, and the ECO that was to close the rest on
+# the routed tile could not route (DRT-1231), so the routed tile is to meet
+# setup without it
+set route_setup_margin 20          ;# ps
 
 # -----------------------------------------------------------------------------
 # Routing
