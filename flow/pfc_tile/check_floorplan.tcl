@@ -188,12 +188,25 @@ for {set segment 0} {$segment < $scan_segments} {incr segment} {
             incr length
             set net [[$inst findITerm QN] getNet]
         } elseif {$kind eq "latch"} {
+            # The latch drives its port through the port buffer
             set output [[$inst findITerm Q] getNet]
             set ending "latch [$inst getName]"
-            foreach bterm [$output getBTerms] {
-                if {[$bterm getName] eq "scan_out\[$segment\]"} {
-                    set ending "scan_out\[$segment\]"
+            for {set hop 0} {$hop < 2 && $output ne "NULL"} {incr hop} {
+                foreach bterm [$output getBTerms] {
+                    if {[$bterm getName] eq "scan_out\[$segment\]"} {
+                        set ending "scan_out\[$segment\]"
+                    }
                 }
+                if {[string match scan_out* $ending]} break
+                set onward NULL
+                foreach iterm [$output getITerms] {
+                    set load [$iterm getInst]
+                    if {[$iterm isInputSignal] && [string match BUF* [[$load getMaster] getName]]} {
+                        set ending "buffer [$load getName]"
+                        set onward [[$load findITerm Y] getNet]
+                    }
+                }
+                set output $onward
             }
             break
         } else {
