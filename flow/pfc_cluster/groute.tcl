@@ -81,10 +81,10 @@ estimate_parasitics -global_routing
 # ended after 15 on C6's. After the clock nets' own route (below) the
 # router holds only the clock nets, and repair_design stopped on a signal
 # net there (C9 trial: signal 11 in GlobalRouter::getPinGridPositions).
-# The routed cluster therefore rests on the tree stage's repair, with hold
-# margin for the change to extracted routes. Antennas are repaired with the
-# detailed route: after repair_antennas here the router's routes were gone
-# and parasitics could not be estimated (EST-0005).
+# The routed cluster therefore rests on the tree stage's repair. Antennas
+# are repaired with the detailed route: after repair_antennas here the
+# router's routes were gone and parasitics could not be estimated
+# (EST-0005).
 check_placement
 set stage 7_groute
 set parasitics global_routing

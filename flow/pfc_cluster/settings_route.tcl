@@ -23,12 +23,11 @@ set memory_clock_buffer BUFx8_ASAP7_75t_$primary_vt
 set balance_step       30          ;# ps, over one buffer at SS, so rounds undershoot
 set balance_rounds     4
 set setup_margin       10          ;# ps
-# The routed cluster rests on this repair: a detailed route run again on a
-# routed database, even an unchanged one, reroutes far more than an ECO's
-# nets (T6: 104 new violations and DRT-1231 on a pin that no change
-# touched), and at the cluster it takes hours. C8's routed hold at FF
-# missed by up to 42 ps after this repair with 10 ps.
-set hold_margin        20          ;# ps
+# The routed cluster rests on this repair (see groute.tcl). With 20 ps,
+# C9's first tree stage took 10,414 hold buffers against C8's 4,026, and
+# the routed misses that the larger margin was for were mostly scan hops
+# between core and control registers, which are now repaired.
+set hold_margin        10          ;# ps
 
 # Each repair move takes seconds once the clocks are propagated, so setup
 # repair is bounded and works on the worst paths first
