@@ -31,7 +31,8 @@ RESET_RTL          ?= rtl/pfc_pkg.sv $(filter-out rtl/pfc_pkg.sv,$(sort $(wildca
 VERIFY_ENV = env BUILD=$(BUILD) THREADS=$(VERIFY_THREADS) TMPDIR=/tmp
 VERIFY_OPENROAD = openroad -exit -no_init -threads 1
 
-.PHONY: shift-tile shift-cluster shift-series reset-x reset-x-rtl verify-cases verify-cluster-cases
+.PHONY: shift-tile shift-cluster shift-series reset-x reset-x-rtl copy-check verify-cases verify-cluster-cases \
+        copy-check-cases
 
 $(VERIFY_BUILD)/tile/pfc_tile.v: $(TILE_DB) verify/scan/write_netlist.tcl
 	mkdir -p $(@D)
@@ -78,6 +79,12 @@ reset-x-rtl:
 	$(VERIFY_ENV) verify/reset/run_reset.sh $(VERIFY_BUILD)/reset-x-rtl rtl $(RESET_RTL)
 
 # -----------------------------------------------------------------------------
+# Copy window
+# -----------------------------------------------------------------------------
+copy-check:
+	$(VERIFY_ENV) verify/formal/run_copy_check.sh $(VERIFY_BUILD)/copy-check
+
+# -----------------------------------------------------------------------------
 # Bad inputs
 # -----------------------------------------------------------------------------
 # Each case must fail in its check. A case that passes, or that fails before
@@ -86,14 +93,14 @@ CASES := $(VERIFY_BUILD)/cases
 define expect_failure
 	@if $(1) > $(CASES)/$(2).log 2>&1; then \
 	    echo "verify-cases: $(2) passed, its check missed the fault" >&2; exit 1; \
-	elif ! grep -rqs '^SCAN FAIL\|^RESET FAIL' $(CASES)/$(2).log $(CASES)/$(2); then \
+	elif ! grep -rqs '^SCAN FAIL\|^RESET FAIL\|^PROOF FAIL' $(CASES)/$(2).log $(CASES)/$(2); then \
 	    echo "verify-cases: $(2) did not reach its check, log $(CASES)/$(2).log" >&2; exit 1; \
 	else \
 	    echo "verify-cases: $(2) failed as it must"; tail -n 3 $(CASES)/$(2).log; \
 	fi
 endef
 
-verify-cases: $(TILE_NETLIST) $(TILE_CHAINS) $(RESET_NETLIST) verify-cluster-cases
+verify-cases: $(TILE_NETLIST) $(TILE_CHAINS) $(RESET_NETLIST) verify-cluster-cases copy-check-cases
 	mkdir -p $(CASES)
 	python3 tests/cases/bad_tile.py short-chain $(TILE_NETLIST) $(TILE_CHAINS) $(CASES)/short.chains
 	python3 tests/cases/bad_tile.py swapped-flops $(TILE_NETLIST) $(TILE_CHAINS) $(CASES)/swapped.v
@@ -103,6 +110,11 @@ verify-cases: $(TILE_NETLIST) $(TILE_CHAINS) $(RESET_NETLIST) verify-cluster-cas
 	$(call expect_failure,$(VERIFY_ENV) verify/scan/run_tile.sh $(CASES)/late_scan_en.v $(TILE_CHAINS) $(CASES)/registered-scan-en,registered-scan-en)
 	$(call expect_failure,$(VERIFY_ENV) verify/reset/run_reset.sh $(CASES)/short-reset netlist $(RESET_NETLIST) $(TILE_NETLIST) -- RESET_CYCLES=2,short-reset)
 	$(call expect_failure,$(VERIFY_ENV) verify/reset/run_reset.sh $(CASES)/phase-no-hold rtl $(filter-out rtl/pfc_test_clkgen.sv,$(RESET_RTL)) tests/cases/pfc_test_clkgen_no_hold.sv,phase-no-hold)
+
+copy-check-cases:
+	mkdir -p $(CASES)
+	$(call expect_failure,$(VERIFY_ENV) verify/formal/run_copy_check.sh $(CASES)/dispatch-open-loading \
+	    tests/cases/dispatch_open_loading,dispatch-open-loading)
 
 # The cluster cases run on the builds of shift-cluster and shift-series. A
 # case fails only in its check, so a failed build or run does not count.

@@ -139,6 +139,7 @@ Other targets:
 | `make signoff` | both levels to GDS, `signoff run` on each, then the own checks below |
 | `make analysis` | flat timing, SLVT share, clock figures, shift IR drop, column 3 legs (`scripts/README.rst`) |
 | `make shift-tile shift-cluster shift-series reset-x` | scan and reset simulations of the final netlists (`verify/README.rst`) |
+| `make copy-check` | proof on the RTL that no tile is dispatched to while its program store is written (`verify/README.rst`, section 4); `make copy-check-cases` runs its bad input |
 | `make verify-cases analysis-cases` | each own check on its bad input, which must fail |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each corner or mode, chain definitions and IR maps of both levels in `build/handoff` (`scripts/handoff.sh`, Topsail-PFC Own Analyses, section 9) |
 | `make handoff-check` | the hand-off's files, its views linked as the chip links them, its chains against the shift runs, without running a flow stage |
