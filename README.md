@@ -71,7 +71,7 @@ figures rest on the SRAMs' typical-only abstracts and are estimates.
 | Load latency, uncontended | at most 9 cycles | 7 (8 spanning) | bench `latency`, 16b78d3 | met |
 | Eight-class traffic, cycles a packet | above a 100GbE port's rate (5.7) | 3.83 | bench `classes`, 16b78d3 | met |
 | Coverage | 90% lines and branches | cluster 99.8% lines, 99.5% branches; tile 100%, 100% | `signoff --only coverage,mutants` on each level, 4600782 | met |
-| Mutants | 85% of 30, 70% of 20 | cluster 27 of 30, 19 of 20 with the shift run's clock probes (24 and 19 by the cluster bench alone); tile 30 of 30, 19 of 20 with the tile bench (29 and 16 by the cluster bench alone); the survivors are reached by no input within the specification (`runs/shift_run_and_mutants.rst`) | `signoff --only coverage,mutants` on each level, 4600782 | met; cluster bench alone 80%, under the bar that binds at a release |
+| Mutants | 85% of 30, 70% of 20 | cluster 27 of 30, 19 of 20 with the shift run's clock probes (24 and 19 by the cluster bench alone); tile 30 of 30, 19 of 20 with the tile bench (29 and 16 by the cluster bench alone); survivors 22, 26 and 29 are reached by no cluster input (`make copy-check` proves it) and 90 changes only `m_verdict_tdata` while `m_verdict_tvalid` is low (`runs/mutant_survivors.rst`) | `signoff --only coverage,mutants` on each level, 4600782 | met; cluster bench alone 80%, under the bar that binds at a release |
 | Tile setup / hold, SS, routed | closed | -1.1 ps on 1 endpoint (route stage, no ECO); T5 with its ECO: -12.4 / +34.4 ps | T6, whole sign-off of the route stage at d14f3a0; T5 at 40fc0b3 | setup open |
 | Tile setup / hold, FF, routed | closed | +387.5 / +8.2 ps (T5 with its ECO: +384.7 / +10.6) | T6, whole sign-off of the route stage at d14f3a0 | met |
 | Tile routing and DRC | none | router 0 violations, antennas 0; sign-off routing, drc and lvs pass; clock slew at TT passes (T5: 62.0 ps on 20 pins) | T6, whole sign-off of the route stage at d14f3a0 | met |
