@@ -94,6 +94,12 @@ The engine release to the dispatcher also differed once at each reset with
 a FIFO entry, always in a cycle with the reorder in reset, and is not
 counted among the other outputs.
 
+Left unknown from power-up, the register does not show either. The
+four-state reset simulation of ``verify/reset/run_reset.sh`` on the RTL with
+the copy in place passes, with every control output known in the 200 cycles
+after reset (``reset-x: PASS``, build 466 s, run 7 s). It watches
+``m_verdict_tvalid`` and not ``m_verdict_tdata``.
+
 3 Results
 =========
 
