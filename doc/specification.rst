@@ -360,7 +360,7 @@ adds no shift cycle. The tail latch is transparent while ``shift_ph0`` is low.
 Together they let clusters be joined in series, with ``scan_out[c]`` of one
 cluster driving ``scan_in[c]`` of the next, without losing a bit. At both
 levels a buffer between each tail latch and its ``scan_out`` port drives the
-port; the tile's is added by the ECO stage on the routed database.
+port. Both are added with the scan chains, before placement.
 
 5.5 Clock Trees
 ---------------

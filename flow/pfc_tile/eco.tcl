@@ -32,6 +32,25 @@ read_spef $::env(ECO_SPEF)
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
+
+# Supplies of the scan output buffers
+# global_connect skips cells marked do-not-touch (ODB-0383), and the scan
+# stage marks the buffers before it connects supplies, so T7's buffers
+# reached routing with VDD and VSS unconnected in the database.
+set port_buffers {}
+for {set segment 0} {$segment < $scan_segments} {incr segment} {
+    set buffer [$block findInst scan_out_buffer_$segment]
+    if {$buffer eq "NULL"} continue
+    $buffer setDoNotTouch 0
+    lappend port_buffers $buffer
+}
+global_connect
+foreach buffer $port_buffers {
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm getNet] eq "NULL"} { error "eco: [$buffer getName]/[[$iterm getMTerm] getName] is unconnected" }
+    }
+    $buffer setDoNotTouch 1
+}
 set out   [open $tile_build/reports/7_eco_$round.txt w]
 puts $out [format "%-22s %10.1f ps" setup_SS_before [worst_slack -corner SS -max]]
 puts $out [format "%-22s %10.1f ps" hold_FF_before  [worst_slack -corner FF -min]]
@@ -76,7 +95,6 @@ for {set segment 0} {$segment < $scan_segments} {incr segment} {
     set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$segment"]
     [$buffer findITerm A] connect $latch_net
     [$buffer findITerm Y] connect $port_net
-    $buffer setDoNotTouch 1
     # Beside the latch; the legaliser finds it a site
     lassign [$latch getOrigin] x y
     $buffer setOrigin $x $y
@@ -84,6 +102,7 @@ for {set segment 0} {$segment < $scan_segments} {incr segment} {
     lappend added [$buffer getName]
 }
 global_connect
+foreach name $added { [$block findInst $name] setDoNotTouch 1 }
 puts $out [format "%-22s %10d" scan_port_buffers [llength $added]]
 
 # -----------------------------------------------------------------------------

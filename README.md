@@ -131,7 +131,7 @@ Other targets:
 | `make lint` | Verilator lint of the whole cluster |
 | `make test-netlist` | the bench on a cluster netlist (`BENCH_NETLIST`, the final one unless set) with RTL tiles, runs `BENCH_RUNS` (the shift run unless set) |
 | `make shift-cases` | the shift run on its RTL and netlist faults, each of which must fail (`tb/README.rst`, section 4) |
-| `make tile-synth` ... `tile-place`, `tile-cts`, `tile-groute`, `tile-route`, `tile-eco`, `tile-final`, `tile-gds` | tile stages, one database each under `build/pfc_tile/`; `tile-eco` buffers the scan outputs and repairs the last setup misses on the routed database |
+| `make tile-synth` ... `tile-place`, `tile-cts`, `tile-groute`, `tile-route`, `tile-eco`, `tile-final`, `tile-gds` | tile stages, one database each under `build/pfc_tile/`; `tile-eco` repairs the last setup and hold misses on the routed database, and passes a database that has none unchanged |
 | `make tile-views`, `tile-views-cts`, `tile-views-place` | tile LEF and Liberty (SS, TT, FF, one session each) of the routed tile, of its tree, of its placement |
 | `make cluster-synth` ... `cluster-scan`, `cluster-place`, `cluster-cts`, `cluster-groute`, `cluster-route`, `cluster-eco`, `cluster-final`, `cluster-gds` | cluster stages under `build/pfc_cluster/`; `cluster-eco` repairs the last slew, setup and hold misses on the routed database |
 | `make tile-chains`, `cluster-chains` | chain definitions traced from the final netlists |
