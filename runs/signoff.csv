@@ -31,15 +31,15 @@ pfc_tile,bench_load_latency_cycles,7
 pfc_tile,bench_rare_class_ingest_stall_cycles,0
 pfc_tile,bench_rare_class_wait_cycles,219
 pfc_tile,bench_spanning_load_latency_cycles,8
-pfc_tile,cell_area_um2,4700.04
+pfc_tile,cell_area_um2,4704.05
 pfc_tile,core_area_um2,6928.42
 pfc_tile,die_area_um2,7341.79
 pfc_tile,excepted_endpoints,6
 pfc_tile,exceptions,2
-pfc_tile,hold_slack_ns,0.010562
+pfc_tile,hold_slack_ns,0.011422
 pfc_tile,period_ns,1.176
-pfc_tile,power_mw,5.34868
-pfc_tile,setup_slack_ns,-0.01235
+pfc_tile,power_mw,5.36779
+pfc_tile,setup_slack_ns,0.011089
 pfc_tile,synth_cells,28357
 pfc_tile,timed_endpoints,26856
-pfc_tile,wire_length_um,173379
+pfc_tile,wire_length_um,172352
