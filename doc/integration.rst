@@ -16,10 +16,11 @@ registers and behaviour are defined in the Topsail-PFC Interface
 Specification, and architecture, floorplan and clocking in the Topsail-PFC
 Specification.
 
-Figures measured on a layout come from the tile run T5 and the cluster run
-C7. Neither level is signed off. The whole sign-off of each is SIGNOFF
-OPEN, and C7 misses timing, routing, LVS and IR drop (Run Record: Third
-Full Pass, section 11). Figures that involve the SRAMs rest on their
+Figures measured on a layout come from the tile runs T5 and T7 and the
+cluster runs C7 to C9, each named in its table. The tile is signed off: the
+whole sign-off of T7 gives SIGNOFF PASS (Run Record: Fifth Full Pass). The
+cluster is not: C9's whole sign-off is SIGNOFF OPEN on timing, routing,
+DRC and LVS shorts, and its views of the tile are T5's. Figures that involve the SRAMs rest on their
 typical-only abstract views and are estimates. Rows that read "from the
 release run" are filled by the run that signs off.
 
@@ -73,7 +74,8 @@ all clocks                         from the    from the    from the    release r
                                    run         run         run
 =================================  ==========  ==========  ==========  =====================================
 
-The tile's own mean register arrival at SS, 373.6 ps in T5's views, is
+The tile's own mean register arrival at SS, 369.5 ps in T7's views (373.6
+ps in T5's, which C9 was balanced to), is
 delivered beside its timing models (``pfc_tile_latency.txt``). The cluster
 flow balances each tile's clock pin against it.
 
@@ -216,7 +218,7 @@ half the flip-flops toggling. The figures are listed below.
 =========================  =======  =====  =========================  ==============================================
 Condition                  Level    Limit  Measured, VDD / VSS        Run
 =========================  =======  =====  =========================  ==============================================
-workload, 1.0 x            tile     0.48%  0.26% / 0.25%              T5, whole sign-off at 40fc0b3
+workload, 1.0 x            tile     0.48%  0.27%, worst net           T7, whole sign-off at 9a7b7f4
 workload, 1.0 x            cluster  1.92%  1.29% / 1.54% (estimate)   C8, whole sign-off at d14f3a0
 shift, 1.25 x              tile     0.6%   0.118% worst, both nets,    ``shift-ir`` on T5 in C8
                                            of the eight copies
@@ -242,7 +244,7 @@ memory. These are assumed figures, and every cluster figure is an estimate.
 =======  =======  ==========================================================  ==============================
 Mode     Level    Power                                                       Run
 =======  =======  ==========================================================  ==============================
-func     tile     5.35 mW (clock 2.78, sequential 1.65, combinational 0.92)    T5, whole sign-off at 40fc0b3
+func     tile     5.37 mW (clock 2.81, sequential 1.63, combinational 0.93)    T7, whole sign-off at 9a7b7f4
 func     cluster  129.07 mW, of which 24.84 in the top's cells and 104.23 in    C7, whole sign-off at 40fc0b3
                   the tiles and memories as the sign-off counts them
 shift    tile     3.81 mW                                                     ``shift-ir`` on T5 (Run Record:

@@ -47,6 +47,13 @@ T6   pfc_tile     d0bddef  g. route   +0.8      0         --       --         --
 T6   pfc_tile     d14f3a0  routed     -1.1      -1.1      +8.2     --         0      4,674       Fourth full pass
 C8   pfc_cluster  63f798c  g. route   -964.4    -208,280  --       552        --     8,915       Fourth full pass
 C8   pfc_cluster  d14f3a0  routed     -859.9    -171,400  -42.0    --         1,539  8,915       Fourth full pass
+T7   pfc_tile     104f7d2  tree       -1.3      -2.0      --       --         --     4,696       Fifth full pass
+T7   pfc_tile     104f7d2  g. route   +17.7     0         --       --         --     4,704       Fifth full pass
+T7   pfc_tile     203b3ac  routed     +11.1     0         +11.4    --         0      4,704       Fifth full pass
+C9T  pfc_cluster  (trial)  g. route   -1,743.3  -1.9e6    --       4,625      --     9,011       Fifth full pass
+C9   pfc_cluster  904d2b1  tree       -117.1    -134.7    --       --         --     8,921       Fifth full pass
+C9   pfc_cluster  904d2b1  g. route   -960.5    -171,007  --       522        --     8,921       Fifth full pass
+C9   pfc_cluster  904d2b1  routed     -1,000.7  -198,100  -18.2    --         1,483  8,921       Fifth full pass
 ===  ===========  =======  =========  ========  ========  =======  =========  =====  ==========  ===============
 
 Area is the standard-cell area without macros. T1 has two engines a tile and
@@ -81,4 +88,15 @@ not finish. C8 is the cluster from synthesis on a frozen copy of T5's views
 with the grid, bump pins and clock routing of the fourth pass; its routed
 row is the whole sign-off at d14f3a0 of the route stage's database (ECO
 stopped), hold at FF (-57.5 ps at SS, -253.1 ps in shift at SS).
+T7 is the tile with its scan output buffers added by the scan stage, a 20 ps
+setup margin and SLVT cells in the repair on global routes (commit 104f7d2,
+whose global-route stage read -6.5 ps before SLVT was allowed); its routed
+row is the whole sign-off at 9a7b7f4 of the database that the ECO stage
+passed unchanged at 203b3ac (SIGNOFF PASS, hold at FF). C9T is a trial on
+C8's scan database with the crossbar FIFO region 30 um wider on its east
+side. C9 is the cluster from synthesis on the frozen copy of T5's views,
+with the shift balance of the control tree and the core-control scan hops
+repaired (commit 904d2b1); its routed row is the whole sign-off of the
+route stage's database with its final stage run by hand, as for C8 (hold at
+FF; -30.6 ps in shift at FF).
 

@@ -75,24 +75,16 @@ global_route -congestion_iterations $groute_rounds -allow_congestion -verbose \
     -congestion_report_file $build/reports/7_route_congestion.rpt
 estimate_parasitics -global_routing
 
-# Setup and slew repair on the global routes
-# Nets that the router detours round the overflowed windows are far longer
-# than placed: on C9 quarter 0's reset tree reached tile 5's FIFO pointers
-# through a net of 1.5 ns slew (-960.5 ps at SS). Repair runs here, ahead
-# of the clock nets' own route, since after it the router holds only the
-# clock nets and repair_design stopped on a signal net (signal 11 in
-# GlobalRouter::getPinGridPositions). Hold stays with the tree stage: the
-# clock leaf nets are still on M2 and M3 here. Antennas are repaired with
-# the detailed route: after repair_antennas here the router's routes were
-# gone and parasitics could not be estimated (EST-0005).
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
-    -skip_gate_cloning -skip_buffer_removal -max_iterations $repair_iterations -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/7_route_repair_congestion.rpt
-global_connect
-estimate_parasitics -global_routing
+# No repair on the global routes
+# Each repair move re-routes its nets through the global route:
+# repair_design alone took 55 minutes on C5's congested route and had not
+# ended after 15 on C6's. After the clock nets' own route (below) the
+# router holds only the clock nets, and repair_design stopped on a signal
+# net there (C9 trial: signal 11 in GlobalRouter::getPinGridPositions).
+# The routed cluster therefore rests on the tree stage's repair. Antennas
+# are repaired with the detailed route: after repair_antennas here the
+# router's routes were gone and parasitics could not be estimated
+# (EST-0005).
 check_placement
 set stage 7_groute
 set parasitics global_routing

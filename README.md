@@ -16,49 +16,56 @@ leave in arrival order on a valid/ready stream, and an AXI4-Lite port holds
 the class map and 32 programs in four program memories. The design has two
 levels, `pfc_tile` (hardened once, placed eight times) and `pfc_cluster`.
 
-![Placed cluster](runs/pfc_cluster_place.png)
+![Routed cluster](runs/pfc_cluster_routed.png)
 
-The placed cluster (run C7, commit dbb8ae1): eight tiles in two rows around
-the spine, logic only in the spine and in the control pins' channel between
-tiles 5 and 6, and the TSV field (cross-hatched) against the north row
-between columns 2 and 3. The routed cluster is `runs/pfc_cluster_routed.png`
-(`make routed-pictures`).
+The routed cluster (run C9, commit 904d2b1, without the M8 and M9 meshes):
+eight tiles in two rows around the spine, the bank row and program
+memories in the spine, the control pins' channel between tiles 5 and 6,
+and the TSV field (cross-hatched) against the north row between columns 2
+and 3. C9 is not signed off. The placed cluster of C7 is
+`runs/pfc_cluster_place.png`.
 
 ## Status
 
-The design is not signed off. The latest runs are T6 (tile) and C8
-(cluster); `runs/fourth_full_pass.rst` records them.
+The tile is signed off: T7's whole sign-off gives SIGNOFF PASS. The cluster
+is not signed off. The latest runs are T7 (tile) and C9 (cluster);
+`runs/fifth_full_pass.rst` records them, and no release has been made.
 
-The tile's two open items of T5 had one cause, the leaf balance's last delay
-buffer driving 18 registers, which now has the leaf driver's strength. T6 is
-routed with 0 violations and misses setup by 1.1 ps at SS on one endpoint
-(sign-off of the route stage's database). Its ECO stage, which repairs that
-path and buffers the scan outputs, stopped in every attempt on a pin
-without an access point (DRT-1231, a scan input in engine 2) and falls back
-to a full detailed route, which did not finish this pass. T5 remains the
-tile's last complete run (SIGNOFF OPEN, -12.4 ps).
+T7 adds its scan output buffers with the scan chains, so that they are
+placed and routed with the tile, and its repair on global routes may use
+SLVT cells (1.1% of the tile's cells). Routed with 0 violations, it met
+timing without repair on the routed database (setup +11.1 ps at SS, hold
++11.4 ps at FF). The ECO stage of the fourth pass could not serve: a
+detailed route run a second time on the routed tile, even with nothing
+changed, reroutes far more than the changed nets and stops on a pin
+without an access point (DRT-1231). Its views were written one corner a
+session from the final database.
 
-C8 is the cluster on a frozen copy of T5's views, with a new power grid
-(solid M8/M9 meshes, M5 and M7 twice as dense), supply pins at every bump
-and the clock nets routed again on their own on M4 to M7. Against C7 its
-whole sign-off gives hold -57.5 ps at SS (C7: -572.8), clock slew 94.5 ps on
-117 pins (C7: 817 ps on 687), IR drop 1.29% / 1.54% (C7: 8.20% / 8.54%,
-limit 1.92%), and LVS ports and opens pass. Setup (-859.9 ps at SS), slew,
-routing (1,539 router violations), DRC, LVS shorts and shift-mode hold stay
-open: the global route still overflows (552) at the crossbar FIFO region's
-east wall and at the south pin channel's mouth, and nets detour round them.
-The ECO's repair on C8 (1,218 hold buffers) left 78,184 router violations
-after its first round and was stopped. C8's sign-off ran on T5's views, so
-its `levels` item reads T5's verdict.
+C9 is the cluster from synthesis on the frozen copy of T5's views, with the
+control tree balanced against quarter 3 in shift and the scan hops between
+core and control registers repaired. Against C8, hold at SS now passes in
+every mode, shift hold at FF went from -152.9 to -30.6 ps and func hold at
+FF from -42.0 to -18.2 ps. Setup (-1,000.7 ps at SS), slew, clock slew,
+routing (1,483 router violations), DRC and LVS shorts stay open: the global
+route still overflows (522) at the crossbar FIFO region's east wall and at
+the south pin channel's mouth, and the nets that detour round them,
+quarter 0's reset tree first, are far longer than the repair at the tree
+stage saw. Three attempts at the overflow have missed it (a wider region,
+padded FIFOs, a region wider on its east side). A repair on the global
+routes ahead of the clock nets' own route took C9's worst setup there from
+-960.5 to -202.5 ps, but its legalisation moved every cell and the route
+after it did not end, so it was taken out again (section 7 of the record).
+C9's sign-off ran on T5's views, so its `levels` item reads T5's verdict.
 
 The sign-off's cluster LVS counts the n-wells inside the eight tile layouts
 but not their taps, which it does not trace; that item is listed with a
-reason starting 'tool:', and the project's `make wells` checks each level's
-own rows instead. The bench's shift run now checks what each phase clocks,
-through clock probes in an extra bench, and passes on the RTL and on C7's
-netlists; the cluster's own bench alone then catches 24 of 30 mutants, under
-the 85% that binds at a release. The RTL is frozen from commit 52a55a9;
-commit eb3f9fa changed the dispatcher after it.
+reason starting 'tool:' (tried again with signoff 1.6d), and the project's
+`make wells` checks each level's own rows instead. The cluster's own bench
+alone catches 24 of 30 mutants, under the 85% that binds at a release; the
+four survivors reach no behaviour that the specification fixes, three of
+them by a proof (`make copy-check`, `runs/mutant_survivors.rst`). The RTL
+is frozen from commit 52a55a9; commit eb3f9fa changed the dispatcher after
+it.
 
 The table gives each target against its measured figure, with the run and
 commit. Bench figures come from `make test` and `signoff run --only bench`.
@@ -72,23 +79,23 @@ figures rest on the SRAMs' typical-only abstracts and are estimates.
 | Eight-class traffic, cycles a packet | above a 100GbE port's rate (5.7) | 3.83 | bench `classes`, 16b78d3 | met |
 | Coverage | 90% lines and branches | cluster 99.8% lines, 99.5% branches; tile 100%, 100% | `signoff --only coverage,mutants` on each level, 4600782 | met |
 | Mutants | 85% of 30, 70% of 20 | cluster 27 of 30, 19 of 20 with the shift run's clock probes (24 and 19 by the cluster bench alone); tile 30 of 30, 19 of 20 with the tile bench (29 and 16 by the cluster bench alone); survivors 22, 26 and 29 are reached by no cluster input (`make copy-check` proves it) and 90 changes only `m_verdict_tdata` while `m_verdict_tvalid` is low (`runs/mutant_survivors.rst`) | `signoff --only coverage,mutants` on each level, 4600782 | met; cluster bench alone 80%, under the bar that binds at a release |
-| Tile setup / hold, SS, routed | closed | -1.1 ps on 1 endpoint (route stage, no ECO); T5 with its ECO: -12.4 / +34.4 ps | T6, whole sign-off of the route stage at d14f3a0; T5 at 40fc0b3 | setup open |
-| Tile setup / hold, FF, routed | closed | +387.5 / +8.2 ps (T5 with its ECO: +384.7 / +10.6) | T6, whole sign-off of the route stage at d14f3a0 | met |
-| Tile routing and DRC | none | router 0 violations, antennas 0; sign-off routing, drc and lvs pass; clock slew at TT passes (T5: 62.0 ps on 20 pins) | T6, whole sign-off of the route stage at d14f3a0 | met |
-| Tile utilization | 58% at placement | 59.3% placed; 68.2% routed with tree, hold and ECO cells | T2; T5 | met at placement |
-| Cluster size | about 225,000 cells with the eight tiles | die 533.52 x 192.78 um (core 101,288 um2); 57,748 logic cells, 8,914.7 um2, 71.9% of the core with taps and macros; 246,832 cells with the tiles; workload power 128.8 mW (estimate) | C8, whole sign-off at d14f3a0 | reported |
-| Cluster setup / hold, routed | closed | func setup -859.9 / -572.9 / -447.6 ps at SS / TT / FF (1,478 endpoints at SS), hold -57.5 ps at SS, -42.0 at FF; capture setup +160.5, hold -57.5 ps; shift setup +163.7, hold -253.1 ps (no ECO repair; C7: setup -869.3, hold -572.8) | C8, whole sign-off at d14f3a0 | open |
-| Cluster clock slew and port skew | 60 ps at TT; port skew within the limits | slew 94.5 ps at TT on 117 of 9,023 pins (func), 159.6 ps on 124 pins in shift; port skew passes (C7: 817 ps on 687 pins, port skew 68.7 ps); every clock net routed on M4 to M7 (stage check) | C8, whole sign-off at d14f3a0 | slew open |
-| Cluster routing and DRC | routed, M1 to M7 | global route 552 overflow after 15 rounds; detailed route stopped after 10 rounds with 1,539 violations in the overflowed windows (`runs/pfc_cluster_route_drc.png`, `runs/pfc_cluster_congestion.png`); sign-off drc 522 markers beyond stock blocks' on 216 of 1,080 windows, lvs 108 shorts; supply pins and opens pass | C8, whole sign-off at d14f3a0 | open |
+| Tile setup / hold, SS, routed | closed | func +11.1 / +33.4 ps; capture +4,840.5 / +33.4; shift +2,196.6 / +33.4 (no repair on the routed database needed) | T7, whole sign-off at 9a7b7f4 | met |
+| Tile setup / hold, FF, routed | closed | func +395.8 / +11.4 ps; capture +4,887.0 / +11.4; shift +2,348.6 / +11.4 | T7, whole sign-off at 9a7b7f4 | met |
+| Tile routing and DRC | none | router 0 violations, antennas 0; sign-off routing, drc and lvs pass; clock slew 36.3 ps, skew 88.9 ps, insertion 401.6 ps at SS | T7, whole sign-off at 9a7b7f4 | met |
+| Tile utilization | 58% at placement | 59.3% placed (T2); 68.3% routed with tree, hold cells and scan output buffers, 34,798 cells, 4,704.0 um2 in a core of 6,928.4 um2 | T2; T7 at 9a7b7f4 | met at placement |
+| Cluster size | about 225,000 cells with the eight tiles | die 533.52 x 192.78 um (core 101,288 um2); 57,829 logic cells, 8,920.8 um2, 71.9% of the core with taps and macros; 246,832 cells with the tiles; workload power 128.8 mW (estimate) | C9, whole sign-off at 904d2b1 | reported |
+| Cluster setup / hold, routed | closed | func setup -1,000.7 / -730.6 / -612.6 ps at SS / TT / FF (1,536 endpoints at SS), hold +9.6 / +4.8 / -18.2 ps; capture setup +200.9 / +247.1 / +276.2, hold as func; shift setup +13.6 / +221.4 / +349.4, hold +9.0 / -14.0 / -30.6 ps (no repair on global or detailed routes; C8: func setup -859.9, hold -57.5 at SS, shift hold -253.1 at SS) | C9, whole sign-off at 904d2b1 | open |
+| Cluster clock slew and port skew | 60 ps at TT; port skew within the limits | slew 89.1 ps at TT on 109 of 9,023 pins (func), 160.2 ps on 116 pins in shift; port skew passes; skew 516 ps, insertion 1.195 ns (shift_ph3 at SS); every clock net routed on M4 to M7 (stage check) | C9, whole sign-off at 904d2b1 | slew open |
+| Cluster routing and DRC | routed, M1 to M7 | global route 522 overflow after 15 rounds; detailed route ended its 10 rounds with 1,483 violations in the overflowed windows (`runs/pfc_cluster_route_drc.png`, `runs/pfc_cluster_congestion.png`); sign-off drc 477 markers beyond stock blocks' on 216 of 1,080 windows, lvs 126 shorts; supply pins and opens pass | C9, whole sign-off at 904d2b1 | open |
 | Chains | six, lengths within 5% | 7,372 / 7,373 flops, 0.01% (final netlist) | C7 `cluster-chains` | met |
 | Quarter balance | within 10% of the mean | 2,266 / 2,259 / 2,084 / 2,410 (7.6%) | C3, 52a55a9 | met |
 | Column 3 legs (request, return, edge) | within the 1,176 ps cycle | tile 3: 527.7 / 424.7 / 658.0 ps; tile 7: 542.2 / 443.1 / 677.0 ps (placement parasitics, propagated clocks) | `column3-timing` on C7's final database | met |
-| SLVT share | at most 32% | tile 0.00% (routed), cluster 5.35% (routed) | `slvt-share` on T5 and C7 | met |
+| SLVT share | at most 32% | tile 1.1% (T7, final stage report), cluster 5.35% (routed) | T7 at 203b3ac; `slvt-share` on C7 | met |
 | Scan shift and capture, series join | every chain, every bit | tile and cluster final netlists: pass; two cluster final netlists in series: pass | `shift-tile`, `shift-cluster`, `shift-series` on T5 and C7 | met |
 | Four-state reset | no control output unknown | pass on the cluster's final netlist with the tile's | `reset-x` on C7 | met |
-| Static IR drop | 0.6% tile, 2.4% top at 1.25x shift power; 3% a rail at 1.25x workload (1.92% in the limits) | workload: cluster 1.29% VDD, 1.54% VSS at the bank row (`runs/pfc_cluster_ir_vss.png`), tile 0.26% (T5); shift at 1.25x: cluster 0.37% VDD, 0.41% VSS, tile copies 0.10 to 0.12% (estimates) | sign-off `ir` on C8 at d14f3a0 and T5; `shift-ir` on C8 | met at workload |
+| Static IR drop | 0.6% tile, 2.4% top at 1.25x shift power; 3% a rail at 1.25x workload (1.92% in the limits) | workload: cluster 1.54% worst rail (C9; C8 1.29% VDD, 1.54% VSS at the bank row, `runs/pfc_cluster_ir_vss.png`), tile 0.27% (T7); shift at 1.25x: cluster 0.37% VDD, 0.41% VSS, tile copies 0.10 to 0.12% (C8; estimates) | sign-off `ir` on C9 at 904d2b1, C8 at d14f3a0 and T7 at 9a7b7f4; `shift-ir` on C8 | met at workload |
 | Flat timing across the hierarchy | closed, SS and FF, every mode | worst setup / hold: func SS -869.3 / -572.8 ps, FF -539.5 / -559.4; capture SS +302.8 / -572.8, FF +410.8 / -559.4; shift SS -128.7 / -572.8, FF +219.2 / -527.7 (the top's own paths; 90,255 endpoints) | `flat-timing` on the sign-off netlists and SPEF of T5 and C7 | open |
-| Whole sign-off of each level | SIGNOFF PASS | tile: T6 route stage SIGNOFF OPEN (slack, scan output buffers); T5 SIGNOFF OPEN; cluster C8: 20 checks pass, routing, drc, lvs, slack, clocks, electrical and levels open, record renewed | `signoff run` on T6's route stage and C8 at d14f3a0 | open |
+| Whole sign-off of each level | SIGNOFF PASS | tile: T7 SIGNOFF PASS; cluster C9: 21 checks pass, routing, drc, lvs, slack, clocks, electrical and levels open, record renewed | `signoff run` on T7 at 9a7b7f4 and C9 at 904d2b1 | tile met, cluster open |
 
 The open items that the sign-off command judges are listed in
 `signoff/pending` once a whole run has reported them.
