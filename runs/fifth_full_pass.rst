@@ -155,10 +155,14 @@ The legalisation after the repair moved every one of the 59,021 cells
 became a route of the whole level through its overflow rounds; it had not
 ended after 40 minutes (at 6 threads, beside the other runs) and the trial
 was stopped there, so neither its overflow nor the clock nets' own route
-after it was seen. The repair was taken out of the flow again (the global
-route stage is C9's). The next pass is to legalise only the new and resized
-cells, as the ECO stages do (``legalise_changed``), and judge the overflow
-after the repair.
+after it was seen. A second trial legalised only the new and resized cells,
+as the ECO stages do (``legalise_changed``, unchanged cells locked, one
+site of padding): 1,950 of the 1,954 were placed, and four of
+``repair_design``'s wire buffers found no site (DPL-0036), so the
+procedure fell back to moving every cell, as before, and the trial was
+stopped. The repair stays out of the flow (the global route stage is
+C9's); the next pass is to place such buffers on free rows before the
+locked legalisation and judge the overflow after the repair.
 
 8 T7: Tile Sign-off
 ===================
@@ -224,8 +228,10 @@ section 7.
 10 Not Run
 ==========
 
-The project's own analysis (flat timing, column 3, SLVT share, skew
-script), the shift, series and reset simulations, the shift-mode IR and
-the cluster's views were not run on C9; the README keeps their earlier
-figures with the runs that made them. No `make signoff` from a clean
+The shift simulation passed on T7's final netlist, and the shift, series
+and four-state reset simulations on C9's final netlist with T5's tile
+netlist (0 phase errors, 44,248 and 29,504 shift cycles). The project's
+own analysis (flat timing, column 3, SLVT share, skew script), the
+shift-mode IR and the cluster's views were not run on C9; the README keeps
+their earlier figures with the runs that made them. No `make signoff` from a clean
 checkout was run, and no release was made.
