@@ -29,6 +29,19 @@ The large arrays have a clock port for each group of 16 slots, so that the
 quarters can be balanced by register count. Which quarter feeds which port is
 chosen in ``pfc_cluster``.
 
+The core reset leaves its synchroniser through one register for each unit
+(each crossbar column has its own) and one for each output that it gates
+(``s_axis_tready``, ``m_verdict_tvalid``), each on the quarter clock of what it
+resets. All of them take the synchroniser's output on the same edge, so every
+unit and gate enters and leaves reset in the same cycle; each reset net stays
+within its unit, and a gated port's path starts beside the port.
+
+The free pulse ``engine_free_*`` crosses the die from ``pfc_reorder`` at the
+east end to ``pfc_dispatch`` at the west end through one register stage in
+``pfc_cluster``, so the dispatcher sees it one cycle after the reorder stage
+sends it. An engine stays busy one cycle longer, and every bound that rests on
+an engine being busy until its pulse still holds.
+
 1.2 pfc_ingest
 --------------
 
@@ -36,6 +49,7 @@ chosen in ``pfc_cluster``.
 Signal                 Dir    Width       Function
 =====================  =====  ==========  ==============================================
 ``clk``, ``rst_n``     in     1           quarter clock, core reset
+``port_rst_n``         in     1           core reset of the ``s_axis_tready`` gate
 ``s_axis_*``           --     --          the cluster's ingest ports
 ``class_map``          in     8 x 5       program number of each class
 ``release_valid``      in     1           a slot is freed (verdict taken)
@@ -83,7 +97,7 @@ Signal                 Dir    Width            Function
 =====================  =====  ===============  ===================================================
 ``clk_col``            in     4                quarter clock of each column k: tiles k and k+4,
                                                banks 2k and 2k+1
-``rst_n``              in     1                core reset
+``rst_n``              in     4                core reset of each column
 ``req_valid``          in     8                tile load requests, straight from the tiles'
                                                output registers
 ``req_slot``           in     8 x 6
@@ -188,6 +202,7 @@ holds ``ce`` low while ``scan_en`` is high.
 Signal                     Dir    Width       Function
 =========================  =====  ==========  ===================================================
 ``clk``, ``rst_n``         in     1           quarter clock, core reset
+``port_rst_n``             in     1           core reset of the ``m_verdict_tvalid`` gate
 ``clk_table``              in     4           clocks of the verdict table, group g holds slots
                                               16g to 16g+15
 ``arrival_valid``          in     1           from ``pfc_ingest``: slot in arrival order

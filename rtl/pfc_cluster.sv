@@ -125,7 +125,6 @@ module pfc_cluster
 
   logic                 core_rst_sync_n;
   logic                 ctrl_rst_sync_n;
-  logic [QUARTERS-1:0]  quarter_rst_n;
   logic [NUM_TILES-1:0] tile_rst_n;
 
   pfc_sync2 u_core_rst_sync (
@@ -140,14 +139,36 @@ module pfc_cluster
     .q   (ctrl_rst_sync_n)
   );
 
-  // One reset register per quarter
-  // keep stops synthesis from merging the registers that share a clock and
-  // an input, so each quarter and each tile edge has its own.
-  for (genvar k = 0; k < QUARTERS; k++) begin : g_quarter_rst
+  // One reset register for each top unit, on the unit's quarter clock, so
+  // that each reset net stays inside its unit, and one for each output port
+  // that a reset gates (s_axis_tready, m_verdict_tvalid), so that the port's
+  // path starts beside the port and not at the end of a unit's reset net.
+  // All sample core_rst_sync_n on the same edge, so every unit and port leaves
+  // and enters reset in the same cycle. keep stops synthesis from merging the
+  // registers that share a clock and an input.
+  localparam int UNIT_RESETS      = 11;
+  localparam int RST_INGEST       = 0;
+  localparam int RST_STREAM_PORT  = 1;
+  localparam int RST_DISPATCH     = 2;
+  localparam int RST_LOADER       = 3;
+  localparam int RST_REORDER      = 4;
+  localparam int RST_VERDICT_PORT = 5;
+  localparam int RST_CTRL         = 6;
+  localparam int RST_XBAR         = 7;   // one for each crossbar column, 7 to 10
+  localparam int UNIT_RESET_QUARTER [UNIT_RESETS] = '{
+    INGEST_QUARTER, INGEST_QUARTER, DISPATCH_QUARTER, LOADER_QUARTER,
+    REORDER_QUARTER, REORDER_QUARTER, CTRL_QUARTER, 0, 1, 2, 3
+  };
+
+  logic [UNIT_RESETS-1:0] unit_rst_n;
+
+  for (genvar u = 0; u < UNIT_RESETS; u++) begin : g_unit_rst
+    (* keep *) logic rst_q;
     (* keep *)
-    always_ff @(posedge clk_q[k]) begin
-      quarter_rst_n[k] <= core_rst_sync_n;
+    always_ff @(posedge clk_q[UNIT_RESET_QUARTER[u]]) begin
+      rst_q <= core_rst_sync_n;
     end
+    assign unit_rst_n[u] = rst_q;
   end
 
   // One reset register at each tile edge
@@ -203,6 +224,9 @@ module pfc_cluster
   logic                             engine_free_valid;
   logic [TILE_W-1:0]                engine_free_tile;
   logic [ENGINE_W-1:0]              engine_free_engine;
+  logic                             engine_free_valid_q;
+  logic [TILE_W-1:0]                engine_free_tile_q;
+  logic [ENGINE_W-1:0]              engine_free_engine_q;
 
   // Dispatch
   logic [NUM_TILES-1:0]             disp_valid;
@@ -260,7 +284,8 @@ module pfc_cluster
 
   pfc_ingest u_ingest (
     .clk           (clk_q[INGEST_QUARTER]),
-    .rst_n         (quarter_rst_n[INGEST_QUARTER]),
+    .rst_n         (unit_rst_n[RST_INGEST]),
+    .port_rst_n    (unit_rst_n[RST_STREAM_PORT]),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
     .s_axis_tdata  (s_axis_tdata),
@@ -297,7 +322,7 @@ module pfc_cluster
 
   pfc_xbar u_xbar (
     .clk_col    (clk_q),
-    .rst_n      (quarter_rst_n[0]),
+    .rst_n      (unit_rst_n[RST_XBAR +: QUARTERS]),
     .req_valid  (ld_req_valid),
     .req_slot   (ld_req_slot),
     .req_word   (ld_req_word),
@@ -316,15 +341,15 @@ module pfc_cluster
 
   pfc_dispatch u_dispatch (
     .clk                (clk_q[DISPATCH_QUARTER]),
-    .rst_n              (quarter_rst_n[DISPATCH_QUARTER]),
+    .rst_n              (unit_rst_n[RST_DISPATCH]),
     .clk_table          (dispatch_table_clk),
     .arrival_valid      (arrival_valid),
     .arrival_slot       (arrival_slot),
     .arrival_len        (arrival_len),
     .arrival_prog       (arrival_prog),
-    .engine_free_valid  (engine_free_valid),
-    .engine_free_tile   (engine_free_tile),
-    .engine_free_engine (engine_free_engine),
+    .engine_free_valid  (engine_free_valid_q),
+    .engine_free_tile   (engine_free_tile_q),
+    .engine_free_engine (engine_free_engine_q),
     .disp_valid         (disp_valid),
     .disp_engine        (disp_engine),
     .disp_slot          (disp_slot),
@@ -344,9 +369,23 @@ module pfc_cluster
     .tile_busy          (tile_busy)
   );
 
+  // The free pulse crosses the die, from the reorder stage at the east end
+  // to the dispatcher at the west end, through a register stage of its own.
+  // The engine stays busy one cycle longer, which keeps every bound that
+  // rests on an engine being busy until its pulse.
+  always_ff @(posedge clk_q[DISPATCH_QUARTER]) begin
+    if (!unit_rst_n[RST_DISPATCH]) begin
+      engine_free_valid_q <= 1'b0;
+    end else begin
+      engine_free_valid_q <= engine_free_valid;
+    end
+    engine_free_tile_q   <= engine_free_tile;
+    engine_free_engine_q <= engine_free_engine;
+  end
+
   pfc_prog_loader u_prog_loader (
     .clk          (clk_q[LOADER_QUARTER]),
-    .rst_n        (quarter_rst_n[LOADER_QUARTER]),
+    .rst_n        (unit_rst_n[RST_LOADER]),
     .scan_en      (scan_en),
     .copy_start   (copy_start),
     .copy_prog    (copy_prog),
@@ -372,7 +411,8 @@ module pfc_cluster
 
   pfc_reorder u_reorder (
     .clk                (clk_q[REORDER_QUARTER]),
-    .rst_n              (quarter_rst_n[REORDER_QUARTER]),
+    .rst_n              (unit_rst_n[RST_REORDER]),
+    .port_rst_n         (unit_rst_n[RST_VERDICT_PORT]),
     .clk_table          (reorder_table_clk),
     .arrival_valid      (arrival_valid),
     .arrival_slot       (arrival_slot),
@@ -398,7 +438,7 @@ module pfc_cluster
     .ctrl_clk       (ctrl_clk),
     .ctrl_rst_n     (ctrl_rst_sync_n),
     .clk            (clk_q[CTRL_QUARTER]),
-    .rst_n          (quarter_rst_n[CTRL_QUARTER]),
+    .rst_n          (unit_rst_n[RST_CTRL]),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
     .s_axil_awaddr  (s_axil_awaddr),

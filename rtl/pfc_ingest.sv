@@ -11,6 +11,7 @@ module pfc_ingest
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            port_rst_n,
 
   // Ingest stream
   input  logic                            s_axis_tvalid,
@@ -182,8 +183,9 @@ module pfc_ingest
     packet_class <= current_class;
   end
 
-  // Gated with the reset so that no beat is taken in the first cycle of it
-  assign s_axis_tready = ready & rst_n;
+  // Gated with the reset so that no beat is taken in the first cycle of it.
+  // port_rst_n is a copy of rst_n on a register of its own beside the port.
+  assign s_axis_tready = ready & port_rst_n;
 
   // ===========================================================================
   // Bank writes

@@ -11,6 +11,7 @@ module pfc_reorder
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            port_rst_n,
   input  logic [TABLE_GROUPS-1:0]         clk_table,
 
   // Arrivals from ingest
@@ -307,8 +308,9 @@ module pfc_reorder
     release_slot <= output_slot;
   end
 
-  // Gated with the reset so that no verdict is offered in the first cycle of it
-  assign m_verdict_tvalid = output_valid & rst_n;
+  // Gated with the reset so that no verdict is offered in the first cycle of
+  // it. port_rst_n is a copy of rst_n on a register of its own beside the port.
+  assign m_verdict_tvalid = output_valid & port_rst_n;
   assign m_verdict_tdata  = output_value;
 
 endmodule

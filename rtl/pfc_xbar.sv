@@ -9,7 +9,8 @@ module pfc_xbar
   localparam int COLUMNS = 4
 ) (
   input  logic [COLUMNS-1:0]                 clk_col,
-  input  logic                               rst_n,
+  // Reset of each column, on a register of the column's own
+  input  logic [COLUMNS-1:0]                 rst_n,
 
   // Tile requests
   input  logic [NUM_TILES-1:0]               req_valid,
@@ -83,7 +84,7 @@ module pfc_xbar
 
     // FIFO pointers, one-hot
     always_ff @(posedge clk_col[t % COLUMNS]) begin
-      if (!rst_n) begin
+      if (!rst_n[t % COLUMNS]) begin
         entry_valid   <= '0;
         write_pointer <= DEPTH'(1);
         read_pointer  <= DEPTH'(1);
@@ -134,7 +135,7 @@ module pfc_xbar
 
     // Grant record, cycles 2 and 3
     always_ff @(posedge clk_col[t % COLUMNS]) begin
-      if (!rst_n) begin
+      if (!rst_n[t % COLUMNS]) begin
         read_select    <= '0;
         return_select  <= '0;
         response_valid <= 1'b0;
@@ -194,7 +195,7 @@ module pfc_xbar
     assign grant          = (|masked_request) ? first_set(masked_request) : first_set(request);
 
     always_ff @(posedge clk_col[b / BANKS_PER_COLUMN]) begin
-      if (!rst_n) begin
+      if (!rst_n[b / BANKS_PER_COLUMN]) begin
         priority_mask <= '0;
       end else if (|request) begin
         priority_mask <= above(grant);
