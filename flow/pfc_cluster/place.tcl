@@ -62,7 +62,14 @@ buffer_ports
 # Request FIFOs beside the banks. Each bank's arbiter reads every FIFO head
 # and pops it in the same cycle (cycle 2), so the FIFOs stay with the banks
 # and the long wire falls in cycle 1, from the tile's request register. The
-# placer moved column 3's FIFOs beside column 3 without this region.
+# placer moved column 3's FIFOs beside column 3 if left free. A placement
+# region held them through C10 to Y5, but the placer's region step
+# converged only by chance: on Y5 its overflow fell from 0.65 to 0.098 in
+# five iterations, and with the reset and free registers of the next RTL it
+# stayed between 0.3 and 0.7 for 700 iterations and stopped the placer on
+# divergence (GPL-0307). The FIFO registers are therefore placed freely and
+# then moved into the box (the banks and 10 um round them), where the
+# region's walls held them before.
 set dbu     [$block getDbUnitsPerMicron]
 set bank_x  {}
 set bank_y  {}
@@ -77,16 +84,14 @@ set fifo_x0 [expr {[tcl::mathfunc::min {*}$bank_x] - $margin}]
 set fifo_x1 [expr {[tcl::mathfunc::max {*}$bank_x] + $margin}]
 set fifo_y0 [expr {[tcl::mathfunc::min {*}$bank_y] - $margin}]
 set fifo_y1 [expr {[tcl::mathfunc::max {*}$bank_y] + $margin}]
-set fifo_region [odb::dbRegion_create $block crossbar_fifos]
-$fifo_region setRegionType INCLUSIVE
-odb::dbBox_create $fifo_region $fifo_x0 $fifo_y0 $fifo_x1 $fifo_y1
-set fifo_group [odb::dbGroup_create $fifo_region crossbar_fifos]
+set fifo_insts {}
 foreach inst [$block getInsts] {
     if {[regexp {^u_xbar\.g_tile\\?\[[0-9]\\?\]\.(entry|entry_valid|read_pointer|write_pointer)} [$inst getName]]} {
-        $fifo_group addInst $inst
+        lappend fifo_insts $inst
     }
 }
-puts "place: [llength [$fifo_group getInsts]] FIFO registers beside the banks"
+if {![llength $fifo_insts]} { error "place: no FIFO registers of the crossbar" }
+puts "place: [llength $fifo_insts] FIFO registers beside the banks"
 
 # Beat registers at the stream pins
 # The registers that take the stream's data and byte enables have 0.59 ns of
@@ -218,7 +223,7 @@ global_placement -timing_driven \
                  -density $density \
                  -max_phi_coef 1.02
 
-# FIFO registers spread over the region's margins
+# FIFO registers spread over the box's margins
 # The FIFOs of the outer columns are pulled toward their tiles, and the
 # placer held them on the region's walls: in C10 and C11, 146 FIFO registers
 # of columns 2 and 3 stood in the one 0.57 um column of global-route cells at
@@ -231,7 +236,17 @@ global_placement -timing_driven \
 set halo         [expr {round(2.2 * $dbu)}]
 set spread_step  [expr {round(1.0 * $dbu)}]
 set margins      [dict create east {} west {}]
-foreach inst [$fifo_group getInsts] {
+set moved_in     0
+foreach inst $fifo_insts {
+    set box [$inst getBBox]
+    set w   [expr {[$box xMax] - [$box xMin]}]
+    set h   [expr {[$box yMax] - [$box yMin]}]
+    set x   [expr {min(max([$box xMin], $fifo_x0), $fifo_x1 - $w)}]
+    set y   [expr {min(max([$box yMin], $fifo_y0), $fifo_y1 - $h)}]
+    if {$x != [$box xMin] || $y != [$box yMin]} {
+        $inst setLocation $x $y
+        incr moved_in
+    }
     set box [$inst getBBox]
     if {[$box xMin] > $fifo_x1 - $margin} {
         dict lappend margins east [list [$box yMin] [$inst getName] $inst]
@@ -256,10 +271,7 @@ foreach side {east west} {
     puts "place: [llength [dict get $margins $side]] FIFO registers spread over the $side margin in $slots slots"
 }
 
-# The legaliser keeps every other cell out of a region, so it is dropped
-# once the FIFOs have their places
-odb::dbGroup_destroy $fifo_group
-odb::dbRegion_destroy $fifo_region
+puts "place: $moved_in FIFO registers moved into the box beside the banks"
 foreach inst $beat_regs { $inst setPlacementStatus PLACED }
 
 # Port buffers at their pins
