@@ -240,6 +240,93 @@ foreach entry $memory_pins {
 }
 global_connect
 
+# Far sinks
+# Where a tree's sinks are few and scattered, the builder leaves a buffer to
+# drive some of them over a long wire: on Y5's tree one buffer drove the six
+# scan heads and three lock-up latches 85 um east of it and 55 um apart
+# (178 ps of slew at TT, against the sign-off's 60), and on a trial with
+# clusters of 14 and 30 um, 43 buffers still had 153 registers more than
+# 45 um away, all 14 of some. Registers further than $clock_far_um from their
+# driver are gathered into groups no wider than the cluster diameter. A
+# group that holds every load of its net takes the driver to its centre;
+# any other group gets a buffer at its centre.
+set far_reach  [expr {round($clock_far_um * $dbu)}]
+set far_width  [expr {round($clock_cluster_um * $dbu)}]
+set far_buffer [lindex $clock_buffers 2]
+set far_nets   {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    if {![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    lassign [centre [[$driver getInst] getBBox]] dx dy
+    set far   {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        if {![[[$iterm getInst] getMaster] isSequential]} continue
+        lassign [centre [[$iterm getInst] getBBox]] x y
+        if {abs($x - $dx) + abs($y - $dy) > $far_reach} { lappend far [list $x $y $iterm] }
+    }
+    # A repeater's one load is left to the repair that placed it
+    if {[llength $far] && $loads > 1} { lappend far_nets [list $net $far $loads] }
+}
+set far_count 0
+set far_moved 0
+foreach entry $far_nets {
+    lassign $entry net far loads
+    # Groups: the sink furthest west, then south, that is left, and every
+    # sink left within the diameter of it in both axes
+    set far [lsort -real -index 1 [lsort -real -index 0 $far]]
+    while {[llength $far]} {
+        lassign [lindex $far 0] x0 y0
+        set group {}
+        set rest  {}
+        foreach sink $far {
+            lassign $sink x y
+            if {abs($x - $x0) <= $far_width && abs($y - $y0) <= $far_width} {
+                lappend group $sink
+            } else {
+                lappend rest $sink
+            }
+        }
+        set far $rest
+        set sx 0.0
+        set sy 0.0
+        set pins {}
+        foreach sink $group {
+            lassign $sink x y iterm
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        set cx [expr {$sx / [llength $group]}]
+        set cy [expr {$sy / [llength $group]}]
+        if {[llength $group] == $loads} {
+            set driver [[$net getFirstOutput] getInst]
+            set width  [[$driver getMaster] getWidth]
+            set height [[$driver getMaster] getHeight]
+            $driver setLocation [expr {round($cx - $width / 2)}] [expr {round($cy - $height / 2)}]
+            incr far_moved
+            puts $clock_structure [format "far sinks: %s moved to its %d loads at (%.1f, %.1f)" \
+                [$driver getName] $loads [expr {$cx / $dbu}] [expr {$cy / $dbu}]]
+            continue
+        }
+        set first [lindex $group 0 2]
+        insert_buffer -buffer_cell $far_buffer -net [$net getName] -load_pins $pins \
+            -location [list [expr {$cx / $dbu}] [expr {$cy / $dbu}]] \
+            -buffer_name clock_far -net_name clock_far_net
+        set far_net [$first getNet]
+        if {$far_net eq $net} { error "cts: insert_buffer left [$first getName] on [$net getName]" }
+        $far_net setSigType CLOCK
+        incr far_count
+        puts $clock_structure [format "far sinks: %d of %s behind a buffer at (%.1f, %.1f)" \
+            [llength $group] [$net getName] [expr {$cx / $dbu}] [expr {$cy / $dbu}]]
+    }
+}
+puts $clock_structure "far sinks: $far_count buffers, $far_moved drivers moved"
+
 # Drivers of the trees' roots
 # The builder puts a tree's first buffer at the centre of its sinks, so the
 # phase gates of the test clock generator and the clock muxes drove it over

@@ -16,8 +16,11 @@ set clock_wire_layer   M5
 set clock_root_buffer  BUFx12f_ASAP7_75t_$primary_vt
 set clock_buffers      [list BUFx4_ASAP7_75t_$primary_vt BUFx6f_ASAP7_75t_$primary_vt \
                              BUFx8_ASAP7_75t_$primary_vt BUFx12f_ASAP7_75t_$primary_vt]
-set clock_cluster_size 20
-set clock_cluster_um   40
+# Clusters of 20 within 40 um gave 384 clock pins over 60 ps of slew at TT
+# on Y5's tree, with placement estimates; 14 within 30 um gave 89
+set clock_cluster_size 14
+set clock_cluster_um   30
+set clock_far_um       45          ;# registers further from their driver get one nearer
 set balance_buffer     BUFx4_ASAP7_75t_$primary_vt
 set memory_clock_buffer BUFx8_ASAP7_75t_$primary_vt
 set balance_step       30          ;# ps, over one buffer at SS, so rounds undershoot
