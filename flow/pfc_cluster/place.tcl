@@ -63,13 +63,20 @@ buffer_ports
 # and pops it in the same cycle (cycle 2), so the FIFOs stay with the banks
 # and the long wire falls in cycle 1, from the tile's request register. The
 # placer moved column 3's FIFOs beside column 3 if left free. A placement
-# region held them through C10 to Y5, but the placer's region step
-# converged only by chance: on Y5 its overflow fell from 0.65 to 0.098 in
-# five iterations, and with the reset and free registers of the next RTL it
+# region held them in the box of the banks and 10 um round them through C10
+# to Y5, and kept every other cell out of the box: on Y5's placement it held
+# 854 um2 of cells, the FIFOs and their neighbours. But the placer's region
+# step converged only by chance: on Y5 its overflow fell from 0.65 to 0.098
+# in five iterations, while with the reset and free registers of 26d4c80 it
 # stayed between 0.3 and 0.7 for 700 iterations and stopped the placer on
-# divergence (GPL-0307). The FIFO registers are therefore placed freely and
-# then moved into the box (the banks and 10 um round them), where the
-# region's walls held them before.
+# divergence (GPL-0307). Placed freely and moved into the box afterwards
+# (trial R2), the FIFOs converged, but the placer filled the box with
+# 2,674 um2 of the reorder stage, the dispatcher and the crossbar, and the
+# first global route overflowed 292 (Y5: 70), in a column across the spine
+# at the die's centre (x 260 to 280 um). So the FIFO registers are now set in
+# the box's east and west margins before global placement, each tile's in a
+# band of its own, and held there, and the box keeps no other cells while
+# the placer runs.
 set dbu     [$block getDbUnitsPerMicron]
 set bank_x  {}
 set bank_y  {}
@@ -92,6 +99,42 @@ foreach inst [$block getInsts] {
 }
 if {![llength $fifo_insts]} { error "place: no FIFO registers of the crossbar" }
 puts "place: [llength $fifo_insts] FIFO registers beside the banks"
+
+# Tiles of columns 0 and 1 take the west margin, of columns 2 and 3 the east.
+# Each margin is cut into four bands, from the top: the outer north tile,
+# the inner north tile, the inner south tile, the outer south tile, so that
+# each band faces its tile's request pins. In a band the registers stand in
+# seven slots 1 um apart, from 2.2 um off the banks, in order of name.
+set halo        [expr {round(2.2 * $dbu)}]
+set spread_step [expr {round(1.0 * $dbu)}]
+set fifo_slots  [expr {($margin - $halo - round(1.5 * $dbu)) / $spread_step + 1}]
+set band_h      [expr {($fifo_y1 - $fifo_y0) / 4}]
+set by_tile     [dict create]
+foreach inst $fifo_insts {
+    regexp {^u_xbar\.g_tile\\?\[([0-9])\\?\]\.} [$inst getName] -> tile
+    dict lappend by_tile $tile $inst
+}
+dict for {tile insts} $by_tile {
+    set column [expr {$tile % 4}]
+    set north  [expr {$tile < 4}]
+    set outer  [expr {$column == 0 || $column == 3}]
+    set band   [expr {$north ? ($outer ? 3 : 2) : ($outer ? 0 : 1)}]
+    set rows   [expr {([llength $insts] + $fifo_slots - 1) / $fifo_slots}]
+    set step_y [expr {$band_h / ($rows + 1)}]
+    set rank   0
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts] {
+        set offset [expr {$halo + $spread_step * ($rank % $fifo_slots)}]
+        if {$column >= 2} {
+            set x [expr {$fifo_x1 - $margin + $offset}]
+        } else {
+            set x [expr {$fifo_x0 + $margin - $offset - [[$inst getMaster] getWidth]}]
+        }
+        set y [expr {$fifo_y0 + $band * $band_h + $step_y * (1 + $rank / $fifo_slots)}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        incr rank
+    }
+}
 
 # Beat registers at the stream pins
 # The registers that take the stream's data and byte enables have 0.59 ns of
@@ -206,6 +249,7 @@ puts "place: $rank other registers of the stream's inputs beside them"
 # the field's blockage alone.
 if {[llength [$block getBlockages]] != 1} { error "place: blockages other than the TSV field's" }
 set tsv_box   [[lindex [$block getBlockages] 0] getBBox]
+set fifo_box  [odb::dbBlockage_create $block $fifo_x0 $fifo_y0 $fifo_x1 $fifo_y1]
 set strip     [odb::dbBlockage_create $block [expr {[$tsv_box xMin] - 2 * $dbu}] $spine_y0 \
                    [expr {[$tsv_box xMax] + 2 * $dbu}] [$tsv_box yMin]]
 puts [format "place: no cells under the TSV field, x %.1f to %.1f um, y %.1f to %.1f um" \
@@ -222,6 +266,8 @@ global_placement -timing_driven \
                  -skip_io \
                  -density $density \
                  -max_phi_coef 1.02
+odb::dbBlockage_destroy $fifo_box
+foreach inst $fifo_insts { $inst setPlacementStatus PLACED }
 
 # FIFO registers spread over the box's margins
 # The FIFOs of the outer columns are pulled toward their tiles, and the
@@ -233,8 +279,6 @@ global_placement -timing_driven \
 # The registers in each margin, beyond the banks and their 2 um halo, are
 # therefore dealt out over the margin's width in order of height, before
 # legalisation.
-set halo         [expr {round(2.2 * $dbu)}]
-set spread_step  [expr {round(1.0 * $dbu)}]
 set margins      [dict create east {} west {}]
 set moved_in     0
 foreach inst $fifo_insts {
@@ -255,7 +299,7 @@ foreach inst $fifo_insts {
     }
 }
 foreach side {east west} {
-    set slots [expr {($margin - $halo - round(1.5 * $dbu)) / $spread_step + 1}]
+    set slots $fifo_slots
     set slot  0
     foreach entry [lsort -index 0 -integer [lsort -index 1 [dict get $margins $side]]] {
         lassign $entry y name inst
