@@ -72,12 +72,17 @@ puts "groute: default rule on $ndr_nets nets that had the tree's rule"
 set groute_rounds [expr {$groute_iterations / 2}]
 pin_access
 
-# The worst tenth of the nets by slack go first through the overflow rounds
-# and onto the low-resistance layers. On C9's tree the worst setup at this
-# stage went from -960.5 to -333.1 ps with the overflow unchanged (510).
+# The worst tenth of the nets by slack go first through the overflow rounds.
+# On C9's tree this, with the router's resistance-aware layer choice, took
+# the worst setup at this stage from -960.5 to -333.1 ps with the overflow
+# unchanged (510). The resistance-aware choice is left out: with it, the
+# repair below stopped twice on the router's error GRT-0183 (heap underflow
+# in its 3D maze route of a net that the repair had changed), on trials R3
+# and R4, whose routes had no overflow; without it, R3b (R3 again) went
+# through.
 estimate_parasitics -placement
 global_route -congestion_iterations $groute_rounds -allow_congestion -verbose \
-    -critical_nets_percentage 10 -resistance_aware \
+    -critical_nets_percentage 10 \
     -congestion_report_file $build/reports/7_route_congestion.rpt
 estimate_parasitics -global_routing
 
