@@ -282,5 +282,63 @@ set_io_pin_constraint -pin_names $verdict_pins -region right:$spine_in0-$spine_i
 set_io_pin_constraint -pin_names $south_pins   -region bottom:$middle_x0-$middle_x1
 place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -min_distance 1 -min_distance_in_tracks
 
+# Ingest pins spread over the spine's height in bus order
+# The pin placer packed the stream's pins into 16 um of the west edge (y 90
+# to 106 um), while their beat registers stand over the spine's height (the
+# placement stage sets them in their pins' order): Y5's detailed route left
+# 147 of its 454 violations at the edge (x 0 to 20 um, y 100 to 120 um),
+# where the nets fan out from the pins. The pins now stand evenly over the
+# same height as the registers, tdata from bit 0 at the bottom, then tkeep,
+# tlast, tuser, tvalid and tready at the top, on M4 and M6 in turn, each on
+# a track of its layer, with the shape that the pin placer gave it.
+set ingest_order {}
+foreach bus {s_axis_tdata s_axis_tkeep s_axis_tlast s_axis_tuser s_axis_tvalid s_axis_tready} {
+    set bits {}
+    foreach port [get_ports -quiet ${bus}*] {
+        set name [get_name $port]
+        set bit 0
+        regexp {\[([0-9]+)\]$} $name -> bit
+        lappend bits [list $bit $name]
+    }
+    foreach entry [lsort -integer -index 0 $bits] { lappend ingest_order [lindex $entry 1] }
+}
+if {[llength $ingest_order] != [llength $ingest_pins]} {
+    error "floorplan: [llength $ingest_order] ingest pins in bus order of [llength $ingest_pins]"
+}
+set ingest_y0   [expr {$spine_in0 + 0.5}]
+set ingest_step [expr {($spine_in1 - 0.5 - $ingest_y0) / ([llength $ingest_order] - 1)}]
+set tracks [dict create]
+foreach layer {M4 M6} {
+    dict set tracks $layer [lsort -integer [[$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]] getGridY]]
+}
+set shapes [dict create]
+foreach name $ingest_order {
+    set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+    set layer [[$box getTechLayer] getName]
+    if {![dict exists $shapes $layer]} {
+        dict set shapes $layer [list [expr {([$box xMax] - [$box xMin]) / double($dbu)}] \
+                                     [expr {([$box yMax] - [$box yMin]) / double($dbu)}]]
+    }
+}
+foreach layer {M4 M6} {
+    if {![dict exists $shapes $layer]} { error "floorplan: no ingest pin on $layer to take its shape from" }
+}
+set rank 0
+foreach name $ingest_order {
+    set layer  [expr {$rank % 2 ? "M6" : "M4"}]
+    lassign [dict get $shapes $layer] width height
+    set grid   [dict get $tracks $layer]
+    set target [expr {round(($ingest_y0 + $rank * $ingest_step) * $dbu)}]
+    set index  [expr {max(0, [lsearch -bisect -integer $grid $target])}]
+    set best   [lindex $grid $index]
+    set next   [lindex $grid [expr {$index + 1}]]
+    if {$next ne "" && abs($next - $target) < abs($best - $target)} { set best $next }
+    place_pin -pin_name $name -layer $layer -location [list [expr {$width / 2}] [expr {$best / double($dbu)}]] \
+        -pin_size [list $width $height] -force_to_die_boundary
+    incr rank
+}
+puts [format "floorplan: %d ingest pins from y %.1f to %.1f um, %.3f um apart" \
+          $rank $ingest_y0 [expr {$ingest_y0 + ($rank - 1) * $ingest_step}] $ingest_step]
+
 write_db $build/2_floorplan.odb
 report_design_area
