@@ -120,8 +120,12 @@ power grid on M8 and M9.
 ---------------
 
 The signal pins lie on three sides, as listed below for C7's final database
-(final stage at 40fc0b3). The floorplan stage has not changed since, so
-C10's pins lie in the same places. No pin lies on the north side.
+(final stage at 40fc0b3), which C10's pins repeat. No pin lies on the north
+side. From commit 14c094a the floorplan stage spreads the ingest pins over
+the spine's height in bus order: ``s_axis_tdata[0]`` at y 69.0 um, then
+``tdata`` upwards, ``tkeep``, ``tlast``, ``tuser``, ``tvalid`` and
+``tready`` at y 123.8 um, 0.187 um apart on M4 and M6 in turn (trial R4's
+floorplan; no final database of it has been signed off).
 
 ==================  ===============================================  ======  ===================  ======  ====
 Interface           Ports                                            Side    Place (um)           Layers  Pins

@@ -163,7 +163,7 @@ module pfc_cluster
   logic [UNIT_RESETS-1:0] unit_rst_n;
 
   for (genvar u = 0; u < UNIT_RESETS; u++) begin : g_unit_rst
-    (* keep *) logic rst_q;
+    logic rst_q;
     (* keep *)
     always_ff @(posedge clk_q[UNIT_RESET_QUARTER[u]]) begin
       rst_q <= core_rst_sync_n;
