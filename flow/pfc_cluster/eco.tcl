@@ -2,10 +2,10 @@
 # eco.tcl
 # Cluster ECO on the routed database
 # =============================================================================
-# Hold is repaired first by eco_hold.tcl, one mode and corner a session, from
-# 7_route.odb to 7_eco_hold.odb; it keeps the routed placement in
-# 7_eco_state.txt. This session repairs slew and setup too where
-# settings_eco.tcl asks for it, legalises the new and resized cells, and
+# Slew and hold are repaired first by eco_hold.tcl, one mode and corner a
+# session, from 7_route.odb to 7_eco_hold.odb; it keeps the routed placement
+# in 7_eco_state.txt. This session repairs setup too where settings_eco.tcl
+# asks for it, legalises the new and resized cells, and
 # routes again the nets whose pins were added, resized or moved; the router
 # keeps the rest. Read with the parasitics that eco_extract.tcl wrote from
 # the routed database.
@@ -15,8 +15,8 @@ source [file join [file dirname [info script]] settings_droute.tcl]
 source [file join [file dirname [info script]] settings_eco.tcl]
 source flow/common/eco_state.tcl
 
-if {$eco_repair ni {none hold all}} {
-    error "eco: eco_repair is $eco_repair, not none, hold or all"
+if {$eco_repair ni {none hold slew all}} {
+    error "eco: eco_repair is $eco_repair, not none, hold, slew or all"
 }
 read_db $build/7_eco_hold.odb
 read_platform_corners $repair_corners [list $lib_dir/fakeregfile_128x64.lib \
@@ -54,9 +54,9 @@ global_route -start_incremental
 # =============================================================================
 # Repair
 # =============================================================================
-# Slew and setup in func, where asked for
+# Setup in func where asked for; slew and hold were repaired in the passes
+# before this session
 if {$eco_repair eq "all"} {
-    repair_design
     repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -skip_buffer_removal \
         -max_iterations $eco_iterations -repair_tns $repair_tns_percent -verbose
 }
@@ -101,18 +101,41 @@ global_route -end_incremental -allow_congestion
 # route then leaves open: E2 and E3 each kept one or two nets between new
 # hold buffers so (the sign-off read them as opens). Marking every pin of
 # each again in three further incremental routes did not give them guides
-# (on E3's database), so they are listed here for the report and the
-# sign-off's routing check, and the stage goes on.
+# (on E3's database). Each such net gets guides of its own on the two lowest
+# signal layers, over its pins' box and 2 um round it, in which the detailed
+# router finds a route; they are listed in the report.
 set unguided {}
+set tech [[ord::get_db] getTech]
+set guide_level [[$tech findLayer $signal_min] getRoutingLevel]
+set guide_layers [list [$tech findRoutingLayer $guide_level] [$tech findRoutingLayer [expr {$guide_level + 1}]]]
+foreach layer $guide_layers {
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} { error "eco: no routing layer for the guides of unguided nets" }
+}
+set die [$block getDieArea]
+set guide_reach [expr {2 * [$block getDbUnitsPerMicron]}]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getGuides]]} continue
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[llength [$net getBTerms]]} { error "eco: net [$net getName] of a port has no guides" }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    set x0 [expr {max([$die xMin], [tcl::mathfunc::min {*}$xs] - $guide_reach)}]
+    set y0 [expr {max([$die yMin], [tcl::mathfunc::min {*}$ys] - $guide_reach)}]
+    set x1 [expr {min([$die xMax], [tcl::mathfunc::max {*}$xs] + $guide_reach)}]
+    set y1 [expr {min([$die yMax], [tcl::mathfunc::max {*}$ys] + $guide_reach)}]
+    set box [odb::Rect]
+    $box init $x0 $y0 $x1 $y1
+    foreach layer $guide_layers {
+        odb::dbGuide_create $net $layer $layer $box 0
+    }
     lappend unguided [$net getName]
 }
-puts $out [format "%-22s %10d %s" nets_without_guides [llength $unguided] [lrange $unguided 0 19]]
-if {[llength $unguided]} {
-    puts stderr "eco: [llength $unguided] nets without guides after the incremental route, which stay open: [lrange $unguided 0 19]"
-}
+puts $out [format "%-22s %10d %s" nets_given_guides [llength $unguided] [lrange $unguided 0 19]]
 close $out
 
 # =============================================================================

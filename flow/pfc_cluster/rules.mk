@@ -114,10 +114,10 @@ cluster-route: cluster-groute
 	    bash -c 'set -o pipefail && mkdir -p $(CLUSTER_LOG) && \
 	    $(CLUSTER_ROUTE_OPENROAD) $(CLUSTER_FLOW)/droute.tcl 2>&1 | tee $(CLUSTER_LOG)/7_route.log'
 
-# Last repair on the routed database, with incremental routing. Hold is
-# repaired one mode and corner a session, where sign-off's hold binds:
-# functional at FF, shift at FF and at SS.
-CLUSTER_ECO_PASSES := func:FF shift:FF shift:SS
+# Last repair on the routed database, with incremental routing. Slew is
+# repaired first, in func at SS, then hold one mode and corner a session,
+# where sign-off's hold binds: functional at FF, shift at FF and at SS.
+CLUSTER_ECO_PASSES := func:SS:slew func:FF shift:FF shift:SS
 cluster-eco: cluster-route
 	flow/run_stage.sh $(CLUSTER_STAMP)/eco --out $(CLUSTER_BUILD)/7_eco.odb \
 	    $(CLUSTER_BUILD)/7_route.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_VIEWS)/pfc_tile_FF.lib \
@@ -129,7 +129,7 @@ cluster-eco: cluster-route
 	    $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/eco_extract.tcl 2>&1 | tee $(CLUSTER_LOG)/7_eco.log && \
 	    input=$(CLUSTER_BUILD)/7_route.odb && \
 	    for pass in $(CLUSTER_ECO_PASSES); do \
-	        env ECO_PASS="$${pass/:/ }" ECO_IN=$$input ECO_OUT=$(CLUSTER_BUILD)/7_eco_hold.odb \
+	        env ECO_PASS="$${pass//:/ }" ECO_IN=$$input ECO_OUT=$(CLUSTER_BUILD)/7_eco_hold.odb \
 	            $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/eco_hold.tcl 2>&1 | tee -a $(CLUSTER_LOG)/7_eco.log || exit 1; \
 	        input=$(CLUSTER_BUILD)/7_eco_hold.odb; \
 	    done && \

@@ -16,8 +16,11 @@ set eco_pin_buffer        BUFx2_ASAP7_75t_$primary_vt
 set eco_pin_buffer_delay  12.0        ;# ps
 set eco_pin_buffer_limit  200
 set eco_pin_setup_room    300.0       ;# ps
+set eco_pin_buffer_rounds 3
 
-# What the ECO repairs: none, hold, or all (slew, setup and hold).
+# What the ECO repairs: none, hold, slew (slew and hold) or all (slew,
+# setup and hold). Slew is repaired in a pass of its own before the hold
+# passes (rules.mk), setup in the routing session.
 # On C7's routed database, with its clock leaf nets on M2 and M3, hold
 # repair added 11,581 buffers and the incremental global route of the 20,146
 # nets that lost their wires had not ended after 40 minutes. On C8 and C9 the
@@ -25,8 +28,18 @@ set eco_pin_setup_room    300.0       ;# ps
 # the overflow windows that the route stage left (C9: 2,596 changed cells,
 # 4,842 nets to route again). C10's routed hold misses were a few endpoints
 # in each mode (5 in func at FF, 7 in shift at FF), which a hold repair on
-# the routed database mends with a few buffers; setup and slew stay with the
-# global-route stage's repair.
+# the routed database mends with a few buffers; setup stays with the
+# global-route stage's repair. Slew does not: E3's routed database had 466
+# slew misses at SS, most on nets that the detailed route took round the
+# crowded mouth of the south channel (one net from the channel ran 305 um for
+# a span of 116 um, along the die's south margin and up the next channel),
+# which the global-route stage's repair could not foresee. But on R4's
+# routed database (trial E5) the slew pass took the misses at SS from 597 to
+# 154 with changes that left 2,823 nets to route again, 456 of them without
+# guides from the incremental global route, and the detailed route ended its
+# five rounds with 2,296 violations (1,606 shorts) over the whole spine,
+# against the route stage's 103. So slew stays with the global-route stage's
+# repair until the ECO's route can carry such a change.
 set eco_repair         hold
 
 # Incremental route of the changed nets, then one round of antenna repair
