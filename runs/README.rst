@@ -71,6 +71,20 @@ Y5   pfc_cluster  47b763c  g. route   -168.3    -4,075    --       70         --
 Y3   pfc_cluster  24b2fd2  routed     -195.1    -10,560   -14.5    --         249    9,172       Seventh pass
 E3   pfc_cluster  47b763c  ECO        -195.0    -11,090   +9.2     --         174    9,172       Seventh pass
 Z1   pfc_cluster  (trial)  tree       -131.9    -131.9    +10.0    --         --     --          Seventh pass
+Y5   pfc_cluster  47b763c  routed     -190.7    -11,774   -15.7    --         454    9,147       Eighth pass
+R2   pfc_cluster  e85320b  placement  -1.6      -1.7      --       --         --     8,417       Eighth pass
+R2   pfc_cluster  e85320b  tree       -63.6     -678      +10.0    --         --     8,925       Eighth pass
+R2   pfc_cluster  e85320b  g. route   --        --        --       292        --     --          Eighth pass
+K1   pfc_cluster  (trial)  tree       -145.4    -459      -0.5     --         --     9,090       Eighth pass
+K2   pfc_cluster  (trial)  tree       -111.6    -142      +2.5     --         --     9,103       Eighth pass
+R3   pfc_cluster  9cb8f0b  placement  +2.1      0         --       --         --     8,410       Eighth pass
+R3   pfc_cluster  9cb8f0b  tree       -17.3     -26       +7.9     --         --     8,968       Eighth pass
+R3b  pfc_cluster  248a89a  g. route   -63.5     -1,954    --       0          --     9,093       Eighth pass
+R4   pfc_cluster  14c094a  placement  +9.7      0         --       --         --     8,439       Eighth pass
+R4   pfc_cluster  14c094a  tree       -10.8     -30       +7.3     --         --     9,055       Eighth pass
+R4   pfc_cluster  14c094a  g. route   -112.0    -4,259    --       0          --     9,164       Eighth pass
+R4   pfc_cluster  14c094a  routed     -177.4    -17,910   -36.6    --         103    9,164       Eighth pass
+E5   pfc_cluster  (trial)  ECO        -633.2    -205,230  -26.4    --         2,296  9,164       Eighth pass
 ===  ===========  =======  =========  ========  ========  =======  =========  =====  ==========  ===============
 
 Area is the standard-cell area without macros. T1 has two engines a tile and
@@ -141,3 +155,22 @@ routed database. Area is the global-route stage's. Z1 is the tree stage
 on Y5's placement with its hold repair moved to a session with FF alone
 (4,645 hold buffers against the stage's own 4,944); its slack is before
 that repair, its hold after it.
+Y5's routed row is its final stage run by hand on the route stage's
+database, without the ECO (flow report, hold at FF in func; area the
+global-route stage's). R2 to R4 start from synthesis on T8's views at the
+named commits, each with the RTL of 26d4c80: R2 with the FIFO registers
+placed freely (its global route was stopped in its repair, so only the
+overflow stands), R3 with them set in the bank box's margins and the box
+blocked during placement, R4 with the ingest pins spread as well. K1 and
+K2 are tree stages on Y5's placement, with clusters of 14 within 30 um,
+and for K2 buffers for far registers too (a version that also moved
+repeaters with one load). R3's global-route stage stopped on GRT-0183; R3b
+is R3's tree routed globally without the resistance-aware layer choice.
+Every tree row's hold is after the stage's repair. R4's routed row is
+``signoff run --only slack,clocks,electrical,routing`` on the route stage's
+database, without the ECO (not a sign-off; TNS is the check's total, hold
+the worst of all modes, at FF in shift). E5 is the ECO of the working tree
+with the slew pass repairing, on R4's routed database; its row is the flow's
+final report (hold at FF in func) and the ECO route's count. E6 and E7, the
+hold ECO without and with pin-buffer rounds, were stopped in their routing
+sessions (E7 by the kernel, for want of memory).

@@ -78,27 +78,63 @@ the release run's databases:
   pins.
 - **Stream-side registers** (47b763c): the beat registers spread over the
   spine's height at the west edge, with the other registers that the
-  stream's inputs reach through logic alone beside them. Trial Y5, judged
-  at global route only: placed -6.8 ps, overflow 70, stage -168.3 ps, now
-  led by quarter 3's reset into `m_verdict_tvalid`.
+  stream's inputs reach through logic alone beside them. Trial Y5: placed
+  -6.8 ps, overflow 70, stage -168.3 ps; routed without the ECO, 454 router
+  violations (147 where the packed stream pins fan out) and -190.7 ps at
+  SS, led by quarter 3's reset into `m_verdict_tvalid`
+  (`runs/eighth_pass.rst`).
 
-The best routed cluster so far is trial E3: Y3 (commit 24b2fd2, Y2's
-placement with the root buffers) routed, then the hold ECO of 47b763c on
-it. Its `signoff run --only slack,clocks,electrical,routing` (not a
-sign-off) reads:
-- hold passing in every mode and corner (worst +9.2 ps at FF);
-- func setup -195.0 / -43.7 / +25.6 ps at SS / TT / FF, 400 endpoints at
-  SS, led by quarter 0's reset register into the ingest's control
-  registers; output setup to `s_axis_tready` -125.5 ps; capture and shift
-  setup pass;
-- clock slew 80.1 ps at TT in func, 111.1 ps in shift (`scan_head_2`);
-  port skew passes;
-- 466 slew misses at SS;
-- 174 router violations (63 shorts, 2 opens on nets between new hold
-  buffers that the incremental route left without guides, for which no
-  cause was found; the stage now lists such nets), mostly at the mouth of the
-  south channel (`runs/pfc_cluster_route_drc_e3.png`,
-  `runs/pfc_cluster_routed_e3.png`).
+Work of the eighth pass (`runs/eighth_pass.rst`), also trials:
+- **RTL** (26d4c80, f2e05c7): one core reset register for each unit and
+  crossbar column and one for each reset-gated port, all taking the
+  synchroniser's output on the same edge, since quarter 0's reset register
+  drove the ingest, the whole crossbar and the dispatcher (110 of E3's 400
+  failing endpoints, to -195.0 ps); and a register stage for the free
+  pulse that crosses the die from the reorder stage to the dispatcher (191
+  endpoints, to -51.6 ps), which keeps an engine busy one cycle longer.
+  The bench passes; `cycles_per_packet` went from 2.357 to 2.470.
+- **FIFO placement** (e85320b, 9cb8f0b): the crossbar FIFO registers are
+  set in the bank box's margins before global placement and the box is
+  kept free of other cells while the placer runs; the placer's region for
+  them had converged only by chance and stopped the placer on the new RTL
+  (GPL-0307).
+- **Clock leaves** (ed5c527): clusters of 14 within 30 um, and registers
+  more than 45 um from their tree driver behind a buffer of their own;
+  clock pins over 60 ps at TT with placement estimates fell from 384 to 14.
+- **Global route** (248a89a): without the router's resistance-aware layer
+  choice, with which the stage's repair stopped on GRT-0183 twice.
+- **Ingest pins** (14c094a): the stream's pins stand over the spine's
+  height in bus order instead of 16 um of it.
+- Trial R4 (14c094a, RTL of 26d4c80): placed +9.7 ps, tree -10.8 ps,
+  first global route without overflow, stage -112.0 ps; detailed route 103
+  violations after ten rounds (Y3 249, Y5 454), 83 of them at the TSV
+  field's west edge and 20 at the foot of the program memories.
+
+The best routed cluster so far is trial R4 (commit 14c094a with the RTL of
+26d4c80), routed without the ECO. Its `signoff run --only
+slack,clocks,electrical,routing` (not a sign-off; `runs/eighth_pass.rst`)
+reads:
+- func setup -177.4 / +58.0 / +186.4 ps at SS / TT / FF, 359 endpoints at
+  SS, led by the ingest's free-slot map (`u_ingest.free_map` into itself);
+  capture and shift setup and every output pass;
+- hold -31.0 ps at FF in func (588 endpoints, tile 2's verdict into
+  `u_reorder`) and -36.6 ps in shift (86), -2.0 ps at TT, passing at SS;
+- 597 slew misses at SS (worst 702 ps), no capacitance miss;
+- clock slew 62.0 ps at TT on 5 of 9,037 clock pins in func and shift
+  (E3: 80.1 ps on 141, and 111.1 ps at the scan heads in shift); port skew
+  fails on one register, the new gate register of `s_axis_tready`
+  (`g_unit_rst[1]`), clocked 61.4 ps after the port registers' mean at SS
+  against 58.8; skew 503 ps, insertion 969 ps;
+- 103 router violations after ten rounds (Y3 249, Y5 454), 83 at the TSV
+  field's west edge and 20 at the foot of the program memories
+  (`runs/pfc_cluster_route_drc_r4.png`, `runs/pfc_cluster_routed_r4.png`);
+  in the sign-off's reading 40 shorts and no open.
+The hold ECO on it (E7) took func hold at FF to +1.2 ps in its passes and
+shift to +10.0 ps, but its routing session, which had to route 2,064 nets
+again for 30 new cells, stood at 1,453 violations after three rounds when
+the kernel ended it for want of memory; a slew pass in the ECO (E5) left
+2,296. The ECO therefore repairs hold only, and its route is the next thing
+to fix.
 DRC, LVS, IR, power and the project's own checks were not run on the
 trials. The next `make signoff` from a clean checkout is needed before any
 of these figures counts as the cluster's.
@@ -114,8 +150,9 @@ that binds at a release. Of the four survivors:
   proves (`runs/mutant_survivors.rst`).
 - One (90) changes `m_verdict_tdata` only while `m_verdict_tvalid` is low.
 
-The RTL is frozen from commit 52a55a9, and commit eb3f9fa changed the
-dispatcher after it.
+The RTL was frozen from commit 52a55a9; commit eb3f9fa changed the
+dispatcher after it, and 26d4c80 and f2e05c7 the cluster top's resets and
+the free pulse (`runs/eighth_pass.rst`, section 2).
 
 The table gives each target against its measured figure, with the run and
 commit.
@@ -128,19 +165,19 @@ commit.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Cycles a packet x engines, sustained 64-byte workload | at most 80 | 2.357 x 24 = 56.6 | bench `workload` in C10's sign-off, 3296e07 | met |
+| Cycles a packet x engines, sustained 64-byte workload | at most 80 | 2.357 x 24 = 56.6; 2.470 x 24 = 59.3 with the free pulse's register stage | bench `workload` in C10's sign-off, 3296e07; `make test` and `signoff run --only bench` at f2e05c7 | met |
 | Load latency, uncontended | at most 9 cycles | 7 (8 spanning) | bench `latency` in C10's sign-off, 3296e07 | met |
-| Eight-class traffic, cycles a packet | above a 100GbE port's rate (5.7) | 3.83 | bench `classes` in C10's sign-off, 3296e07 | met |
+| Eight-class traffic, cycles a packet | above a 100GbE port's rate (5.7) | 3.83; 3.70 at f2e05c7 | bench `classes` in C10's sign-off, 3296e07; `make test` at f2e05c7 | met |
 | Coverage | 90% lines and branches | cluster 99.8% lines, 99.5% branches; tile 100%, 100% | C10 and T8 sign-off, 3296e07 | met |
-| Mutants | 85% of 30, 70% of 20 | cluster 27 of 30 (90%, one proved equivalent) and 19 of 20 with the shift run's clock probes (24 and 19 by the cluster bench alone); tile 30 of 30 and 19 of 20 (29 and 16 by the tile bench alone, survivor 96 the load-response reset); cluster survivors 22, 26 and 29 are reached by no cluster input (`make copy-check` proves it) and 90 changes only `m_verdict_tdata` while `m_verdict_tvalid` is low (`runs/mutant_survivors.rst`) | C10 and T8 sign-off, 3296e07 | met; cluster bench alone 80%, under the bar that binds at a release |
+| Mutants | 85% of 30, 70% of 20 | cluster 27 of 30 (90%, one proved equivalent) and 19 of 20 with the shift run's clock probes (24 and 19 by the cluster bench alone); tile 30 of 30 and 19 of 20 (29 and 16 by the tile bench alone, survivor 96 the load-response reset); cluster survivors 22, 26 and 29 are reached by no cluster input (`make copy-check` proves it) and 90 changes only `m_verdict_tdata` while `m_verdict_tvalid` is low (`runs/mutant_survivors.rst`); at f2e05c7 the cluster bench alone catches 80% and 95% with the same four kinds of survivor (the 0x84 decode case now numbered 28) | C10 and T8 sign-off, 3296e07; `signoff run --only mutants` in CI at f2e05c7 | met; cluster bench alone 80%, under the bar that binds at a release |
 | Tile setup / hold, SS, routed | closed | func +11.1 / +33.4 ps; capture +4,840.5 / +33.4; shift +2,196.6 / +33.4 (no repair on the routed database needed) | T8, release run at 3296e07 | met |
 | Tile setup / hold, FF, routed | closed | func +395.8 / +11.4 ps; capture +4,887.0 / +11.4; shift +2,348.6 / +11.4 | T8, release run at 3296e07 | met |
 | Tile routing and DRC | none | router 0 violations, antennas 0; sign-off routing, drc and lvs pass; clock slew 36.3 ps, skew 88.9 ps, insertion 401.6 ps at SS | T8, release run at 3296e07 | met |
 | Tile utilization | 58% at placement | 59.3% placed (T2); 68.3% routed with tree, hold cells and scan output buffers, 34,798 cells, 4,704.0 um2 in a core of 6,928.4 um2 | T2; T8 at 3296e07 | met at placement |
 | Cluster size | about 225,000 cells with the eight tiles | die 533.52 x 192.78 um (core 101,288 um2); 58,145 logic cells, 8,943.6 um2, 72.0% of the core with taps and macros; 246,832 cells with the tiles; workload power 129.0 mW (estimate) | C10, release run at 3296e07 | reported |
-| Cluster setup / hold, routed | closed | func setup -668.7 / -537.3 / -445.3 ps at SS / TT / FF (1,475 endpoints at SS), hold +11.6 / -0.6 / -25.6 ps; capture setup +192.1 / +230.2 / +254.3, hold as func; shift setup +83.6 / +294.6 / +420.6, hold -8.9 / -23.4 / -34.5 ps (no repair on global or detailed routes); trial E3 (Y3 routed with the hold ECO, `--only` checks, not a sign-off): func setup -195.0 / -43.7 / +25.6 ps (400 endpoints at SS), hold passing in every mode and corner (+9.2 ps at FF) | C10, release run at 3296e07; E3, runs/seventh_pass.rst, 47b763c | open (hold met in trial E3) |
-| Cluster clock slew and port skew | 60 ps at TT; port skew within the limits | slew 88.5 ps at TT on 97 of 9,023 pins (func), 156.0 ps on 104 pins in shift; port skew passes; skew 518 ps, insertion 1.220 ns (sign-off, worst clock and mode at SS); every clock net routed on M4 to M7 (stage check); trial E3: slew 80.1 ps at TT on 141 pins (func), 111.1 ps on 150 pins in shift (`scan_head_2`), port skew passes, skew 471 ps, insertion 972 ps | C10, release run at 3296e07; E3, 47b763c | slew open |
-| Cluster routing and DRC | routed, M1 to M7 | global route 590 overflow after 15 rounds; detailed route ended its 10 rounds with 1,877 violations in the overflowed windows (`runs/pfc_cluster_route_drc.png`, `runs/pfc_cluster_congestion.png`); sign-off drc 579 markers in 16 rules beyond stock blocks', lvs 114 shorts; supply pins and opens pass; trials after the release: first global route 590 to 70 (Y5), router violations 174 (E3: 63 shorts, 2 opens), mostly at the south channel's mouth (`runs/pfc_cluster_route_drc_e3.png`), drc and lvs not run | C10, release run at 3296e07; Y5, E3, 47b763c | open |
+| Cluster setup / hold, routed | closed | func setup -668.7 / -537.3 / -445.3 ps at SS / TT / FF (1,475 endpoints at SS), hold +11.6 / -0.6 / -25.6 ps; capture setup +192.1 / +230.2 / +254.3, hold as func; shift setup +83.6 / +294.6 / +420.6, hold -8.9 / -23.4 / -34.5 ps (no repair on global or detailed routes); trial E3 (Y3 routed with the hold ECO, `--only` checks, not a sign-off): func setup -195.0 / -43.7 / +25.6 ps (400 endpoints at SS), hold passing in every mode and corner (+9.2 ps at FF) ; trial R4 (routed, no ECO, `--only` checks): func setup -177.4 / +58.0 / +186.4 ps (359 endpoints at SS), hold -31.0 ps at FF in func and -36.6 in shift | C10, release run at 3296e07; E3, runs/seventh_pass.rst, 47b763c; R4, runs/eighth_pass.rst, 14c094a | open (setup met at TT and FF in trial R4) |
+| Cluster clock slew and port skew | 60 ps at TT; port skew within the limits | slew 88.5 ps at TT on 97 of 9,023 pins (func), 156.0 ps on 104 pins in shift; port skew passes; skew 518 ps, insertion 1.220 ns (sign-off, worst clock and mode at SS); every clock net routed on M4 to M7 (stage check); trial E3: slew 80.1 ps at TT on 141 pins (func), 111.1 ps on 150 pins in shift (`scan_head_2`), port skew passes, skew 471 ps, insertion 972 ps ; trial R4: slew 62.0 ps at TT on 5 of 9,037 pins (func and shift), port skew 61.4 ps against 58.8 on one register (`g_unit_rst[1]`, the gate of `s_axis_tready`), skew 503 ps, insertion 969 ps | C10, release run at 3296e07; E3, 47b763c; R4, 14c094a | slew and port skew open |
+| Cluster routing and DRC | routed, M1 to M7 | global route 590 overflow after 15 rounds; detailed route ended its 10 rounds with 1,877 violations in the overflowed windows (`runs/pfc_cluster_route_drc.png`, `runs/pfc_cluster_congestion.png`); sign-off drc 579 markers in 16 rules beyond stock blocks', lvs 114 shorts; supply pins and opens pass; trials after the release: first global route 590 to 70 (Y5), router violations 174 (E3: 63 shorts, 2 opens), mostly at the south channel's mouth (`runs/pfc_cluster_route_drc_e3.png`), drc and lvs not run ; trial R4: first global route without overflow, 103 router violations after ten rounds (83 at the TSV field's south-west corner, 20 at the program memories' foot), 40 shorts and no open in the sign-off's reading (`runs/pfc_cluster_route_drc_r4.png`) | C10, release run at 3296e07; Y5, E3, 47b763c; R4, 14c094a | open |
 | Chains | six, lengths within 5% | cluster 7,373 / 7,372 flops (7,372 / 7,371 shift cycles), 0.01%; tile segments 3 x 1,467 | C10 and T8 chain definitions, release run at 3296e07 | met |
 | Quarter balance | within 10% of the mean | 2,266 / 2,259 / 2,084 / 2,410 (7.6%) | C3, 52a55a9 | met |
 | Column 3 legs (request, return, edge) | within the 1,176 ps cycle | tile 3: 514.9 / 424.7 / 658.8 ps; tile 7: 529.4 / 441.9 / 675.9 ps (placement parasitics, propagated clocks) | `column3-timing` in the release run, 3296e07 | met |
@@ -195,7 +232,7 @@ Other targets:
 | `make shift-cases` | the shift run on its RTL and netlist faults, each of which must fail (`tb/README.rst`, section 4) |
 | `make tile-synth` ... `tile-place`, `tile-cts`, `tile-groute`, `tile-route`, `tile-eco`, `tile-final`, `tile-gds` | tile stages, one database each under `build/pfc_tile/`; `tile-eco` repairs the last setup and hold misses on the routed database, and passes a database that has none unchanged |
 | `make tile-views`, `tile-views-cts`, `tile-views-place` | tile LEF and Liberty (SS, TT, FF, one session each) of the routed tile, of its tree, of its placement |
-| `make cluster-synth` ... `cluster-scan`, `cluster-place`, `cluster-cts`, `cluster-groute`, `cluster-route`, `cluster-eco`, `cluster-final`, `cluster-gds` | cluster stages under `build/pfc_cluster/`; `cluster-groute` repairs slew and setup on the global routes; `cluster-eco` repairs hold on the routed database one mode and corner a session (`CLUSTER_ECO_PASSES`: func FF, shift FF, shift SS), then legalises the new cells and routes their nets, and passes a database that needs nothing unchanged (`flow/pfc_cluster/settings_eco.tcl`) |
+| `make cluster-synth` ... `cluster-scan`, `cluster-place`, `cluster-cts`, `cluster-groute`, `cluster-route`, `cluster-eco`, `cluster-final`, `cluster-gds` | cluster stages under `build/pfc_cluster/`; `cluster-groute` repairs slew and setup on the global routes; `cluster-eco` repairs on the routed database one mode and corner a session (`CLUSTER_ECO_PASSES`: a slew pass in func at SS, which repairs only where `eco_repair` asks for slew, then hold in func FF, shift FF, shift SS), then legalises the new cells and routes their nets, and passes a database that needs nothing unchanged (`flow/pfc_cluster/settings_eco.tcl`) |
 | `make tile-chains`, `cluster-chains` | chain definitions traced from the final netlists |
 | `make tile-check`, `cluster-check` | floorplan and scan targets held on the placed levels |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the own checks below |
