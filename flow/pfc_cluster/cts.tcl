@@ -155,8 +155,18 @@ foreach inst $clock_gates {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus FIRM }
 }
 
-# Wires are estimated on M5, where the tree is routed
-set_wire_rc -clock -layer $clock_wire_layer
+# Wires are estimated with M5's values, where the tree is routed, and the
+# resistance scaled to the routed tree (settings_route.tcl)
+set handle [open $platform/setRC.tcl]
+set platform_rc [read $handle]
+close $handle
+if {![regexp -line "^set_layer_rc -layer $clock_wire_layer -resistance (\\S+) -capacitance (\\S+)" \
+          $platform_rc -> clock_layer_r clock_layer_c]} {
+    error "cts: no values for $clock_wire_layer in the platform's setRC.tcl"
+}
+set_wire_rc -clock -resistance [expr {$clock_layer_r * $clock_wire_r_scale}] -capacitance $clock_layer_c
+puts [format "cts: clock wires at %.4g per um and %.4g per um (%s, resistance x %.2f)" \
+          [expr {$clock_layer_r * $clock_wire_r_scale}] $clock_layer_c $clock_wire_layer $clock_wire_r_scale]
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -clk_nets $tree_nets \

@@ -37,9 +37,12 @@ set ::clock_tree_built 1
 read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 # Wire values for the estimates of new nets; the routed nets keep their
-# extraction
+# extraction, which is read over the estimates. Without estimates the
+# nets of the buffers that an earlier pass added had none (EST-0027, wire
+# load models), in E7's shift passes after its func pass.
 source $platform/setRC.tcl
 set_dont_use $dont_use
+estimate_parasitics -placement
 read_spef -corner $corner $build/7_route.spef
 
 set block [ord::get_db_block]

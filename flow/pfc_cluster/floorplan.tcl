@@ -215,7 +215,17 @@ proc split_rows {box} {
         }
     }
 }
-split_rows $tsv_box
+# The rows stop 2 um short of the field on its west, east and south sides.
+# Routed, R4 had 83 of its 103 router violations within 1.5 um of the
+# field's south-west corner, where the repairs' wire buffers stood on the
+# last sites against the field's edge (the legaliser's nearest sites to
+# routes that cross the field) and the nets that turn round the corner
+# passed over their pins.
+set tsv_halo 2.0
+split_rows [list [expr {[lindex $tsv_box 0] - round($tsv_halo * $dbu)}] \
+                 [expr {[lindex $tsv_box 1] - round($tsv_halo * $dbu)}] \
+                 [expr {[lindex $tsv_box 2] + round($tsv_halo * $dbu)}] \
+                 [lindex $tsv_box 3]]
 
 # =============================================================================
 # Rows outside the spine

@@ -224,6 +224,26 @@ while {[llength $queue]} {
         }
     }
 }
+# The ingest's free slot map joins them. Its refill waits on the reserved
+# slot count, one of those registers, and its lowest free slot goes to the
+# reserved slots, others of them, in the same cycle. Left to the placer,
+# R4's map stood at x 438 um, beside the reorder stage that frees its
+# slots, and the path from the map through the west edge and back (820 um
+# of wire, ten repeaters) missed setup at SS by 177.4 ps at 46 of its
+# registers. A slot that is freed crosses once, from a register.
+set handle [open rtl/pfc_pkg.sv]
+if {![regexp {parameter\s+int\s+NUM_SLOTS\s*=\s*(\d+)} [read $handle] -> num_slots]} {
+    error "place: no NUM_SLOTS in rtl/pfc_pkg.sv"
+}
+close $handle
+set free_map 0
+foreach inst [$block getInsts] {
+    if {[string match {u_ingest.free_map*} [$inst getName]] && [[$inst getMaster] isSequential]} {
+        dict set control_regs [$inst getName] $inst
+        incr free_map
+    }
+}
+if {$free_map != $num_slots} { error "place: $free_map registers of the ingest's free slot map, not $num_slots" }
 set control_regs [lmap {name inst} $control_regs { list $name $inst }]
 set control_step [expr {($spine_y1 - $spine_y0 - 4 * $dbu) / double(max(1, [llength $control_regs]))}]
 set rank 0

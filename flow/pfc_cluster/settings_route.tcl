@@ -13,6 +13,17 @@ source [file join [file dirname [info script]] settings.tcl]
 set place_db           5_place.odb
 set repair_corners     {SS FF}
 set clock_wire_layer   M5
+# The tree's estimates take M5's capacitance and 1.4 times its resistance.
+# On R4's routed database the clock arrived at FF 44.5 ps later on average
+# at the 9,054 register, memory and tile clock pins than with M5's values
+# on its tree stage's database (spread 12.7 ps), and the tile pins 31.7 ps
+# less late than the registers, which the balance and the hold repair did
+# not see: routed, func hold at FF missed by up to 31.0 ps at 1,204
+# endpoints under the 10 ps margin. With 1.4 times the resistance the mean
+# difference was -0.6 ps (spread 10.5 ps); 1.3 gave +10.7 ps, 1.5 -11.8
+# ps, and 1.3 times the capacitance instead +1.8 ps with the tiles 17 ps
+# apart from the registers.
+set clock_wire_r_scale 1.4
 set clock_root_buffer  BUFx12f_ASAP7_75t_$primary_vt
 set clock_buffers      [list BUFx4_ASAP7_75t_$primary_vt BUFx6f_ASAP7_75t_$primary_vt \
                              BUFx8_ASAP7_75t_$primary_vt BUFx12f_ASAP7_75t_$primary_vt]
@@ -29,8 +40,12 @@ set setup_margin       10          ;# ps
 # The routed cluster rests on this repair (see groute.tcl). With 20 ps,
 # C9's first tree stage took 10,414 hold buffers against C8's 4,026, and
 # the routed misses that the larger margin was for were mostly scan hops
-# between core and control registers, which are now repaired.
-set hold_margin        10          ;# ps
+# between core and control registers, which are now repaired. 15 ps covers
+# the spread of 10.5 ps that is left between the tree's estimated and
+# routed clock arrivals at a pin once the wires are scaled (above). With
+# 10 ps and M5's values, the ECO put 1,083 hold buffers into R4's routed
+# database.
+set hold_margin        15          ;# ps
 
 # Each repair move takes seconds once the clocks are propagated, so setup
 # repair is bounded and works on the worst paths first
