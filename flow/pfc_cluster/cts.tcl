@@ -548,6 +548,10 @@ dict for {mux count} $shift_added {
 detailed_placement
 close $clock_structure
 
+# Scan order by clock leaf (scan_order.tcl)
+source [file join [file dirname [info script]] scan_order.tcl]
+reorder_scan_runs $build/reports/6_cts_scan_order.txt
+
 # =============================================================================
 # Repair
 # =============================================================================

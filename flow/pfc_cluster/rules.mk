@@ -95,7 +95,8 @@ cluster-place: cluster-scan
 cluster-cts: cluster-place
 	flow/run_stage.sh $(CLUSTER_STAMP)/cts --out $(CLUSTER_BUILD)/6_cts.odb \
 	    $(CLUSTER_BUILD)/5_place.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_VIEWS)/pfc_tile_FF.lib \
-	    $(CLUSTER_VIEWS)/pfc_tile_latency.txt $(CLUSTER_FLOW)/cts.tcl $(CLUSTER_FLOW)/report.tcl -- \
+	    $(CLUSTER_VIEWS)/pfc_tile_latency.txt $(CLUSTER_FLOW)/cts.tcl $(CLUSTER_FLOW)/scan_order.tcl \
+	    $(CLUSTER_FLOW)/report.tcl flow/common/clock_check.tcl -- \
 	    bash -c 'set -o pipefail && mkdir -p $(CLUSTER_LOG) && \
 	    $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/cts.tcl 2>&1 | tee $(CLUSTER_LOG)/6_cts.log'
 
