@@ -230,7 +230,12 @@ while {[llength $queue]} {
 # R4's map stood at x 438 um, beside the reorder stage that frees its
 # slots, and the path from the map through the west edge and back (820 um
 # of wire, ten repeaters) missed setup at SS by 177.4 ps at 46 of its
-# registers. A slot that is freed crosses once, from a register.
+# registers. The reorder stage's release registers, whose slot the map
+# decodes in the same cycle, come with it: with the map alone at the west
+# edge (R5), the placer put the decoder at the release registers and an
+# inverter of the release at the map, and the path crossed the spine three
+# times (-317.1 ps at SS after the global-route stage's repair). A freed
+# slot so crosses once, into a register.
 set handle [open rtl/pfc_pkg.sv]
 if {![regexp {parameter\s+int\s+NUM_SLOTS\s*=\s*(\d+)} [read $handle] -> num_slots]} {
     error "place: no NUM_SLOTS in rtl/pfc_pkg.sv"
@@ -244,6 +249,18 @@ foreach inst [$block getInsts] {
     }
 }
 if {$free_map != $num_slots} { error "place: $free_map registers of the ingest's free slot map, not $num_slots" }
+set release 0
+foreach inst [$block getInsts] {
+    if {[regexp {^u_reorder\.release_(valid|slot)} [$inst getName]] && [[$inst getMaster] isSequential]} {
+        dict set control_regs [$inst getName] $inst
+        incr release
+    }
+}
+set slot_bits 0
+while {(1 << $slot_bits) < $num_slots} { incr slot_bits }
+if {$release != 1 + $slot_bits} {
+    error "place: $release release registers of the reorder stage"
+}
 set control_regs [lmap {name inst} $control_regs { list $name $inst }]
 set control_step [expr {($spine_y1 - $spine_y0 - 4 * $dbu) / double(max(1, [llength $control_regs]))}]
 set rank 0
