@@ -128,3 +128,12 @@ The proof covers func and capture, where the dispatcher and loader share
 The scratch copies model the mutants on the source, in every engine, and
 not Yosys's cells in one engine, and the reading of 26 and 29 as whole case
 items is an assumption. The sign-off's mutant check was not run again.
+
+5 Numbering in Later Runs
+=========================
+
+The sign-off draws its mutants from the design of each run, so a number
+names a change only within its run. In the function items run on the RTL of
+commit 26d4c80 (eighth pass), the survivors were 22, 26, 28 and 90; there
+28 is the inverted 0x84 match, numbered 29 above, and the other three are
+the changes of the same numbers above.

@@ -32,9 +32,8 @@ set_routing_layers -signal $signal_min-$signal_max -clock $clock_min-$signal_max
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-# New nets keep estimates (see eco_hold.tcl). One reading a corner: read
-# once, the fast corner's hold came out a few ps off the sign-off's
-estimate_parasitics -placement
+# One reading a corner: read once, the fast corner's hold came out a few
+# ps off the sign-off's
 foreach corner $repair_corners {
     read_spef -corner $corner $build/7_route.spef
 }

@@ -37,12 +37,14 @@ set ::clock_tree_built 1
 read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 # Wire values for the estimates of new nets; the routed nets keep their
-# extraction, which is read over the estimates. Without estimates the
-# nets of the buffers that an earlier pass added had none (EST-0027, wire
-# load models), in E7's shift passes after its func pass.
+# extraction. Nets that an earlier pass added have no parasitics here
+# (EST-0027, wire load models). With every net estimated before the
+# extraction was read (R7's ECO), the func pass at FF read -809.8 ps of
+# setup at FF after its repair, where a new session on its database read
+# +184.9 ps, and the same pass run again with a timing report at its end
+# stopped on EST-0104 (inconsistent parasitics state).
 source $platform/setRC.tcl
 set_dont_use $dont_use
-estimate_parasitics -placement
 read_spef -corner $corner $build/7_route.spef
 
 set block [ord::get_db_block]

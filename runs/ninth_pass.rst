@@ -1,0 +1,116 @@
+..
+   =============================================================================
+   ninth_pass.rst
+   Cluster clock wire values, scan order by leaf, TSV field rows, free slot
+   map placement and the ECO's estimates
+   =============================================================================
+
+#########################################
+Run Record: Ninth Pass (R5 to R7, E8)
+#########################################
+
+All runs of this pass are trials on the tile views of the release run
+(release 1.0, commit 3296e07, T8); none is a run of ``make signoff`` from a
+clean checkout. Each R run starts from synthesis at the named commit.
+Figures of the cluster that involve the SRAMs rest on their typical-only
+abstracts and are estimates. The analysis scripts of this pass (clock
+arrivals at every clock pin, hold buffers grouped by the pins that they
+join) were run outside the repository and are not part of it.
+
+1 Clock Wire Values of the Tree Stage
+=====================================
+
+R4's routed func hold at FF missed by up to 31.0 ps, and the ECO put 1,083
+hold buffers in, although its tree stage had read +7.3 ps at FF with one
+corner loaded as with two. The worst path (tile 2's ``verdict_slot[2]``
+into ``u_reorder.g_tile[2].entry[0][114]``) shows why: routed, its launch at
+the tile's clock pin came 17.7 ps later than the tree stage's estimate and
+its capture at quarter 3's leaf 62.0 ps later, as every stage of the deep
+quarter tree grew by a few ps.
+
+The clock arrival (FF, func, latest rise) at each of the 9,054 register,
+memory and tile clock pins of R4's routed database (its extraction) was
+compared with the same pin on R4's tree-stage database, estimated from
+placement with the clock wires at M5's capacitance and a scaled resistance
+(routed minus estimated):
+
+==========================  ===========  ===========  ==============
+Clock wires                 mean (ps)    spread (ps)  tile pins (ps)
+==========================  ===========  ===========  ==============
+M5's values (the flow)      +44.5        12.7         +12.8
+resistance x 1.3            +10.7        10.6         -6.1
+resistance x 1.4            -0.6         10.5         -12.6
+resistance x 1.5            -11.8        10.6         -19.0
+capacitance x 1.3           +1.8         10.9         -15.4
+==========================  ===========  ===========  ==============
+
+With M5's values the registers' clocks came 44.5 ps late against the tile
+pins' 12.8 ps, which is the hold miss of tile-to-register paths. The tree
+stage now estimates its wires at 1.4 times M5's resistance
+(``clock_wire_r_scale``, commit 14e73d1), and the stage's hold margin went
+from 10 to 15 ps, to cover the spread of 10.5 ps that is left.
+
+2 R5: TSV Field Rows, Free Slot Map, Tree Stage (14e73d1)
+=========================================================
+
+- Rows stop 2 um short of the TSV field on its west, east and south sides:
+  83 of R4's 103 router violations lay within 1.5 um of the field's
+  south-west corner, where the repairs' wire buffers stood on the last sites
+  against the field and the nets that bend round the corner passed over
+  their pins.
+- The ingest's free slot map (64 registers) joins the stream-side registers
+  at the west edge: in R4 it stood at x 438 um and its path through the
+  west edge and back missed setup at SS by 177.4 ps at 46 registers.
+- The ECO's hold and routing sessions estimate every net before reading the
+  extraction, so the nets of buffers that an earlier pass added are no
+  longer taken at wire-load values (EST-0027 in E7's shift passes).
+
+=================================  ==========  ==========
+Item                               R4          R5
+=================================  ==========  ==========
+placement: setup at SS             +9.7 ps     +3.4 ps
+tree stage: hold buffers           5,868       8,971
+tree stage: setup at SS            -10.8 ps    -127.2 ps
+tree stage: cells                  60,155      63,291
+first global route overflow        0           0
+global-route stage: setup at SS    -112.0 ps   -317.1 ps
+=================================  ==========  ==========
+
+R5's tree stage missed setup on ``s_axis_tvalid`` into
+``u_ingest.reserved_count``, through five hold buffers on the input. Its
+global-route stage missed on ``u_reorder.release_valid`` into the free slot
+map: the placer put the decoder of the released slot (x 431 um) at the
+release registers (x 422 um) and an inverter of the release (x 33 um) at the
+map, so the path crossed the spine three times. R5 was not routed.
+
+3 Scan Order by Leaf (R6, 01528b4)
+==================================
+
+R5's 8,971 hold buffers were grouped by the pins that each series of them
+joins:
+
+=================================  ======  ======  ======
+Hold buffers into                  R4      R5      R6
+=================================  ======  ======  ======
+a flop's SI (shift hops)           1,243   3,413   1,519
+a flop's D                         1,169   1,541   1,550
+from an input port                 1,682   1,426   1,426
+other cells                        1,774   2,590   2,634
+total                              5,868   8,971   7,130
+=================================  ======  ======  ======
+
+The chains are ordered in the scan stage by a plain global placement,
+before the real placement and the trees, so neighbours in a chain hung on
+different leaves. The tree stage now takes the flops between the ends of
+each run leaf by leaf (``flow/pfc_cluster/scan_order.tcl``): on R6's tree
+(R5's placement) 8,812 hops in 176 runs, 4,126 of them between leaves
+before and 1,618 after, 32,106 um of hop wire before and 27,458 um after,
+6,552 SI pins moved. ``write_chains.tcl`` on R6's tree-stage database gave
+the six chains the same lengths (7,374 or 7,375 flops) and parities as on
+R4's. The shift-hop buffers fell from 3,413 to 1,519; R6 was stopped after
+its tree stage, since it kept R5's placement of the release path.
+
+The input ports' 1,426 buffers are seven on each stream input: its beat
+register hangs on a leaf behind a long-wire buffer of quarter 0's tree and
+is clocked 128 ps after the port's reference register at FF (R6), against a
+minimum input delay of 0. Not changed in this pass.
