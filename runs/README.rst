@@ -85,6 +85,15 @@ R4   pfc_cluster  14c094a  tree       -10.8     -30       +7.3     --         --
 R4   pfc_cluster  14c094a  g. route   -112.0    -4,259    --       0          --     9,164       Eighth pass
 R4   pfc_cluster  14c094a  routed     -177.4    -17,910   -36.6    --         103    9,164       Eighth pass
 E5   pfc_cluster  (trial)  ECO        -633.2    -205,230  -26.4    --         2,296  9,164       Eighth pass
+R5   pfc_cluster  14e73d1  placement  +3.4      0         --       --         --     8,447       Ninth pass
+R5   pfc_cluster  14e73d1  tree       -127.2    -1,058    +14.8    --         --     9,290       Ninth pass
+R5   pfc_cluster  14e73d1  g. route   -317.1    -43,999   --       0          --     9,405       Ninth pass
+R6   pfc_cluster  01528b4  tree       -127.1    -1,129    +12.4    --         --     9,159       Ninth pass
+R7   pfc_cluster  db9e4bf  placement  +3.6      0         --       --         --     8,473       Ninth pass
+R7   pfc_cluster  db9e4bf  tree       -42.4     -68       +14.7    --         --     9,105       Ninth pass
+R7   pfc_cluster  db9e4bf  g. route   -8.6      -99       --       0          --     9,230       Ninth pass
+R7   pfc_cluster  db9e4bf  routed     --        --        -28.8    --         23     9,230       Ninth pass
+E8   pfc_cluster  db9e4bf  ECO        -120.0    -11,210   +1.8     --         20     9,256       Ninth pass
 ===  ===========  =======  =========  ========  ========  =======  =========  =====  ==========  ===============
 
 Area is the standard-cell area without macros. T1 has two engines a tile and
@@ -174,3 +183,13 @@ with the slew pass repairing, on R4's routed database; its row is the flow's
 final report (hold at FF in func) and the ECO route's count. E6 and E7, the
 hold ECO without and with pin-buffer rounds, were stopped in their routing
 sessions (E7 by the kernel, for want of memory).
+R5 to R7 start from synthesis on T8's views at the named commits (RTL of
+26d4c80); R6 is R5's placement with the tree stage of 01528b4 (scan order
+by leaf) and was stopped after it. R7's routed row is the ECO's reading of
+the route stage's database (func hold at FF, before the repair; setup not
+taken) and the router's count after ten rounds. E8 is R7's ECO (hold
+passes of db9e4bf, which estimated every net under the extraction); its
+row is ``signoff run --only slack`` on its final database (not a sign-off;
+TNS is the check's total, hold the worst of all modes and corners, func at
+FF), the ECO route's count and the logic cells' area without fillers and
+decaps.

@@ -114,3 +114,100 @@ The input ports' 1,426 buffers are seven on each stream input: its beat
 register hangs on a leaf behind a long-wire buffer of quarter 0's tree and
 is clocked 128 ps after the port's reference register at FF (R6), against a
 minimum input delay of 0. Not changed in this pass.
+
+4 Release Registers and R7 (db9e4bf)
+=====================================
+
+The reorder stage's release registers (``release_valid`` and the six bits
+of ``release_slot``) join the free slot map at the west edge, so that the
+map decodes a freed slot beside it; the slot crosses the spine once, into a
+register. R7 starts from synthesis with R6's tree stage (scan order by
+leaf, clock wires at 1.4 times M5's resistance, 15 ps hold margin).
+
+=================================  ==========  ==========  ==========
+Item                               R4          R5          R7
+=================================  ==========  ==========  ==========
+placement: setup at SS             +9.7 ps     +3.4 ps     +3.6 ps
+scan hops between leaves           --          --          4,052 to 1,677
+tree stage: hold buffers           5,868       8,971       6,015
+tree stage: setup at SS            -10.8 ps    -127.2 ps   -42.4 ps
+first global route overflow        0           0           0
+global-route stage: setup at SS    -112.0 ps   -317.1 ps   -8.6 ps
+router violations (ten rounds)     103         --          23
+=================================  ==========  ==========  ==========
+
+R7's 23 router violations lie at the program memories' foot (x 96 to
+103 um, y 72 to 78 um) and at x 259.5 um on the spine's south edge, where
+the south channel meets it; none at the TSV field
+(``runs/pfc_cluster_route_drc_r7.png``, ``runs/pfc_cluster_routed_r7.png``).
+
+5 R7's ECO and Sign-off Items
+=============================
+
+R7's ECO (commit db9e4bf, whose hold passes still estimated every net
+before reading the extraction):
+
+=================================  ==================================
+Pass                               Reading
+=================================  ==================================
+slew, func at SS                   542 misses (slew repair off)
+hold, func at FF                   -28.8 ps before; 362 endpoints
+                                   under the 10 ps margin, 166 buffers
+hold, shift at FF                  +10.0 ps, no repair
+hold, shift at SS                  +30.8 ps, no repair
+routing session                    359 cells changed, 706 nets routed
+                                   again; router 2,449, 227, 190, 34,
+                                   20 violations in its five rounds
+=================================  ==================================
+
+Against R4's routed database, whose hold pass at FF met 1,204 endpoints
+under the margin and put 1,083 buffers in, R7's took 166; its routing
+session ended with fewer violations than the route stage's (20 against
+23). The func pass read -809.8 ps of setup at FF after its repair, which a
+new session on its database did not (+184.9 ps); the estimates under the
+extraction were taken out again (df77694).
+
+``signoff run --only slack`` on R7's final database (not a sign-off): 53 of
+its 54 items pass.
+
+==========  ==================  ==================  ==================
+Mode        setup SS / TT / FF  hold SS / TT / FF   worst setup at SS
+==========  ==================  ==================  ==================
+func        -120.0 / +131.6 /   +25.4 / +16.7 /     ``u_ingest.arrival_valid``
+            +229.7 ps           +1.8 ps             into ``u_dispatch.use_count_q``
+capture     +214.3 / +330.6 /   +25.4 / +16.7 /     --
+            +395.6 ps           +1.8 ps
+shift       +418.5 / +599.8 /   +30.8 / +18.3 /     --
+            +698.0 ps           +10.2 ps
+==========  ==================  ==================  ==================
+
+298 of 20,333 endpoints miss setup at SS, by 11.21 ns in all; 263 of them
+start at ``u_ingest.arrival_valid`` (x 107 um). Its one inverter, shared by
+the dispatcher's use counters at the west edge (x 1 to 36 um) and the
+reorder stage (x 431 um), stood at x 431 um, so the dispatcher's paths ran
+east through ten repeaters and back (about 650 ps of wire). The rest are
+crossbar pointers into the register files, ``s_axis_tuser`` and a few
+control paths.
+
+The other items on R7's final database, each in its own run (``--only``,
+not sign-offs):
+
+- ``clocks``: 18 of 21 items pass. Port skew passes in every mode (R4
+  missed it on one register). Clock slew at TT misses in each mode on 7 of
+  about 9,040 pins, up to 90.6 ps against 60
+  (``u_xbar.g_bank[0].priority_mask[3]``); R4 had 62.0 ps on 5 pins.
+- ``electrical``: 10 of 19 items pass. Capacitance and fanout pass; slew
+  misses on 541 pins at SS, 44 at TT and 45 at FF, up to 669 ps at SS
+  (``wire15574/A``, a net from a repeater in the south pin channel at
+  x 263 um, y 22 um to one in the spine at x 190 um, y 74 um). R4 had 597
+  at SS.
+- ``routing``: 3 of 14 items pass (no opens). The 20 router violations
+  stand as rule markers, 4 of them shorts: three at the program memories'
+  foot (x 96 um, y 72 um) and one at x 259.6 um, y 66.5 um, where tile 5's
+  corner meets the mouth of the south channel. R4 had 40 shorts.
+- The first runs of ``electrical`` and ``routing`` were started beside
+  ``slack`` and ``clocks`` and were ended by the kernel for want of memory
+  (openroad exit -9); the figures above come from runs of their own.
+
+DRC, LVS, IR, power, flat timing and the project's own scan and analysis
+checks were not run on R7.

@@ -110,31 +110,52 @@ Work of the eighth pass (`runs/eighth_pass.rst`), also trials:
   violations after ten rounds (Y3 249, Y5 454), 83 of them at the TSV
   field's west edge and 20 at the foot of the program memories.
 
-The best routed cluster so far is trial R4 (commit 14c094a with the RTL of
-26d4c80), routed without the ECO. Its `signoff run --only
-slack,clocks,electrical,routing` (not a sign-off; `runs/eighth_pass.rst`)
-reads:
-- func setup -177.4 / +58.0 / +186.4 ps at SS / TT / FF, 359 endpoints at
-  SS, led by the ingest's free-slot map (`u_ingest.free_map` into itself);
-  capture and shift setup and every output pass;
-- hold -31.0 ps at FF in func (588 endpoints, tile 2's verdict into
-  `u_reorder`) and -36.6 ps in shift (86), -2.0 ps at TT, passing at SS;
-- 597 slew misses at SS (worst 702 ps), no capacitance miss;
-- clock slew 62.0 ps at TT on 5 of 9,037 clock pins in func and shift
-  (E3: 80.1 ps on 141, and 111.1 ps at the scan heads in shift); port skew
-  fails on one register, the new gate register of `s_axis_tready`
-  (`g_unit_rst[1]`), clocked 61.4 ps after the port registers' mean at SS
-  against 58.8; skew 503 ps, insertion 969 ps;
-- 103 router violations after ten rounds (Y3 249, Y5 454), 83 at the TSV
-  field's west edge and 20 at the foot of the program memories
-  (`runs/pfc_cluster_route_drc_r4.png`, `runs/pfc_cluster_routed_r4.png`);
-  in the sign-off's reading 40 shorts and no open.
-The hold ECO on it (E7) took func hold at FF to +1.2 ps in its passes and
-shift to +10.0 ps, but its routing session, which had to route 2,064 nets
-again for 30 new cells, stood at 1,453 violations after three rounds when
-the kernel ended it for want of memory; a slew pass in the ECO (E5) left
-2,296. The ECO therefore repairs hold only, and its route is the next thing
-to fix.
+Trial R4, routed without the ECO, read func setup -177.4 ps at SS (359
+endpoints, `u_ingest.free_map` into itself), hold -31.0 ps at FF in func
+and -36.6 in shift, 597 slew misses at SS, clock slew 62.0 ps at TT on 5
+pins, port skew 61.4 ps against 58.8 on `g_unit_rst[1]`, 103 router
+violations and 40 shorts (`runs/eighth_pass.rst`). Its hold ECO (E7) had
+to route 2,064 nets again and was ended for want of memory.
+
+Work of the ninth pass (`runs/ninth_pass.rst`), also trials:
+- **Clock wires of the tree stage** (14e73d1): estimated at 1.4 times M5's
+  resistance. On R4 the routed clock arrived 44.5 ps later than the tree
+  stage's estimate on average at FF, the tile pins 12.8 ps, which the
+  balance and the hold repair did not see; with the scaled wires the mean
+  difference was -0.6 ps (spread 10.5 ps). Hold margin 15 ps.
+- **TSV field rows** (14e73d1): rows stop 2 um short of the field, where
+  83 of R4's 103 router violations stood. None is left there in R7.
+- **Free slot map and release registers** (14e73d1, db9e4bf): at the west
+  edge with the reserved-slot registers, so that the map's refill and the
+  release decode stay local.
+- **Scan order by leaf** (01528b4): the tree stage takes the flops of each
+  scan run leaf by leaf; hops between leaves 4,052 to 1,677 in R7, and
+  R5's 3,413 hold buffers on shift hops fell to 1,519 on the same
+  placement (R6).
+- **ECO** (df77694): the hold passes read the extraction without estimates
+  under it again; with estimates (R7's ECO) a pass read setup misses that a
+  new session did not.
+- **Copies of far-shared inverters** (82792e7): an inverter or buffer whose
+  loads form two groups more than 150 um apart gets a copy for the far
+  group before repair.
+
+The best routed cluster so far is trial R7 (commit db9e4bf) with its hold
+ECO. Its `signoff run --only slack,clocks,electrical,routing` (not a
+sign-off; `runs/ninth_pass.rst`, section 5) reads:
+- 53 of 54 slack items pass: every hold check in every mode and corner
+  (worst +1.8 ps at FF), capture and shift setup, every output, func setup
+  at TT (+131.6 ps) and FF (+229.7 ps); func setup misses at SS by
+  -120.0 ps at 298 endpoints, 263 of them from `u_ingest.arrival_valid`,
+  whose one inverter stood 400 um east of the dispatcher's loads (the
+  cause that 82792e7 addresses);
+- clock slew 90.6 ps at TT on 7 of about 9,040 pins in each mode; port
+  skew passes;
+- 541 slew misses at SS (worst 669 ps), no capacitance or fanout miss;
+- 23 router violations after the route stage's ten rounds and 20 after the
+  ECO's route (166 hold buffers, 706 nets routed again), 4 shorts and no
+  open in the sign-off's reading, at the program memories' foot and at
+  tile 5's corner by the south channel's mouth
+  (`runs/pfc_cluster_route_drc_r7.png`, `runs/pfc_cluster_routed_r7.png`).
 DRC, LVS, IR, power and the project's own checks were not run on the
 trials. The next `make signoff` from a clean checkout is needed before any
 of these figures counts as the cluster's.
@@ -175,9 +196,9 @@ commit.
 | Tile routing and DRC | none | router 0 violations, antennas 0; sign-off routing, drc and lvs pass; clock slew 36.3 ps, skew 88.9 ps, insertion 401.6 ps at SS | T8, release run at 3296e07 | met |
 | Tile utilization | 58% at placement | 59.3% placed (T2); 68.3% routed with tree, hold cells and scan output buffers, 34,798 cells, 4,704.0 um2 in a core of 6,928.4 um2 | T2; T8 at 3296e07 | met at placement |
 | Cluster size | about 225,000 cells with the eight tiles | die 533.52 x 192.78 um (core 101,288 um2); 58,145 logic cells, 8,943.6 um2, 72.0% of the core with taps and macros; 246,832 cells with the tiles; workload power 129.0 mW (estimate) | C10, release run at 3296e07 | reported |
-| Cluster setup / hold, routed | closed | func setup -668.7 / -537.3 / -445.3 ps at SS / TT / FF (1,475 endpoints at SS), hold +11.6 / -0.6 / -25.6 ps; capture setup +192.1 / +230.2 / +254.3, hold as func; shift setup +83.6 / +294.6 / +420.6, hold -8.9 / -23.4 / -34.5 ps (no repair on global or detailed routes); trial E3 (Y3 routed with the hold ECO, `--only` checks, not a sign-off): func setup -195.0 / -43.7 / +25.6 ps (400 endpoints at SS), hold passing in every mode and corner (+9.2 ps at FF) ; trial R4 (routed, no ECO, `--only` checks): func setup -177.4 / +58.0 / +186.4 ps (359 endpoints at SS), hold -31.0 ps at FF in func and -36.6 in shift | C10, release run at 3296e07; E3, runs/seventh_pass.rst, 47b763c; R4, runs/eighth_pass.rst, 14c094a | open (setup met at TT and FF in trial R4) |
-| Cluster clock slew and port skew | 60 ps at TT; port skew within the limits | slew 88.5 ps at TT on 97 of 9,023 pins (func), 156.0 ps on 104 pins in shift; port skew passes; skew 518 ps, insertion 1.220 ns (sign-off, worst clock and mode at SS); every clock net routed on M4 to M7 (stage check); trial E3: slew 80.1 ps at TT on 141 pins (func), 111.1 ps on 150 pins in shift (`scan_head_2`), port skew passes, skew 471 ps, insertion 972 ps ; trial R4: slew 62.0 ps at TT on 5 of 9,037 pins (func and shift), port skew 61.4 ps against 58.8 on one register (`g_unit_rst[1]`, the gate of `s_axis_tready`), skew 503 ps, insertion 969 ps | C10, release run at 3296e07; E3, 47b763c; R4, 14c094a | slew and port skew open |
-| Cluster routing and DRC | routed, M1 to M7 | global route 590 overflow after 15 rounds; detailed route ended its 10 rounds with 1,877 violations in the overflowed windows (`runs/pfc_cluster_route_drc.png`, `runs/pfc_cluster_congestion.png`); sign-off drc 579 markers in 16 rules beyond stock blocks', lvs 114 shorts; supply pins and opens pass; trials after the release: first global route 590 to 70 (Y5), router violations 174 (E3: 63 shorts, 2 opens), mostly at the south channel's mouth (`runs/pfc_cluster_route_drc_e3.png`), drc and lvs not run ; trial R4: first global route without overflow, 103 router violations after ten rounds (83 at the TSV field's south-west corner, 20 at the program memories' foot), 40 shorts and no open in the sign-off's reading (`runs/pfc_cluster_route_drc_r4.png`) | C10, release run at 3296e07; Y5, E3, 47b763c; R4, 14c094a | open |
+| Cluster setup / hold, routed | closed | func setup -668.7 / -537.3 / -445.3 ps at SS / TT / FF (1,475 endpoints at SS), hold +11.6 / -0.6 / -25.6 ps; capture setup +192.1 / +230.2 / +254.3, hold as func; shift setup +83.6 / +294.6 / +420.6, hold -8.9 / -23.4 / -34.5 ps (no repair on global or detailed routes); trial E3 (Y3 routed with the hold ECO, `--only` checks, not a sign-off): func setup -195.0 / -43.7 / +25.6 ps (400 endpoints at SS), hold passing in every mode and corner (+9.2 ps at FF) ; trial R4 (routed, no ECO, `--only` checks): func setup -177.4 / +58.0 / +186.4 ps (359 endpoints at SS), hold -31.0 ps at FF in func and -36.6 in shift ; trial R7 with its hold ECO (`--only` checks): func setup -120.0 / +131.6 / +229.7 ps (298 endpoints at SS), every hold check passing in every mode and corner (worst +1.8 ps at FF), capture and shift setup passing | C10, release run at 3296e07; E3, runs/seventh_pass.rst, 47b763c; R4, runs/eighth_pass.rst, 14c094a; R7, runs/ninth_pass.rst, db9e4bf | open (R7: setup at SS only) |
+| Cluster clock slew and port skew | 60 ps at TT; port skew within the limits | slew 88.5 ps at TT on 97 of 9,023 pins (func), 156.0 ps on 104 pins in shift; port skew passes; skew 518 ps, insertion 1.220 ns (sign-off, worst clock and mode at SS); every clock net routed on M4 to M7 (stage check); trial E3: slew 80.1 ps at TT on 141 pins (func), 111.1 ps on 150 pins in shift (`scan_head_2`), port skew passes, skew 471 ps, insertion 972 ps ; trial R4: slew 62.0 ps at TT on 5 of 9,037 pins (func and shift), port skew 61.4 ps against 58.8 on one register (`g_unit_rst[1]`, the gate of `s_axis_tready`), skew 503 ps, insertion 969 ps ; trial R7: slew 90.6 ps at TT on 7 of about 9,040 pins in each mode, port skew passes | C10, release run at 3296e07; E3, 47b763c; R4, 14c094a; R7, db9e4bf | slew open, port skew met in R7 |
+| Cluster routing and DRC | routed, M1 to M7 | global route 590 overflow after 15 rounds; detailed route ended its 10 rounds with 1,877 violations in the overflowed windows (`runs/pfc_cluster_route_drc.png`, `runs/pfc_cluster_congestion.png`); sign-off drc 579 markers in 16 rules beyond stock blocks', lvs 114 shorts; supply pins and opens pass; trials after the release: first global route 590 to 70 (Y5), router violations 174 (E3: 63 shorts, 2 opens), mostly at the south channel's mouth (`runs/pfc_cluster_route_drc_e3.png`), drc and lvs not run ; trial R4: first global route without overflow, 103 router violations after ten rounds (83 at the TSV field's south-west corner, 20 at the program memories' foot), 40 shorts and no open in the sign-off's reading (`runs/pfc_cluster_route_drc_r4.png`) ; trial R7: 23 router violations after ten rounds, 20 after the ECO's route, 4 shorts and no open in the sign-off's reading (`runs/pfc_cluster_route_drc_r7.png`), drc and lvs not run | C10, release run at 3296e07; Y5, E3, 47b763c; R4, 14c094a; R7, db9e4bf | open |
 | Chains | six, lengths within 5% | cluster 7,373 / 7,372 flops (7,372 / 7,371 shift cycles), 0.01%; tile segments 3 x 1,467 | C10 and T8 chain definitions, release run at 3296e07 | met |
 | Quarter balance | within 10% of the mean | 2,266 / 2,259 / 2,084 / 2,410 (7.6%) | C3, 52a55a9 | met |
 | Column 3 legs (request, return, edge) | within the 1,176 ps cycle | tile 3: 514.9 / 424.7 / 658.8 ps; tile 7: 529.4 / 441.9 / 675.9 ps (placement parasitics, propagated clocks) | `column3-timing` in the release run, 3296e07 | met |
