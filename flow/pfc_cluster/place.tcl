@@ -381,12 +381,6 @@ foreach port [$block getBTerms] {
 }
 puts "place: $port_buffers port buffers and ties at their pins"
 
-# Inverters and buffers shared by far groups of loads (split_loads.tcl): a
-# group further than 150 um from the other, about 150 ps of repeated wire at
-# SS, gets a copy of its own
-source [file join [file dirname [info script]] split_loads.tcl]
-split_far_loads 150 $build/reports/5_place_split_loads.txt
-
 # =============================================================================
 # Repair
 # =============================================================================
