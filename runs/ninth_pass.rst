@@ -211,3 +211,33 @@ not sign-offs):
 
 DRC, LVS, IR, power, flat timing and the project's own scan and analysis
 checks were not run on R7.
+
+6 Copies of Far-Shared Inverters (R8, 82792e7, taken out in 58c77f6)
+====================================================================
+
+After global placement and before repair, each inverter or buffer whose
+loads formed two groups more than 150 um apart (two means on x) got a copy
+on the same input for the far group, and each of the two went to the centre
+of its group; clock nets, nets of ports and the clock and scan structures
+were left alone. R8 (R7's flow with this step) copied 143 cells, among
+them ``u_ingest.arrival_valid``'s inverter (nine loads to a copy at x
+131 um, one left at x 431 um).
+
+=================================  ==========  ==========
+Item                               R7          R8
+=================================  ==========  ==========
+placement: setup at SS             +3.6 ps     +5.1 ps
+tree stage: setup at SS            -42.4 ps    -56.1 ps
+tree stage: hold buffers           6,015       6,135
+first global route: overflow       0           93
+first global route: wire length    1,019,841   1,064,343 um
+global-route stage: setup at SS    -8.6 ps     -164.7 ps
+=================================  ==========  ==========
+
+R8's overflow lay on M4 (86 of 93) by the program memories (x 98 to 102 um,
+y 77 to 120 um), one track over in each window; its worst setup paths at
+the global-route stage ran from ``u_ingest.free_map`` through the lock-up
+latches to ``scan_out`` (-164.7 ps) and from ``u_reorder.head_slot`` into
+itself (-104.9 ps). With overflow left, R8 was not routed, and the step
+was taken out again, so the flow's placement is R7's. Whether the copies
+or the changed repair buffering caused the added wire was not traced.

@@ -135,9 +135,11 @@ Work of the ninth pass (`runs/ninth_pass.rst`), also trials:
 - **ECO** (df77694): the hold passes read the extraction without estimates
   under it again; with estimates (R7's ECO) a pass read setup misses that a
   new session did not.
-- **Copies of far-shared inverters** (82792e7): an inverter or buffer whose
-  loads form two groups more than 150 um apart gets a copy for the far
-  group before repair.
+- **Copies of far-shared inverters** (82792e7, taken out again in
+  58c77f6): an inverter or buffer whose loads form two groups more than
+  150 um apart got a copy for the far group before repair. Trial R8 with
+  them ended its first global route with 93 overflow (R7: 0) and read
+  -164.7 ps at the global-route stage (R7: -8.6 ps), so it was not routed.
 
 The best routed cluster so far is trial R7 (commit db9e4bf) with its hold
 ECO. Its `signoff run --only slack,clocks,electrical,routing` (not a
@@ -146,8 +148,8 @@ sign-off; `runs/ninth_pass.rst`, section 5) reads:
   (worst +1.8 ps at FF), capture and shift setup, every output, func setup
   at TT (+131.6 ps) and FF (+229.7 ps); func setup misses at SS by
   -120.0 ps at 298 endpoints, 263 of them from `u_ingest.arrival_valid`,
-  whose one inverter stood 400 um east of the dispatcher's loads (the
-  cause that 82792e7 addresses);
+  whose one inverter stood 400 um east of the dispatcher's loads (open:
+  the copies of such inverters in R8 did not help at global route);
 - clock slew 90.6 ps at TT on 7 of about 9,040 pins in each mode; port
   skew passes;
 - 541 slew misses at SS (worst 669 ps), no capacitance or fanout miss;
