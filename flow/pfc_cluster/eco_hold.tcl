@@ -38,11 +38,13 @@ read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 # Wire values for the estimates of new nets; the routed nets keep their
 # extraction. Nets that an earlier pass added have no parasitics here
-# (EST-0027, wire load models). With every net estimated before the
-# extraction was read (R7's ECO), the func pass at FF read -809.8 ps of
-# setup at FF after its repair, where a new session on its database read
-# +184.9 ps, and the same pass run again with a timing report at its end
-# stopped on EST-0104 (inconsistent parasitics state).
+# (EST-0027, wire load models). Every net was estimated before the
+# extraction was read in R7's first ECO (E8); that func pass run again with
+# a timing report at its end stopped on EST-0104 (inconsistent parasitics
+# state), so the extraction alone is read. With and without the estimates
+# (E8, E9) the func pass at FF read -809.8 ps of setup at FF after its
+# repair, where a new session on its database reads +184.9 ps; the cause
+# was not traced.
 source $platform/setRC.tcl
 set_dont_use $dont_use
 read_spef -corner $corner $build/7_route.spef
