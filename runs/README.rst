@@ -94,6 +94,7 @@ R7   pfc_cluster  db9e4bf  tree       -42.4     -68       +14.7    --         --
 R7   pfc_cluster  db9e4bf  g. route   -8.6      -99       --       0          --     9,230       Ninth pass
 R7   pfc_cluster  db9e4bf  routed     --        --        -28.8    --         23     9,230       Ninth pass
 E8   pfc_cluster  db9e4bf  ECO        -120.0    -11,210   +1.8     --         20     9,256       Ninth pass
+E9   pfc_cluster  58c77f6  ECO        -120.0    -11,210   +1.8     --         20     9,256       Ninth pass
 R8   pfc_cluster  82792e7  placement  +5.1      0         --       --         --     8,528       Ninth pass
 R8   pfc_cluster  82792e7  tree       -56.1     -180      +8.4     --         --     9,170       Ninth pass
 R8   pfc_cluster  82792e7  g. route   -164.7    -1,445    --       93         --     9,294       Ninth pass
@@ -198,3 +199,5 @@ FF), the ECO route's count and the logic cells' area without fillers and
 decaps.
 R8 is R7's flow with copies of far-shared inverters before repair
 (82792e7, taken out again in 58c77f6); it was not routed.
+E9 is R7's ECO again with the hold passes of 58c77f6; its database is
+identical to E8's, whose figures its row repeats.

@@ -164,8 +164,15 @@ Against R4's routed database, whose hold pass at FF met 1,204 endpoints
 under the margin and put 1,083 buffers in, R7's took 166; its routing
 session ended with fewer violations than the route stage's (20 against
 23). The func pass read -809.8 ps of setup at FF after its repair, which a
-new session on its database did not (+184.9 ps); the estimates under the
-extraction were taken out again (df77694).
+new session on its database did not (+184.9 ps). A rerun of that pass with
+a timing report at its end stopped on EST-0104 (inconsistent parasitics
+state), so the estimates under the extraction were taken out again
+(df77694, comment corrected in 4263191). E9 is the ECO of 58c77f6 (without
+them) on R7's routed database: its passes read the same figures, -809.8 ps
+included, its routing session the same counts, and its database came out
+identical to E8's (the final stage found its input unchanged and did not
+run). E8's sign-off figures below therefore stand for the ECO as it is
+now.
 
 ``signoff run --only slack`` on R7's final database (not a sign-off): 53 of
 its 54 items pass.

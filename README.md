@@ -132,9 +132,9 @@ Work of the ninth pass (`runs/ninth_pass.rst`), also trials:
   scan run leaf by leaf; hops between leaves 4,052 to 1,677 in R7, and
   R5's 3,413 hold buffers on shift hops fell to 1,519 on the same
   placement (R6).
-- **ECO** (df77694): the hold passes read the extraction without estimates
-  under it again; with estimates (R7's ECO) a pass read setup misses that a
-  new session did not.
+- **ECO** (df77694, 4263191): the hold passes read the extraction without
+  estimates under it again, since a pass with them stopped on EST-0104 when
+  run again. Both ways (E8, E9) R7's ECO gave the same database.
 - **Copies of far-shared inverters** (82792e7, taken out again in
   58c77f6): an inverter or buffer whose loads form two groups more than
   150 um apart got a copy for the far group before repair. Trial R8 with
@@ -142,7 +142,7 @@ Work of the ninth pass (`runs/ninth_pass.rst`), also trials:
   -164.7 ps at the global-route stage (R7: -8.6 ps), so it was not routed.
 
 The best routed cluster so far is trial R7 (commit db9e4bf) with its hold
-ECO. Its `signoff run --only slack,clocks,electrical,routing` (not a
+ECO (E8; E9, the ECO of 58c77f6, gave the same database). Its `signoff run --only slack,clocks,electrical,routing` (not a
 sign-off; `runs/ninth_pass.rst`, section 5) reads:
 - 53 of 54 slack items pass: every hold check in every mode and corner
   (worst +1.8 ps at FF), capture and shift setup, every output, func setup
