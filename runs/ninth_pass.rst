@@ -248,3 +248,12 @@ latches to ``scan_out`` (-164.7 ps) and from ``u_reorder.head_slot`` into
 itself (-104.9 ps). With overflow left, R8 was not routed, and the step
 was taken out again, so the flow's placement is R7's. Whether the copies
 or the changed repair buffering caused the added wire was not traced.
+
+Why the inverter stood east: in R7's placement database it is already at
+x 431 um. Its input net (the register at x 107 um with loads from x 28 to
+432 um) and its output net (loads from x 30 to 431 um) both span nearly the
+whole spine, so every position between them gives the same wire length,
+and global placement left it at the east end, beside its one eastern load.
+A placement step that takes such a cell to the median of its loads, or
+copies it for far groups without changing the repair, is the next attempt;
+it was not run.
