@@ -216,8 +216,20 @@ not sign-offs):
   ``slack`` and ``clocks`` and were ended by the kernel for want of memory
   (openroad exit -9); the figures above come from runs of their own.
 
-DRC, LVS, IR, power, flat timing and the project's own scan and analysis
-checks were not run on R7.
+- ``lvs`` (on a GDS merged by ``flow/common/gds.sh`` from R7's final DEF
+  and T8's tile GDS): 5 of 7 items pass. Supply pins, opens and ports pass;
+  3 shorts traced from the router's violations (one at tile 5's corner by
+  the south channel, two at the program memories' foot), none between VDD
+  and VSS (C10 had 114); the wells item gives the ``tool:`` row's finding
+  again (864 n-wells inside the tile layouts).
+- ``drc``: every judged rule passes on the deck's 216 of the die's 1,080
+  windows (C10: 579 markers in 16 rules); 387,009 markers lie in the 17
+  rules that stock blocks break too, which are not judged. The item fails
+  only because its pending row no longer matches, so the row was removed.
+  The router's 20 violations were not in the windows drawn.
+
+IR, power, flat timing and the project's own scan and analysis checks were
+not run on R7.
 
 6 Copies of Far-Shared Inverters (R8, 82792e7, taken out in 58c77f6)
 ====================================================================
@@ -254,6 +266,5 @@ x 431 um. Its input net (the register at x 107 um with loads from x 28 to
 432 um) and its output net (loads from x 30 to 431 um) both span nearly the
 whole spine, so every position between them gives the same wire length,
 and global placement left it at the east end, beside its one eastern load.
-A placement step that takes such a cell to the median of its loads, or
-copies it for far groups without changing the repair, is the next attempt;
-it was not run.
+A placement step that takes such a cell to the median of its pins is the
+next attempt (trial R9, section 7).
