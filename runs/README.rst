@@ -98,6 +98,9 @@ E9   pfc_cluster  58c77f6  ECO        -120.0    -11,210   +1.8     --         20
 R8   pfc_cluster  82792e7  placement  +5.1      0         --       --         --     8,528       Ninth pass
 R8   pfc_cluster  82792e7  tree       -56.1     -180      +8.4     --         --     9,170       Ninth pass
 R8   pfc_cluster  82792e7  g. route   -164.7    -1,445    --       93         --     9,294       Ninth pass
+R9   pfc_cluster  (trial)  placement  +3.9      0         --       --         --     8,449       Ninth pass
+R9   pfc_cluster  (trial)  tree       -40.1     -83       +13.6    --         --     9,085       Ninth pass
+R9   pfc_cluster  (trial)  g. route   -133.2    -784      --       37         --     9,215       Ninth pass
 ===  ===========  =======  =========  ========  ========  =======  =========  =====  ==========  ===============
 
 Area is the standard-cell area without macros. T1 has two engines a tile and
@@ -201,3 +204,6 @@ R8 is R7's flow with copies of far-shared inverters before repair
 (82792e7, taken out again in 58c77f6); it was not routed.
 E9 is R7's ECO again with the hold passes of 58c77f6; its database is
 identical to E8's, whose figures its row repeats.
+R9 is R7's flow (57af1ae) with inverters and buffers moved to the median of
+their pins after global placement, a step that was not kept; it was not
+routed.

@@ -268,3 +268,35 @@ whole spine, so every position between them gives the same wire length,
 and global placement left it at the east end, beside its one eastern load.
 A placement step that takes such a cell to the median of its pins is the
 next attempt (trial R9, section 7).
+
+7 Inverters and Buffers to the Median of Their Pins (R9)
+========================================================
+
+R9 ran R7's flow (commit 57af1ae) with one more placement step in the
+working tree, not kept: after global placement, each inverter or buffer
+whose pins (its driver and its loads) spanned at least 200 um in x went to
+their median in x and y, where that shortened the sum of distances to them
+by at least 100 um. 228 cells moved, among them the inverter of
+``u_ingest.arrival_valid`` (from x 431 um to x 155 um, 2,455 um shorter).
+
+=================================  ==========  ==========  ==========
+Item                               R7          R8          R9
+=================================  ==========  ==========  ==========
+placement: setup at SS             +3.6 ps     +5.1 ps     +3.9 ps
+tree stage: setup at SS            -42.4 ps    -56.1 ps    -40.1 ps
+tree stage: hold buffers           6,015       6,135       6,041
+first global route: overflow       0           93          37
+first global route: wire length    1,019,841   1,064,343   1,033,211 um
+global-route stage: setup at SS    -8.6 ps     -164.7 ps   -133.2 ps
+=================================  ==========  ==========  ==========
+
+R9's overflow lay on M4 (32 of 37) by the program memories (x 90 to
+100 um), like R8's; its worst paths at the global-route stage ran from
+``u_reorder.order_read_pointer`` into ``u_reorder.head_slot`` (-133.2 ps)
+and from ``u_ingest.free_map`` to ``scan_out[4]`` (-74.8 ps). It was not
+routed and the step was not kept. R7's first global route was the only one
+of the three without overflow, and its stage read 125 to 156 ps better than
+the other two on nearly the same placement, so the stage's figure on this
+floorplan moves by that much with small changes of placement; the M4
+tracks by the program memories' pins, where R7 also kept 20 of its router
+violations, are the tightest window and the next to widen.

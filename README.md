@@ -140,6 +140,13 @@ Work of the ninth pass (`runs/ninth_pass.rst`), also trials:
   150 um apart got a copy for the far group before repair. Trial R8 with
   them ended its first global route with 93 overflow (R7: 0) and read
   -164.7 ps at the global-route stage (R7: -8.6 ps), so it was not routed.
+- **Inverters and buffers to the median of their pins** (trial R9, not
+  kept): after global placement, 228 cells whose pins span 200 um moved to
+  their median, the inverter of `u_ingest.arrival_valid` among them. The
+  first global route overflowed by 37 by the program memories (as R8's, by
+  93) and the stage read -133.2 ps, so it was not routed either. The M4
+  tracks by the program memories' pins are the tightest window of this
+  floorplan and the next to widen.
 
 The best routed cluster so far is trial R7 (commit db9e4bf) with its hold
 ECO (E8; E9, the ECO of 58c77f6, gave the same database). Its `signoff run --only slack,clocks,electrical,routing` (not a
