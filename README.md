@@ -149,14 +149,16 @@ Work of the ninth pass (`runs/ninth_pass.rst`), also trials:
   floorplan and the next to widen.
 
 The best routed cluster so far is trial R7 (commit db9e4bf) with its hold
-ECO (E8; E9, the ECO of 58c77f6, gave the same database). Its `signoff run --only slack,clocks,electrical,routing` (not a
-sign-off; `runs/ninth_pass.rst`, section 5) reads:
+ECO (E8; E9, the ECO of 58c77f6, gave the same database). Its sign-off
+items slack, clocks, electrical, routing, drc and lvs, each run alone with
+`signoff run --only` (not a sign-off; `runs/ninth_pass.rst`, section 5),
+read:
 - 53 of 54 slack items pass: every hold check in every mode and corner
   (worst +1.8 ps at FF), capture and shift setup, every output, func setup
   at TT (+131.6 ps) and FF (+229.7 ps); func setup misses at SS by
   -120.0 ps at 298 endpoints, 263 of them from `u_ingest.arrival_valid`,
   whose one inverter stood 400 um east of the dispatcher's loads (open:
-  the copies of such inverters in R8 did not help at global route);
+  R8 and R9, which moved it, overflowed their first global routes);
 - clock slew 90.6 ps at TT on 7 of about 9,040 pins in each mode; port
   skew passes;
 - 541 slew misses at SS (worst 669 ps), no capacitance or fanout miss;
