@@ -89,6 +89,9 @@ module pfc_ctrl
   } bus_state_t;
 
   bus_state_t  bus_state_q;
+  logic        awready_q;
+  logic        wready_q;
+  logic        arready_q;
   logic        aw_taken_q;
   logic        w_taken_q;
   logic [1:0]  resp_q;
@@ -122,16 +125,21 @@ module pfc_ctrl
 
   assign core_idle = ~core_busy_q & ~core_ack_q;
 
-  // The ready outputs also fall with the core reset, which is taken straight
-  // from the core domain because ctrl_clk is the gated core clock
+  // The ready outputs fall with the core reset on the core edge at which it
+  // takes the core side, also between control edges: ctrl_clk is the gated
+  // core clock, so rst_n is taken straight from the core domain
+  assign s_axil_awready = awready_q & rst_n;
+  assign s_axil_wready  = wready_q & rst_n;
+  assign s_axil_arready = arready_q & rst_n;
+
   always_ff @(posedge ctrl_clk) begin
     if (!ctrl_rst_n) begin
       bus_state_q    <= BUS_IDLE;
       aw_taken_q     <= 1'b0;
       w_taken_q      <= 1'b0;
-      s_axil_awready <= 1'b0;
-      s_axil_wready  <= 1'b0;
-      s_axil_arready <= 1'b0;
+      awready_q      <= 1'b0;
+      wready_q       <= 1'b0;
+      arready_q      <= 1'b0;
       s_axil_bvalid  <= 1'b0;
       s_axil_rvalid  <= 1'b0;
       resp_q         <= AXI_OKAY;
@@ -145,20 +153,20 @@ module pfc_ctrl
         BUS_IDLE: begin
           if (rst_n && (s_axil_awvalid || s_axil_wvalid)) begin
             bus_state_q    <= BUS_WRITE;
-            s_axil_awready <= 1'b1;
-            s_axil_wready  <= 1'b1;
+            awready_q      <= 1'b1;
+            wready_q       <= 1'b1;
             req_write_q    <= 1'b1;
           end else if (rst_n && s_axil_arvalid) begin
             bus_state_q    <= BUS_READ;
-            s_axil_arready <= 1'b1;
+            arready_q      <= 1'b1;
             req_write_q    <= 1'b0;
           end
         end
 
         // Address and data in any order
         BUS_WRITE: begin
-          s_axil_awready <= rst_n & ~aw_taken;
-          s_axil_wready  <= rst_n & ~w_taken;
+          awready_q <= rst_n & ~aw_taken;
+          wready_q  <= rst_n & ~w_taken;
           if (aw_taken && w_taken) begin
             bus_state_q <= BUS_POST;
             aw_taken_q  <= 1'b0;
@@ -170,7 +178,7 @@ module pfc_ctrl
         end
 
         BUS_READ: begin
-          s_axil_arready <= rst_n & ~ar_fire;
+          arready_q <= rst_n & ~ar_fire;
           if (ar_fire) begin
             bus_state_q <= BUS_POST;
           end
@@ -415,14 +423,19 @@ module pfc_ctrl
       for (int c = 0; c < NUM_CLASSES; c++) begin
         class_map_q[c] <= PROG_W'(c);
       end
+    end else if (register_write && hit_class_q) begin
+      class_map_q[class_index_q] <= req_wdata_q[PROG_W-1:0];
+    end
+  end
+
+  // The staging register is reset with the control domain alone, so that a
+  // high-half write held across a core reset, or written after one, stores
+  // the low half written before it
+  always_ff @(posedge clk) begin
+    if (!ctrl_rst_n) begin
       staging_q <= '0;
-    end else if (register_write) begin
-      if (hit_class_q) begin
-        class_map_q[class_index_q] <= req_wdata_q[PROG_W-1:0];
-      end
-      if (is_program && !is_high) begin
-        staging_q <= req_wdata_q;
-      end
+    end else if (register_write && is_program && !is_high) begin
+      staging_q <= req_wdata_q;
     end
   end
 
