@@ -81,11 +81,13 @@ set_input_delay  {*}$ctrl_outside -min 0   $control_in
 set_output_delay {*}$ctrl_outside -max 940 $control_out
 set_output_delay {*}$ctrl_outside -min 0   $control_out
 
-# Control gate enable from the clock generator
-set_input_delay  -clock core_clk 0 [get_ports ctrl_clk_en]
-# The enable has no port budget, so its path to the gate is bounded to half
-# a core cycle from the clock edge at the port
-set_max_delay 588 -from [get_ports ctrl_clk_en]
+# Control gate enable from a core_clk register of the clock generator,
+# timed like the other core ports from the mean clock arrival. The gate
+# stands at the root of the tree and takes its clock about the tree's
+# insertion earlier than that register, so the chip keeps 300 ps for its
+# register and wire, and the cluster the rest up to the gate's setup.
+set_input_delay  {*}$core_outside -max 300 [get_ports ctrl_clk_en]
+set_input_delay  {*}$core_outside -min 0   [get_ports ctrl_clk_en]
 
 # Resets, timed by the bound in the common file
 set_input_delay  -clock core_clk 0 [get_ports core_rst_n]

@@ -88,7 +88,7 @@ set_output_delay {*}$control_outside -min 0    $control_out
 
 # Resets, on the phase of their synchronisers, timed by the bound in the
 # common file
-set_input_delay  -clock shift_ph2 0    [get_ports {core_rst_n ctrl_rst_n}]
+set_input_delay  -clock shift_ph3 0    [get_ports {core_rst_n ctrl_rst_n}]
 
 # Scan ports, half the phase period
 set_input_delay  {*}$ingest_outside  -max 5000 [get_ports scan_in*]

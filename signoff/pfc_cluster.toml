@@ -88,12 +88,6 @@ from   = ["core_rst_n", "ctrl_rst_n"]
 to     = ["u_core_rst_sync.meta_q", "u_ctrl_rst_sync.meta_q"]
 reason = "each reset is released through its own two-stage synchroniser"
 
-[[crossing]]
-scheme = "other"
-from   = ["ctrl_clk_en"]
-to     = ["u_ctrl_clock_gate.u_icg.ENA"]
-reason = "enable of the control clock gate, driven by a core_clk register of the chip clock generator (Topsail-PFC Integration Notes, section 1); synchronous to core_clk, and its path to the gate is bounded to half a core cycle by the SDC's maximum delay, since it has no port budget"
-
 # Scan ports
 # They carry data in shift alone. In func they keep half a core cycle, in
 # the test modes half the 10 ns phase period, as the SDC of each mode sets.
@@ -122,6 +116,16 @@ load_ff   = 10
 name      = "scan_out*"
 modes     = ["capture", "shift"]
 output_ns = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# Enable of the control clock gate, from a core_clk register of the chip
+# clock generator (Topsail-PFC Integration Notes, section 3.3); it is held low
+# in shift
+[[timing.port]]
+name      = "ctrl_clk_en"
+modes     = ["func", "capture"]
+input_ns  = [0.0, 0.30]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 
