@@ -2,10 +2,9 @@
 # eco.tcl
 # Cluster ECO on the routed database
 # =============================================================================
-# Slew and hold are repaired first by eco_hold.tcl, one mode and corner a
-# session, from 7_route.odb to 7_eco_hold.odb; it keeps the routed placement
-# in 7_eco_state.txt. This session repairs setup too where settings_eco.tcl
-# asks for it, legalises the new and resized cells, and
+# Slew, setup and hold are repaired first by eco_hold.tcl, one mode and
+# corner a session, from 7_route.odb to 7_eco_hold.odb; it keeps the routed placement
+# in 7_eco_state.txt. This session legalises the new and resized cells, and
 # routes again the nets whose pins were added, resized or moved; the router
 # keeps the rest. Read with the parasitics that eco_extract.tcl wrote from
 # the routed database.
@@ -15,8 +14,8 @@ source [file join [file dirname [info script]] settings_droute.tcl]
 source [file join [file dirname [info script]] settings_eco.tcl]
 source flow/common/eco_state.tcl
 
-if {$eco_repair ni {none hold slew all}} {
-    error "eco: eco_repair is $eco_repair, not none, hold, slew or all"
+if {$eco_repair ni {none hold slew setup all}} {
+    error "eco: eco_repair is $eco_repair, not none, hold, slew, setup or all"
 }
 read_db $build/7_eco_hold.odb
 read_platform_corners $repair_corners [list $lib_dir/fakeregfile_128x64.lib \
@@ -50,16 +49,6 @@ puts $out [format "%-22s %10d" slew_misses [sta::max_slew_violation_count]]
 # The router's incremental mode follows the changes made in this session, so
 # it starts before the repair
 global_route -start_incremental
-
-# =============================================================================
-# Repair
-# =============================================================================
-# Setup in func where asked for; slew and hold were repaired in the passes
-# before this session
-if {$eco_repair eq "all"} {
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -skip_buffer_removal \
-        -max_iterations $eco_iterations -repair_tns $repair_tns_percent -verbose
-}
 
 # A routed database that nothing changed passes unchanged
 set changed 0

@@ -18,9 +18,9 @@ set eco_pin_buffer_limit  200
 set eco_pin_setup_room    300.0       ;# ps
 set eco_pin_buffer_rounds 3
 
-# What the ECO repairs: none, hold, slew (slew and hold) or all (slew,
-# setup and hold). Slew is repaired in a pass of its own before the hold
-# passes (rules.mk), setup in the routing session.
+# What the ECO repairs: none, hold, slew (slew and hold), setup (setup and
+# hold) or all (slew, setup and hold). Slew and setup are repaired in the
+# func pass at SS, before the hold passes (rules.mk).
 # On C7's routed database, with its clock leaf nets on M2 and M3, hold
 # repair added 11,581 buffers and the incremental global route of the 20,146
 # nets that lost their wires had not ended after 40 minutes. On C8 and C9 the
@@ -39,8 +39,10 @@ set eco_pin_buffer_rounds 3
 # guides from the incremental global route, and the detailed route ended its
 # five rounds with 2,296 violations (1,606 shorts) over the whole spine,
 # against the route stage's 103. So slew stays with the global-route stage's
-# repair until the ECO's route can carry such a change.
-set eco_repair         hold
+# repair until the ECO's route can carry such a change. Setup is repaired
+# too: R13's routed database missed it at SS on 46 endpoints by up to
+# 68.3 ps, few enough for resizing with little new wire.
+set eco_repair         setup
 
 # Incremental route of the changed nets, then one round of antenna repair
 # (none in the route stage). The rounds are bounded, since the windows that
