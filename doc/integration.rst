@@ -50,9 +50,11 @@ The cluster makes ``ctrl_clk`` from ``core_clk`` with a clock gate, whose
 rising edges are the ``core_clk`` edges that follow a core cycle with
 ``ctrl_clk_en`` high. The AXI4-Lite master must therefore run on the chip
 control clock from which ``ctrl_clk_en`` is derived, so that both see the
-same edges. The cluster times ``ctrl_clk_en`` with an input delay of 0 ps
-on ``core_clk`` and bounds its path from the port to the gate to 588 ps,
-half a core cycle.
+same edges. ``ctrl_clk_en`` has a port budget like the other core ports
+(section 3.3). The gate stands at the root of the cluster's tree, so it
+takes its clock about the tree's insertion delay before the chip's register
+that drives the enable, and the budget is smaller than those of the data
+ports.
 
 1.2 Clock Insertion Delay
 -------------------------
@@ -96,8 +98,10 @@ reset source        Holds ``core_rst_n`` low for at least 8 ``core_clk`` cycles,
                     cycles after the reset port rises.
 ingest source       Is reset with the core domain. It abandons a packet that the reset cuts and
                     starts again with a first beat.
-verdict sink        Takes the first verdict after a core reset as that of the first packet whose
-                    first beat was accepted after the reset. A cut packet gets no verdict.
+verdict sink        Is reset with the core domain, since AXI4-Stream lets ``tvalid`` fall without
+                    a handshake only in reset. Takes the first verdict after a core reset as that
+                    of the first packet whose first beat was accepted after the reset. A cut
+                    packet gets no verdict.
 AXI4-Lite master    Is reset with the control domain, because a transaction that the control reset
                     cuts gets no response. During a core reset alone the cluster holds its ready
                     outputs low and completes the access afterwards.
@@ -159,12 +163,15 @@ Ports                       Func                        Capture                 
 ``m_verdict_*``             530 ps on ``core_clk``      530 ps on ``core_clk``      530 ps on ``shift_ph3``
 ``s_axil_*``                940 ps on ``ctrl_clk``      940 ps on ``core_clk``      940 ps on ``shift_ph3``
 ``scan_in``, ``scan_out``   588 ps on ``core_clk``      5,000 ps on ``core_clk``    5,000 ps on ``shift_ph0``
+``ctrl_clk_en``             300 ps on ``core_clk``      300 ps on ``core_clk``      held low
 ==========================  ==========================  ==========================  ==========================
 
 In func mode this leaves 551 ps of the 1,176 ps core cycle inside the
 cluster for ingest, 611 ps for verdicts and 1,377 ps of the 2,352 ps control
-cycle for control, after the 35 ps setup uncertainty. ``ctrl_clk_en`` and
-the resets have no budget of this kind (sections 1.1 and 2).
+cycle for control, after the 35 ps setup uncertainty. The path from
+``ctrl_clk_en`` to the control clock gate is checked against the gate's own
+clock arrival, with the gate's setup time. The resets have no budget of this
+kind (section 2).
 
 4 Power
 =======

@@ -65,12 +65,17 @@ Beat k of a packet (k from 0) carries packet bytes 32k to 32k+31, with byte
 Later beats are accepted and counted but not stored. The wire length of a
 packet is the sum of the set ``tkeep`` bits over all its beats, saturated at
 65,535. ``tkeep`` must be all ones on every beat but the last, and contiguous
-from bit 0 on the last. Bytes with ``tkeep`` low are stored as they arrive,
-and no load reaches them, because loads are bounded by the wire length.
+from bit 0 on the last, which may also be all zero. An empty last beat ends
+the packet and adds no byte, and a packet of one empty beat has wire length 0,
+so every load of its filter fails. Bytes with ``tkeep`` low are stored as
+they arrive, and no load reaches them, because loads are bounded by the wire
+length.
 
 A packet takes a free slot at its first beat. ``s_axis_tready`` is low before a
 first beat while no slot is free, and high within a packet. Slots are freed as
-verdicts leave, so ``tready`` stays low at most until a verdict is taken.
+verdicts leave, so ``tready`` stays low at most until a verdict is taken. A
+first beat can be accepted from the third ``core_clk`` edge after the verdict
+that frees a slot is taken.
 The program of a packet is read from the class map in the cycle its last beat
 is accepted, so a remap takes effect at a packet boundary.
 
@@ -164,8 +169,10 @@ Bits not named in a field read as zero and are ignored on a write.
 
 A 64-bit instruction is written in two accesses: the low half (h 0) first,
 then the high half (h 1). The low half is held in a staging register, and the
-high-half write stores both halves into the program memory in one cycle. A
-read returns the stored half. Programs are not cleared by either reset.
+high-half write stores both halves into the program memory in one cycle. The
+staging register keeps its value until the next low-half write, across
+high-half writes and core resets. A read returns the stored half. Programs
+are not cleared by either reset.
 
 A program may be written only while no class maps to it and its use count is
 zero. A high-half write to any other program changes nothing and is answered
@@ -251,7 +258,10 @@ The filter ends with verdict zero in these cases:
 * ``ld M[k]``, ``ldx M[k]``, ``st`` or ``stx`` with k of 16 or more;
 * multiply (0x24, 0x2c), divide (0x34, 0x3c) and modulo (0x94, 0x9c), and
   every opcode not in the table;
-* a jump whose taken target, computed without overflow, is 32 or more;
+* a jump whose chosen target, computed without overflow, is 32 or more. The
+  chosen target is pc + 1 + k for ``ja``, and otherwise pc + 1 + jt or
+  pc + 1 + jf as the comparison selects. A target that is not chosen is not
+  checked;
 * falling off the end, that is, any instruction at 31 other than a jump or a
   return.
 
@@ -311,29 +321,49 @@ packet load. The specification's limit is 9 cycles.
 4.1 Behaviour
 -------------
 
-Each reset port passes through a two-stage synchroniser in its own domain and
-then one register stage (two into the tiles), so every register of the domain
-is in reset from the fifth clock edge after the port falls until the fifth
-edge after it rises. The table below gives what each
-reset clears.
+Each reset port passes through a two-stage synchroniser in its own domain.
+The control synchroniser feeds the control block directly, and the core
+synchroniser feeds one register stage in the top and two into the tiles. The
+table below gives, on the domain's own clock, the edge at which the reset
+takes effect after the port falls and the edge from which the registers run
+again after it rises.
+
+=====================  =============  =====================  =====================
+Registers              Clock          Reset from edge        Running from edge
+=====================  =============  =====================  =====================
+control block          ``ctrl_clk``   3 after the fall       3 after the rise
+core domain, top       ``core_clk``   4 after the fall       4 after the rise
+core domain, tiles     ``core_clk``   5 after the fall       5 after the rise
+=====================  =============  =====================  =====================
+
+The staging register and the hand-off acknowledge of the control block are
+clocked by ``core_clk`` and take the control reset one ``core_clk`` edge
+before the third ``ctrl_clk`` edge. The table below gives what each reset
+clears.
 
 ======================  ===========================================================
 Reset                   Clears
 ======================  ===========================================================
 ``core_rst_n`` alone    ingest, slots, dispatch queue and window, tile copies and
                         engines, loads in flight, verdict order, class map, use
-                        counts, counters and the staging register. Programs in the
-                        program memory are kept. Every packet that has not had its
-                        verdict taken is dropped and gets no verdict.
-``ctrl_rst_n`` alone    the AXI4-Lite slave. A transaction that has not completed
-                        gets no response. Whether an access taken by the core side
-                        before the reset takes effect is not defined. Registers and
-                        packet processing are not affected.
+                        counts and counters. Programs in the program memory and the
+                        staging register are kept. Every packet that has not had
+                        its verdict taken is dropped and gets no verdict.
+``ctrl_rst_n`` alone    the AXI4-Lite slave and the staging register. A transaction
+                        that has not completed gets no response. Whether an access
+                        taken by the core side before the reset takes effect is not
+                        defined. The other registers and packet processing are not
+                        affected.
 both                    both of the above
 ======================  ===========================================================
 
-While the core domain is in reset, ``s_axis_tready`` and ``m_verdict_tvalid``
-are low. While either domain is in reset, ``s_axil_awready``,
+From the fourth ``core_clk`` edge after ``core_rst_n`` falls,
+``s_axis_tready`` and ``m_verdict_tvalid`` are low, so no beat is accepted and
+a verdict that waits is withdrawn. A first beat can be accepted again from the
+fifth edge after the port rises. A verdict taken, or a first beat accepted, at
+the first three edges after the fall belongs to a packet from before the
+reset, and such a first beat starts a packet that the reset cuts. While
+either domain is in reset, ``s_axil_awready``,
 ``s_axil_wready`` and ``s_axil_arready`` are low, and while the control domain
 is in reset ``s_axil_bvalid`` and ``s_axil_rvalid`` are low too. An AXI4-Lite
 access taken before a core reset is held in the control block and carried out

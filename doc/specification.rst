@@ -52,7 +52,10 @@ The throughput target is one packet per 80 cycles divided by the number of
 engines. Each engine may thus spend up to 80 cycles on a packet. With 16
 engines the cluster takes a packet every 5 cycles, which is 170 Mpps at
 850 MHz. A 100GbE port carries at most 148.8 Mpps of 64-byte packets, and one
-cluster therefore keeps up with one port.
+cluster therefore keeps up with one port. With eight classes of the sized
+filter below on 64-byte packets, the cluster must take a packet at least
+every 5.7 cycles in steady state. The rate of shorter filters, and of the
+first packets after a change of class mix, is not specified.
 
 A filter of 20 instructions with four packet loads is the size for which the
 target is set. Its 16 other instructions take one cycle each, each load takes

@@ -248,7 +248,7 @@ commit.
 |---|---|---|---|---|
 | Cycles a packet x engines, sustained 64-byte workload | at most 80 | 2.357 x 24 = 56.6; 2.470 x 24 = 59.3 with the free pulse's register stage | bench `workload` in C10's sign-off, 3296e07; `make test` and `signoff run --only bench` at f2e05c7 | met |
 | Load latency, uncontended | at most 9 cycles | 7 (8 spanning) | bench `latency` in C10's sign-off, 3296e07 | met |
-| Eight-class traffic, cycles a packet | above a 100GbE port's rate (5.7) | 3.83; 3.70 at f2e05c7 | bench `classes` in C10's sign-off, 3296e07; `make test` at f2e05c7 | met |
+| Eight-class traffic of the sized filter (20 instructions, four loads, 64-byte packets), steady state, cycles a packet | above a 100GbE port's rate (5.7); shorter filters and the first packets after a change of class mix not specified | 3.83; 3.70 at f2e05c7 | bench `classes` in C10's sign-off, 3296e07; `make test` at f2e05c7 | met |
 | Coverage | 90% lines and branches | cluster 99.8% lines, 99.5% branches; tile 100%, 100% | C10 and T8 sign-off, 3296e07 | met |
 | Mutants | 85% of 30, 70% of 20 | cluster 27 of 30 (90%, one proved equivalent) and 19 of 20 with the shift run's clock probes (24 and 19 by the cluster bench alone); tile 30 of 30 and 19 of 20 (29 and 16 by the tile bench alone, survivor 96 the load-response reset); cluster survivors 22, 26 and 29 are reached by no cluster input (`make copy-check` proves it) and 90 changes only `m_verdict_tdata` while `m_verdict_tvalid` is low (`runs/mutant_survivors.rst`); at f2e05c7 the cluster bench alone catches 80% and 95% with the same four kinds of survivor (the 0x84 decode case now numbered 28) | C10 and T8 sign-off, 3296e07; `signoff run --only mutants` in CI at f2e05c7 | met; cluster bench alone 80%, under the bar that binds at a release |
 | Tile setup / hold, SS, routed | closed | func +11.1 / +33.4 ps; capture +4,840.5 / +33.4; shift +2,196.6 / +33.4 (no repair on the routed database needed) | T8, release run at 3296e07 | met |
