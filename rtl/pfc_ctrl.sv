@@ -10,6 +10,7 @@ module pfc_ctrl
   input  logic                                  ctrl_rst_n,
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  port_rst_n,
 
   // AXI4-Lite slave
   input  logic                                  s_axil_awvalid,
@@ -126,11 +127,12 @@ module pfc_ctrl
   assign core_idle = ~core_busy_q & ~core_ack_q;
 
   // The ready outputs fall with the core reset on the core edge at which it
-  // takes the core side, also between control edges: ctrl_clk is the gated
-  // core clock, so rst_n is taken straight from the core domain
-  assign s_axil_awready = awready_q & rst_n;
-  assign s_axil_wready  = wready_q & rst_n;
-  assign s_axil_arready = arready_q & rst_n;
+  // takes the core side, also between control edges, which makes their path
+  // from the reset one core cycle long. port_rst_n is a copy of rst_n on a
+  // register of its own beside the ports.
+  assign s_axil_awready = awready_q & port_rst_n;
+  assign s_axil_wready  = wready_q & port_rst_n;
+  assign s_axil_arready = arready_q & port_rst_n;
 
   always_ff @(posedge ctrl_clk) begin
     if (!ctrl_rst_n) begin

@@ -140,13 +140,14 @@ module pfc_cluster
   );
 
   // One reset register for each top unit, on the unit's quarter clock, so
-  // that each reset net stays inside its unit, and one for each output port
-  // that a reset gates (s_axis_tready, m_verdict_tvalid), so that the port's
-  // path starts beside the port and not at the end of a unit's reset net.
+  // that each reset net stays inside its unit, and one for each group of
+  // output ports that a reset gates (s_axis_tready, m_verdict_tvalid and the
+  // three AXI4-Lite readies), so that the port's path starts beside the port
+  // and not at the end of a unit's reset net.
   // All sample core_rst_sync_n on the same edge, so every unit and port leaves
   // and enters reset in the same cycle. keep stops synthesis from merging the
   // registers that share a clock and an input.
-  localparam int UNIT_RESETS      = 11;
+  localparam int UNIT_RESETS      = 12;
   localparam int RST_INGEST       = 0;
   localparam int RST_STREAM_PORT  = 1;
   localparam int RST_DISPATCH     = 2;
@@ -154,10 +155,11 @@ module pfc_cluster
   localparam int RST_REORDER      = 4;
   localparam int RST_VERDICT_PORT = 5;
   localparam int RST_CTRL         = 6;
-  localparam int RST_XBAR         = 7;   // one for each crossbar column, 7 to 10
+  localparam int RST_CONTROL_PORT = 7;
+  localparam int RST_XBAR         = 8;   // one for each crossbar column, 8 to 11
   localparam int UNIT_RESET_QUARTER [UNIT_RESETS] = '{
     INGEST_QUARTER, INGEST_QUARTER, DISPATCH_QUARTER, LOADER_QUARTER,
-    REORDER_QUARTER, REORDER_QUARTER, CTRL_QUARTER, 0, 1, 2, 3
+    REORDER_QUARTER, REORDER_QUARTER, CTRL_QUARTER, CTRL_QUARTER, 0, 1, 2, 3
   };
 
   logic [UNIT_RESETS-1:0] unit_rst_n;
@@ -439,6 +441,7 @@ module pfc_cluster
     .ctrl_rst_n     (ctrl_rst_sync_n),
     .clk            (clk_q[CTRL_QUARTER]),
     .rst_n          (unit_rst_n[RST_CTRL]),
+    .port_rst_n     (unit_rst_n[RST_CONTROL_PORT]),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
     .s_axil_awaddr  (s_axil_awaddr),
