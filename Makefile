@@ -35,23 +35,27 @@ test:
 BENCH_NETLIST ?= $(BUILD)/pfc_cluster/final.v
 BENCH_RUNS    ?= +test=registers,shift
 
-.PHONY: test-netlist shift-cases
+.PHONY: test-netlist shift-cases reset-cases
 test-netlist: $(BENCH_NETLIST)
 	env BUILD=$(BUILD) THREADS=$(THREADS) NETLIST=$(BENCH_NETLIST) RUNS="$(BENCH_RUNS)" tb/run_bench.sh
+
+# Bench command $(1), whose run must fail, logged to $(BUILD)/TARGET/$(2).log.
+# The error lines come from the run logs $(BUILD)/bench-$(3).log, or from
+# every log in bench-$(2) when $(3) is not given.
+define expect_bench_failure
+	@if $(1) > $(BUILD)/$@/$(2).log 2>&1; then \
+	    echo "$@: $(2) passed, its run missed the fault" >&2; exit 1; \
+	elif ! grep -q '^FAIL ' $(BUILD)/$@/$(2).log; then \
+	    echo "$@: $(2) did not reach its run, log $(BUILD)/$@/$(2).log" >&2; exit 1; \
+	else \
+	    echo "$@: $(2) failed as it must"; grep -h 'error at' $(BUILD)/bench-$(or $(3),$(2)/*).log; \
+	fi
+endef
 
 # Shift faults on the RTL and on the netlist. Each must fail in its run; a
 # case that passes, or stops in its build, fails this target.
 SHIFT_CASES := $(BUILD)/shift-cases
 SHIFT_RUN   := +test=registers,shift
-define expect_bench_failure
-	@if $(1) > $(SHIFT_CASES)/$(2).log 2>&1; then \
-	    echo "shift-cases: $(2) passed, the shift run missed the fault" >&2; exit 1; \
-	elif ! grep -q '^FAIL ' $(SHIFT_CASES)/$(2).log; then \
-	    echo "shift-cases: $(2) did not reach its run, log $(SHIFT_CASES)/$(2).log" >&2; exit 1; \
-	else \
-	    echo "shift-cases: $(2) failed as it must"; grep -h 'error at' $(BUILD)/bench-$(2)/*.log; \
-	fi
-endef
 
 shift-cases: $(BENCH_NETLIST)
 	mkdir -p $(SHIFT_CASES)
@@ -59,6 +63,15 @@ shift-cases: $(BENCH_NETLIST)
 	$(call expect_bench_failure,env BUILD=$(BUILD) THREADS=$(THREADS) CASE=tests/cases/shift_phase1 RUNS="$(SHIFT_RUN)" tb/run_bench.sh,shift_phase1)
 	$(call expect_bench_failure,env BUILD=$(BUILD) THREADS=$(THREADS) CASE=tests/cases/tile_phase_swap RUNS="$(SHIFT_RUN)" tb/run_bench.sh,tile_phase_swap)
 	$(call expect_bench_failure,env BUILD=$(BUILD) THREADS=$(THREADS) NETLIST=$(SHIFT_CASES)/tile_phase_swap_netlist.v RUNS="$(SHIFT_RUN)" tb/run_bench.sh,tile_phase_swap_netlist)
+
+# Core-reset faults of the control block, each test on its own run of the
+# case before the fixes. Both must fail.
+RESET_CASE := tests/cases/ctrl_reset_before
+
+reset-cases:
+	mkdir -p $(BUILD)/reset-cases
+	$(call expect_bench_failure,env BUILD=$(BUILD) THREADS=$(THREADS) CASE=$(RESET_CASE) RUNS="+test=reset_staging" tb/run_bench.sh,reset_staging,ctrl_reset_before/test=reset_staging)
+	$(call expect_bench_failure,env BUILD=$(BUILD) THREADS=$(THREADS) CASE=$(RESET_CASE) RUNS="+test=reset_ready" tb/run_bench.sh,reset_ready,ctrl_reset_before/test=reset_ready)
 
 # Lint of the RTL
 # Units import the whole package, so constants that a unit leaves unused are

@@ -64,7 +64,7 @@
       "+test=contention +seed=2",
       "+test=classes +seed=3",
       "+test=rewrite +seed=4",
-      "+test=reset_core +seed=5",
+      "+test=reset_core,reset_staging,reset_ready +seed=5",
       "+test=reset_ctrl +seed=6",
       "+test=backpressure +seed=7",
       "+test=window_deadlock",

@@ -354,17 +354,21 @@ package pfc_model_pkg;
       reset_core();
     endfunction
 
-    // Core reset keeps the programs
+    // Core reset keeps the programs and the staging register
     function void reset_core();
       for (int c = 0; c < CLASSES; c++) begin
         class_map[c] = c[4:0];
         class_pending[c] = c[4:0];
         class_changing[c] = 1'b0;
       end
-      staging = 32'h0;
       expected.delete();
       packets = 0;
       verdicts = 0;
+    endfunction
+
+    // Control reset clears the staging register alone
+    function void reset_ctrl();
+      staging = 32'h0;
     endfunction
 
     function bit mapped(int program_id);

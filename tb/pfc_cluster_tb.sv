@@ -246,6 +246,7 @@ module pfc_cluster_tb;
     ctrl_rst_n = 1'b0;
     ctrl_fall_cycle = cycle;
     ctrl_rise_cycle = NEVER;
+    model.reset_ctrl();
   endtask
 
   task automatic ctrl_reset_end();
@@ -277,16 +278,27 @@ module pfc_cluster_tb;
     ctrl_reset_end();
   endtask
 
+  // Each window compares its end as cycle - n <= rise, since a rise of NEVER
+  // plus n wraps negative and would close the window while the port is low
   function automatic bit core_reset_window();
-    return cycle >= core_fall_cycle + 4 && cycle <= core_rise_cycle + 1;
+    return cycle >= core_fall_cycle + 3 && cycle - 1 <= core_rise_cycle;
   endfunction
 
   function automatic bit core_reset_window_control();
-    return cycle >= core_fall_cycle + 6 && cycle <= core_rise_cycle + 1;
+    return cycle >= core_fall_cycle + 3 && cycle - 2 <= core_rise_cycle;
   endfunction
 
   function automatic bit ctrl_reset_window();
-    return cycle >= ctrl_fall_cycle + 8 && cycle <= ctrl_rise_cycle + 3;
+    return cycle >= ctrl_fall_cycle + 8 && cycle - 3 <= ctrl_rise_cycle;
+  endfunction
+
+  // The reset_ready run holds the AXI4-Lite ready outputs low from core edge 4
+  // after the fall to core edge 3 after the rise, the edges at which the top's
+  // core registers are in reset
+  bit ready_watch;
+
+  function automatic bit core_reset_window_ready();
+    return ready_watch && cycle >= core_fall_cycle + 3 && cycle - 2 <= core_rise_cycle;
   endfunction
 
   // Ports held quiet while a domain is in reset
@@ -304,6 +316,10 @@ module pfc_cluster_tb;
         if ((core_reset_window_control() || ctrl_reset_window()) &&
             (s_axil_awready || s_axil_wready || s_axil_arready)) begin
           fail("AXI4-Lite ready high during reset");
+        end
+        if (core_reset_window_ready() && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
+          fail($sformatf("AXI4-Lite ready high at core edge %0d of a core reset (awready %b, wready %b, arready %b)",
+                         cycle + 1 - core_fall_cycle, s_axil_awready, s_axil_wready, s_axil_arready));
         end
         if (ctrl_reset_window() && (s_axil_bvalid || s_axil_rvalid)) begin
           fail("AXI4-Lite response valid during control reset");
@@ -775,6 +791,7 @@ module pfc_cluster_tb;
     axil_ready_percent = 100;
     axil_aborted = 1'b0;
     axil_idle();
+    ready_watch = 1'b0;
     checking = 1'b0;
     clear_switched();
     wait_cycles(16);
@@ -1281,12 +1298,12 @@ module pfc_cluster_tb;
     read_expect(ADDR_STATUS, 32'h0000_0040, RESP_OKAY);
     read_expect(ADDR_USE_COUNT, 32'h0, RESP_OKAY);
 
-    // Staging register cleared
+    // Staging register kept
     write_expect(program_address(9, 0, 0), 32'h1234_5678, RESP_OKAY);
     core_reset(RESET_CYCLES, 1'b0);
     wait_cycles(ACCEPT_CYCLES);
     write_expect(program_address(9, 0, 1), 32'h0006_0000, RESP_OKAY);
-    read_expect(program_address(9, 0, 0), 32'h0, RESP_OKAY);
+    read_expect(program_address(9, 0, 0), 32'h1234_5678, RESP_OKAY);
 
     // Class map write in every cycle of the hand-off around core reset
     carried = 0;
@@ -1381,6 +1398,191 @@ module pfc_cluster_tb;
       wait_verdicts();
       check_reset_values();
     end
+  endtask
+
+  // ===========================================================================
+  // Run: reset_staging
+  // ===========================================================================
+
+  localparam int STAGING_PROGRAM = 13;
+
+  // Core reset whose first control edge after the fall is edge 1 when
+  // odd_edges is set, and edge 2 otherwise
+  task automatic core_reset_phased(int length, bit odd_edges);
+    while (ctrl_clk_en == odd_edges) @(negedge core_clk);
+    core_reset_begin();
+    if (ctrl_clk_en != odd_edges) fail("core reset placed on the wrong control clock phase");
+    wait_cycles(4);
+    model.reset_core();
+    clear_switched();
+    wait_cycles(length - 5);
+    core_reset_end();
+  endtask
+
+  // Instruction of a sweep point, and another one stored in its place first
+  function automatic insn_t staging_value(int point);
+    return {16'h0006, 8'(point), 8'h00, 32'h8840_0563 ^ 32'(point << 12)};
+  endfunction
+
+  function automatic insn_t staging_previous(int point);
+    return {16'h0016, 16'h0000, ~staging_value(point)};
+  endfunction
+
+  // A high half answered OKAY stores both halves as written, and one answered
+  // SLVERR changes nothing
+  task automatic check_staged(int index, logic [1:0] response, insn_t value, insn_t previous, string timing);
+    logic [31:0] low;
+    logic [31:0] high;
+    insn_t       expected;
+    if (response === RESP_OKAY) expected = value;
+    else if (response === RESP_ERROR) expected = previous;
+    else fail($sformatf("high-half write %s answered %0d", timing, response));
+    read_value(program_address(STAGING_PROGRAM, index, 0), low);
+    read_value(program_address(STAGING_PROGRAM, index, 1), high);
+    if ({high, low} !== expected) begin
+      fail($sformatf("PROGRAM[%0d][%0d] reads low %08h high %08h after a high-half write %s, answered %0d, expected low %08h high %08h",
+                     STAGING_PROGRAM, index, low, high, timing, response, expected[31:0], expected[63:32]));
+    end
+    model.programs[STAGING_PROGRAM][index] = expected;
+  endtask
+
+  task automatic test_reset_staging();
+    logic [1:0] response;
+    insn_t      value;
+    int         index;
+    int         point;
+    int         taken;
+    int         taken_count [6];
+    string      timing;
+
+    if (model.mapped(STAGING_PROGRAM)) fail($sformatf("program %0d is mapped", STAGING_PROGRAM));
+    foreach (taken_count[e]) taken_count[e] = 0;
+
+    // High half raised from 8 cycles ahead of the fall of a core reset of 8
+    // cycles to 6 cycles after it
+    point = 0;
+    for (int odd = 1; odd >= 0; odd--) begin
+      for (int lead = 8; lead >= -6; lead--) begin
+        index = (7 + point) % DEPTH;
+        value = staging_value(point);
+        write_instruction(STAGING_PROGRAM, index, staging_previous(point), RESP_OKAY);
+        write_expect(program_address(STAGING_PROGRAM, index, 0), value[31:0], RESP_OKAY);
+        fork
+          begin
+            if (lead < 0) wait_cycles(-lead);
+            axil_write(program_address(STAGING_PROGRAM, index, 1), value[63:32], 4'hf, response);
+          end
+          begin
+            if (lead > 0) wait_cycles(lead);
+            core_reset_phased(RESET_CYCLES, odd);
+          end
+        join
+        taken = int'(axil_accept_cycle + 1 - core_fall_cycle);
+        if (taken >= 1 && taken <= 5) taken_count[taken]++;
+        timing = $sformatf("taken at core edge %0d of a core reset released after edge %0d",
+                           taken, core_rise_cycle - core_fall_cycle);
+        check_staged(index, response, value, staging_previous(point), timing);
+        point++;
+      end
+    end
+    note($sformatf("high halves taken at core edges 1 to 5 of the reset: %0d %0d %0d %0d %0d",
+                   taken_count[1], taken_count[2], taken_count[3], taken_count[4], taken_count[5]));
+    for (int e = 1; e <= 3; e++) begin
+      if (taken_count[e] == 0) fail($sformatf("no high half taken at core edge %0d of the reset", e));
+    end
+
+    // High half written after a completed core reset
+    for (int odd = 1; odd >= 0; odd--) begin
+      index = (7 + point) % DEPTH;
+      value = staging_value(point);
+      write_instruction(STAGING_PROGRAM, index, staging_previous(point), RESP_OKAY);
+      write_expect(program_address(STAGING_PROGRAM, index, 0), value[31:0], RESP_OKAY);
+      core_reset_phased(RESET_CYCLES, odd);
+      wait_cycles(ACCEPT_CYCLES);
+      axil_write(program_address(STAGING_PROGRAM, index, 1), value[63:32], 4'hf, response);
+      check_staged(index, response, value, staging_previous(point), "written after a completed core reset");
+      point++;
+    end
+  endtask
+
+  // ===========================================================================
+  // Run: reset_ready
+  // ===========================================================================
+
+  localparam int READY_RESET_CYCLES = 16;
+
+  task automatic test_reset_ready();
+    logic [31:0] data;
+    logic [1:0]  response;
+    longint      fall;
+    longint      rise;
+    longint      taken;
+    longint      answered;
+    bit          landed;
+    int          early;
+    int          held;
+    string       kind;
+    string       edges;
+    string       timing;
+
+    ready_watch = 1'b1;
+    for (int odd = 1; odd >= 0; odd--) begin
+      for (int write = 0; write < 2; write++) begin
+        if (write) kind = "write";
+        else kind = "read";
+        if (odd) edges = "odd";
+        else edges = "even";
+        early = 0;
+        held = 0;
+
+        // Request raised from 10 cycles ahead of the fall to 12 cycles after it
+        for (int lead = 10; lead >= -12; lead--) begin
+          fork
+            begin
+              if (lead < 0) wait_cycles(-lead);
+              if (write) axil_write(class_address(5), 32'h15, 4'hf, response);
+              else axil_read(ADDR_STATUS, data, response);
+            end
+            begin
+              if (lead > 0) wait_cycles(lead);
+              core_reset_phased(READY_RESET_CYCLES, odd);
+            end
+          join
+          fall = core_fall_cycle;
+          rise = core_rise_cycle;
+          taken = axil_accept_cycle + 1;
+          answered = axil_response_cycle + 1;
+          timing = $sformatf("lead %0d, control edges %s, taken at core edge %0d, answered at %0d, released after %0d",
+                             lead, edges, taken - fall, answered - fall, rise - fall);
+
+          // Taken before core edge 4 or after the reset
+          if (taken >= fall + 4 && taken <= rise + 3) begin
+            fail($sformatf("%s taken while the core domain was in reset (%s)", kind, timing));
+          end
+          if (response !== RESP_OKAY) fail($sformatf("%s around a core reset answered %0d (%s)", kind, response, timing));
+          if (taken > fall && taken < fall + 4) early++;
+          if (taken > rise) held++;
+
+          // Carried out once
+          if (write) begin
+            read_value(class_address(5), data);
+            landed = (data == 32'h15);
+            if (!landed && data != 32'h5) fail($sformatf("class map reads %08h after reset (%s)", data, timing));
+            if (answered > rise && !landed) fail($sformatf("write answered after reset was lost (%s)", timing));
+            if (answered <= rise && landed) fail($sformatf("write answered before reset was carried out after it (%s)", timing));
+            if (landed) model.class_map[5] = 5'h15;
+          end else if (data !== 32'h40) begin
+            fail($sformatf("STATUS read around a core reset returned %08h (%s)", data, timing));
+          end
+        end
+
+        note($sformatf("%ss on %s control edges: %0d taken at core edges 1 to 3, %0d after the reset",
+                       kind, edges, early, held));
+        if (early == 0) fail($sformatf("no %s taken at core edges 1 to 3 of the reset", kind));
+        if (held == 0) fail($sformatf("no %s held until after the reset", kind));
+      end
+    end
+    ready_watch = 1'b0;
   endtask
 
   // ===========================================================================
@@ -2136,6 +2338,8 @@ module pfc_cluster_tb;
         "rewrite":         test_rewrite();
         "reset_core":      test_reset_core();
         "reset_ctrl":      test_reset_ctrl();
+        "reset_staging":   test_reset_staging();
+        "reset_ready":     test_reset_ready();
         "backpressure":    test_backpressure();
         "window_deadlock": test_window_deadlock();
         "rare_class":      test_rare_class();
