@@ -232,8 +232,10 @@ that binds at a release. Of the four survivors:
 - One (90) changes `m_verdict_tdata` only while `m_verdict_tvalid` is low.
 
 The RTL was frozen from commit 52a55a9; commit eb3f9fa changed the
-dispatcher after it, and 26d4c80 and f2e05c7 the cluster top's resets and
-the free pulse (`runs/eighth_pass.rst`, section 2).
+dispatcher after it, 26d4c80 and f2e05c7 the cluster top's resets and
+the free pulse (`runs/eighth_pass.rst`, section 2), and acab31e and 31237db
+the control block's staging register and ready outputs
+(`runs/eleventh_pass.rst`, section 1).
 
 The table gives each target against its measured figure, with the run and
 commit.
@@ -311,9 +313,10 @@ Other targets:
 | `make lint` | Verilator lint of the whole cluster |
 | `make test-netlist` | the bench on a cluster netlist (`BENCH_NETLIST`, the final one unless set) with RTL tiles, runs `BENCH_RUNS` (the shift run unless set) |
 | `make shift-cases` | the shift run on its RTL and netlist faults, each of which must fail (`tb/README.rst`, section 4) |
+| `make reset-cases` | the runs `reset_staging` and `reset_ready` on the control block before its core-reset fixes, each of which must fail (`tb/README.rst`, section 4) |
 | `make tile-synth` ... `tile-place`, `tile-cts`, `tile-groute`, `tile-route`, `tile-eco`, `tile-final`, `tile-gds` | tile stages, one database each under `build/pfc_tile/`; `tile-eco` repairs the last setup and hold misses on the routed database, and passes a database that has none unchanged |
 | `make tile-views`, `tile-views-cts`, `tile-views-place` | tile LEF and Liberty (SS, TT, FF, one session each) of the routed tile, of its tree, of its placement |
-| `make cluster-synth` ... `cluster-scan`, `cluster-place`, `cluster-cts`, `cluster-groute`, `cluster-route`, `cluster-eco`, `cluster-drc`, `cluster-final`, `cluster-gds` | cluster stages under `build/pfc_cluster/`; `cluster-groute` repairs slew (to 80% of the limit) and setup on the global routes, twice, each time routing its changes again; `cluster-eco` repairs on the routed database one mode and corner a session (`CLUSTER_ECO_PASSES`: a slew pass in func at SS, which repairs only where `eco_repair` asks for slew, then hold in func FF, shift FF, shift SS), then legalises the new cells and routes their nets, and passes a database that needs nothing unchanged (`flow/pfc_cluster/settings_eco.tcl`); `cluster-drc` takes the wires off the nets that the router's last violations name and routes them again, up to three rounds (`flow/pfc_cluster/eco_drc.tcl`) |
+| `make cluster-synth` ... `cluster-scan`, `cluster-place`, `cluster-cts`, `cluster-groute`, `cluster-route`, `cluster-eco`, `cluster-drc`, `cluster-final`, `cluster-gds` | cluster stages under `build/pfc_cluster/`; `cluster-groute` repairs slew (to 80% of the limit) and setup on the global routes, twice, each time routing its changes again; `cluster-eco` repairs on the routed database one mode and corner a session (`CLUSTER_ECO_PASSES`: a pass in func at SS, which repairs slew and setup where `eco_repair` asks for them, setup by default, then hold in func FF, shift FF, shift SS), then legalises the new cells and routes their nets, and passes a database that needs nothing unchanged (`flow/pfc_cluster/settings_eco.tcl`); `cluster-drc` takes the wires off the nets that the router's last violations name and routes them again, up to three rounds (`flow/pfc_cluster/eco_drc.tcl`) |
 | `make tile-chains`, `cluster-chains` | chain definitions traced from the final netlists |
 | `make tile-check`, `cluster-check` | floorplan and scan targets held on the placed levels |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the own checks below |
