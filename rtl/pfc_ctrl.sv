@@ -10,7 +10,7 @@ module pfc_ctrl
   input  logic                                  ctrl_rst_n,
   input  logic                                  clk,
   input  logic                                  rst_n,
-  input  logic                                  port_rst_n,
+  input  logic                                  sync_rst_n,
 
   // AXI4-Lite slave
   input  logic                                  s_axil_awvalid,
@@ -112,6 +112,7 @@ module pfc_ctrl
   logic [31:0] core_rdata_q;
   logic        core_idle;
 
+  logic ready_allowed;
   logic aw_fire;
   logic w_fire;
   logic ar_fire;
@@ -126,13 +127,14 @@ module pfc_ctrl
 
   assign core_idle = ~core_busy_q & ~core_ack_q;
 
-  // The ready outputs fall with the core reset on the core edge at which it
-  // takes the core side, also between control edges, which makes their path
-  // from the reset one core cycle long. port_rst_n is a copy of rst_n on a
-  // register of its own beside the ports.
-  assign s_axil_awready = awready_q & port_rst_n;
-  assign s_axil_wready  = wready_q & port_rst_n;
-  assign s_axil_arready = arready_q & port_rst_n;
+  // The readies fall at the first control edge after the synchronised core
+  // reset falls, which is no later than the core edge at which rst_n takes
+  // the core side, and rise once the core side runs again. ctrl_clk is the
+  // gated core clock, so both resets are taken straight from the core domain.
+  assign ready_allowed  = sync_rst_n & rst_n;
+  assign s_axil_awready = awready_q;
+  assign s_axil_wready  = wready_q;
+  assign s_axil_arready = arready_q;
 
   always_ff @(posedge ctrl_clk) begin
     if (!ctrl_rst_n) begin
@@ -153,12 +155,12 @@ module pfc_ctrl
 
         // Write first when both wait
         BUS_IDLE: begin
-          if (rst_n && (s_axil_awvalid || s_axil_wvalid)) begin
+          if (ready_allowed && (s_axil_awvalid || s_axil_wvalid)) begin
             bus_state_q    <= BUS_WRITE;
             awready_q      <= 1'b1;
             wready_q       <= 1'b1;
             req_write_q    <= 1'b1;
-          end else if (rst_n && s_axil_arvalid) begin
+          end else if (ready_allowed && s_axil_arvalid) begin
             bus_state_q    <= BUS_READ;
             arready_q      <= 1'b1;
             req_write_q    <= 1'b0;
@@ -167,8 +169,8 @@ module pfc_ctrl
 
         // Address and data in any order
         BUS_WRITE: begin
-          awready_q <= rst_n & ~aw_taken;
-          wready_q  <= rst_n & ~w_taken;
+          awready_q <= ready_allowed & ~aw_taken;
+          wready_q  <= ready_allowed & ~w_taken;
           if (aw_taken && w_taken) begin
             bus_state_q <= BUS_POST;
             aw_taken_q  <= 1'b0;
@@ -180,7 +182,7 @@ module pfc_ctrl
         end
 
         BUS_READ: begin
-          arready_q <= rst_n & ~ar_fire;
+          arready_q <= ready_allowed & ~ar_fire;
           if (ar_fire) begin
             bus_state_q <= BUS_POST;
           end

@@ -285,20 +285,20 @@ module pfc_cluster_tb;
   endfunction
 
   function automatic bit core_reset_window_control();
-    return cycle >= core_fall_cycle + 3 && cycle - 2 <= core_rise_cycle;
+    return cycle >= core_fall_cycle + 4 && cycle - 2 <= core_rise_cycle;
   endfunction
 
   function automatic bit ctrl_reset_window();
     return cycle >= ctrl_fall_cycle + 8 && cycle - 3 <= ctrl_rise_cycle;
   endfunction
 
-  // The reset_ready run holds the AXI4-Lite ready outputs low from core edge 4
-  // after the fall to core edge 3 after the rise, the edges at which the top's
-  // core registers are in reset
+  // The reset_ready run holds the AXI4-Lite ready outputs low from core edge 5
+  // after the fall to core edge 4 after the rise, the edges at which the
+  // control block's core side is in reset
   bit ready_watch;
 
   function automatic bit core_reset_window_ready();
-    return ready_watch && cycle >= core_fall_cycle + 3 && cycle - 2 <= core_rise_cycle;
+    return ready_watch && cycle >= core_fall_cycle + 4 && cycle - 3 <= core_rise_cycle;
   endfunction
 
   // Ports held quiet while a domain is in reset
@@ -1334,7 +1334,7 @@ module pfc_cluster_tb;
       if (!landed && data != 32'h4) fail($sformatf("class map reads %08h after reset", data));
       timing = $sformatf("offset %0d, taken %0d, answered %0d, reset 0 to %0d", offset,
                          taken - fall, answered - fall, rise - fall);
-      if (answered >= fall + 6 && answered <= rise + 1) begin
+      if (answered >= fall + 7 && answered <= rise + 1) begin
         fail($sformatf("write answered while the core was in reset (%s)", timing));
       end
       if (answered > rise && !landed) fail($sformatf("write answered after reset was lost (%s)", timing));
@@ -1555,12 +1555,12 @@ module pfc_cluster_tb;
           timing = $sformatf("lead %0d, control edges %s, taken at core edge %0d, answered at %0d, released after %0d",
                              lead, edges, taken - fall, answered - fall, rise - fall);
 
-          // Taken before core edge 4 or after the reset
-          if (taken >= fall + 4 && taken <= rise + 3) begin
+          // Taken before core edge 5 or after the reset
+          if (taken >= fall + 5 && taken <= rise + 4) begin
             fail($sformatf("%s taken while the core domain was in reset (%s)", kind, timing));
           end
           if (response !== RESP_OKAY) fail($sformatf("%s around a core reset answered %0d (%s)", kind, response, timing));
-          if (taken > fall && taken < fall + 4) early++;
+          if (taken > fall && taken < fall + 5) early++;
           if (taken > rise) held++;
 
           // Carried out once
@@ -1576,9 +1576,9 @@ module pfc_cluster_tb;
           end
         end
 
-        note($sformatf("%ss on %s control edges: %0d taken at core edges 1 to 3, %0d after the reset",
+        note($sformatf("%ss on %s control edges: %0d taken at core edges 1 to 4, %0d after the reset",
                        kind, edges, early, held));
-        if (early == 0) fail($sformatf("no %s taken at core edges 1 to 3 of the reset", kind));
+        if (early == 0) fail($sformatf("no %s taken at core edges 1 to 4 of the reset", kind));
         if (held == 0) fail($sformatf("no %s held until after the reset", kind));
       end
     end

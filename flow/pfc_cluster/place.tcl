@@ -381,54 +381,6 @@ foreach port [$block getBTerms] {
 }
 puts "place: $port_buffers port buffers and ties at their pins"
 
-# Gates of the AXI4-Lite readies at their pins
-# Each ready is its control register gated by a copy of the core reset, and
-# the reset's path to the port is one core cycle long, since the reset
-# changes on any core edge and the port is timed on ctrl_clk. With the
-# control block 280 um from its pins it read -145.7 ps at placement. The
-# gate of each ready goes beside its port buffer, and the reset register
-# that feeds all three beside them.
-proc cell_driving {inst} {
-    set drivers {}
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        foreach driver [[$iterm getNet] getITerms] {
-            if {[$driver isOutputSignal]} { lappend drivers [$driver getInst] }
-        }
-    }
-    return [lsort -unique [lmap inst $drivers { $inst getName }]]
-}
-set ready_reset {}
-foreach name {s_axil_awready s_axil_wready s_axil_arready} {
-    set port   [$block findBTerm $name]
-    set buffer [[lindex [[$port getNet] getITerms] 0] getInst]
-    set gate   [$block findInst [lindex [cell_driving $buffer] 0]]
-    if {$gate eq "NULL"} { error "place: no gate drives the buffer of $name" }
-    lassign [$port getFirstPinLocation] found x y
-    $gate setLocation $x [expr {[$core yMin] + 2 * $dbu}]
-    $gate setPlacementStatus PLACED
-    # At most one inverter or buffer between a register and the gate
-    foreach source [cell_driving $gate] {
-        set inst [$block findInst $source]
-        if {[regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
-            set source [lindex [cell_driving $inst] 0]
-        }
-        if {[string match {g_unit_rst*} $source]} {
-            dict set ready_reset $source [$block findInst $source]
-        }
-    }
-}
-if {[dict size $ready_reset] != 1} {
-    error "place: the readies' gates take [dict size $ready_reset] reset registers, not one"
-}
-set ready_x [expr {round(([lindex [[$block findBTerm s_axil_awready] getFirstPinLocation] 1] + \
-                          [lindex [[$block findBTerm s_axil_arready] getFirstPinLocation] 1]) / 2.0)}]
-dict for {name inst} $ready_reset {
-    $inst setLocation $ready_x [expr {[$core yMin] + 4 * $dbu}]
-    $inst setPlacementStatus PLACED
-}
-puts "place: gates of the three readies and [dict keys $ready_reset] at their pins"
-
 # Inverters and buffers whose pins span 200 um of the spine go to the median
 # of their pins where that saves 100 um (median_moves.tcl)
 source [file join [file dirname [info script]] median_moves.tcl]

@@ -10,7 +10,7 @@ module pfc_ctrl
   input  logic                                  ctrl_rst_n,
   input  logic                                  clk,
   input  logic                                  rst_n,
-  input  logic                                  port_rst_n,   // unused, for the current top
+  input  logic                                  sync_rst_n,   // unused, for the current top
 
   // AXI4-Lite slave
   input  logic                                  s_axil_awvalid,

@@ -140,14 +140,13 @@ module pfc_cluster
   );
 
   // One reset register for each top unit, on the unit's quarter clock, so
-  // that each reset net stays inside its unit, and one for each group of
-  // output ports that a reset gates (s_axis_tready, m_verdict_tvalid and the
-  // three AXI4-Lite readies), so that the port's path starts beside the port
-  // and not at the end of a unit's reset net.
+  // that each reset net stays inside its unit, and one for each output port
+  // that a reset gates (s_axis_tready, m_verdict_tvalid), so that the port's
+  // path starts beside the port and not at the end of a unit's reset net.
   // All sample core_rst_sync_n on the same edge, so every unit and port leaves
   // and enters reset in the same cycle. keep stops synthesis from merging the
   // registers that share a clock and an input.
-  localparam int UNIT_RESETS      = 12;
+  localparam int UNIT_RESETS      = 11;
   localparam int RST_INGEST       = 0;
   localparam int RST_STREAM_PORT  = 1;
   localparam int RST_DISPATCH     = 2;
@@ -155,11 +154,10 @@ module pfc_cluster
   localparam int RST_REORDER      = 4;
   localparam int RST_VERDICT_PORT = 5;
   localparam int RST_CTRL         = 6;
-  localparam int RST_CONTROL_PORT = 7;
-  localparam int RST_XBAR         = 8;   // one for each crossbar column, 8 to 11
+  localparam int RST_XBAR         = 7;   // one for each crossbar column, 7 to 10
   localparam int UNIT_RESET_QUARTER [UNIT_RESETS] = '{
     INGEST_QUARTER, INGEST_QUARTER, DISPATCH_QUARTER, LOADER_QUARTER,
-    REORDER_QUARTER, REORDER_QUARTER, CTRL_QUARTER, CTRL_QUARTER, 0, 1, 2, 3
+    REORDER_QUARTER, REORDER_QUARTER, CTRL_QUARTER, 0, 1, 2, 3
   };
 
   logic [UNIT_RESETS-1:0] unit_rst_n;
@@ -171,6 +169,17 @@ module pfc_cluster
       rst_q <= core_rst_sync_n;
     end
     assign unit_rst_n[u] = rst_q;
+  end
+
+  // The control block's core side takes the reset one edge after the other
+  // units. Its ready outputs are control registers, which see the
+  // synchroniser's output at a control edge no later than this edge, so no
+  // request is accepted once the core side is in reset.
+  logic ctrl_core_rst_n;
+
+  (* keep *)
+  always_ff @(posedge clk_q[CTRL_QUARTER]) begin
+    ctrl_core_rst_n <= unit_rst_n[RST_CTRL];
   end
 
   // One reset register at each tile edge
@@ -440,8 +449,8 @@ module pfc_cluster
     .ctrl_clk       (ctrl_clk),
     .ctrl_rst_n     (ctrl_rst_sync_n),
     .clk            (clk_q[CTRL_QUARTER]),
-    .rst_n          (unit_rst_n[RST_CTRL]),
-    .port_rst_n     (unit_rst_n[RST_CONTROL_PORT]),
+    .rst_n          (ctrl_core_rst_n),
+    .sync_rst_n     (core_rst_sync_n),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
     .s_axil_awaddr  (s_axil_awaddr),
