@@ -43,8 +43,8 @@ R3   serious   A program rewrite takes 64 AXI4-Lite writes. After  A program is 
                old high half. A copy in flight could also end      invalidates every copy of the program in the
                valid with a stale word.                            same cycle, including one in flight.
 R4   serious   With ``core_rst_n`` low and ``ctrl_rst_n`` high,    The AXI4-Lite ready outputs stay low while      ``reset_core`` and
-               the control block accepted a class map write whose  either reset is active, from the core edge at   ``reset_ctrl`` runs, with
-               target was held in reset. The write was lost or     which the core reset takes effect. A write      an access in each cycle of
+               the control block accepted a class map write whose  either reset is active, and fall before the     ``reset_ctrl`` runs, with
+               target was held in reset. The write was lost or     core side enters reset. A write                 an access in each cycle of
                ``bvalid`` never rose.                              accepted before the core reset is held until    the hand-off and in the
                                                                    the core side takes it, and the staging         first cycle after the
                                                                    register that it stores from is kept.           reset; ``reset_ready`` and

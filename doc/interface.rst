@@ -322,19 +322,21 @@ packet load. The specification's limit is 9 cycles.
 -------------
 
 Each reset port passes through a two-stage synchroniser in its own domain.
-The control synchroniser feeds the control block directly, and the core
-synchroniser feeds one register stage in the top and two into the tiles. The
+The control synchroniser feeds the control block directly. The core
+synchroniser feeds one register stage in the top, two into the tiles and
+two into the core side of the control block. The
 table below gives, on the domain's own clock, the edge at which the reset
 takes effect after the port falls and the edge from which the registers run
 again after it rises.
 
-=====================  =============  =====================  =====================
-Registers              Clock          Reset from edge        Running from edge
-=====================  =============  =====================  =====================
-control block          ``ctrl_clk``   3 after the fall       3 after the rise
-core domain, top       ``core_clk``   4 after the fall       4 after the rise
-core domain, tiles     ``core_clk``   5 after the fall       5 after the rise
-=====================  =============  =====================  =====================
+==========================  =============  =====================  =====================
+Registers                   Clock          Reset from edge        Running from edge
+==========================  =============  =====================  =====================
+control block               ``ctrl_clk``   3 after the fall       3 after the rise
+core domain, top            ``core_clk``   4 after the fall       4 after the rise
+control block, core side    ``core_clk``   5 after the fall       5 after the rise
+core domain, tiles          ``core_clk``   5 after the fall       5 after the rise
+==========================  =============  =====================  =====================
 
 The staging register and the hand-off acknowledge of the control block are
 clocked by ``core_clk`` and take the control reset one ``core_clk`` edge
@@ -362,8 +364,10 @@ From the fourth ``core_clk`` edge after ``core_rst_n`` falls,
 a verdict that waits is withdrawn. A first beat can be accepted again from the
 fifth edge after the port rises. A verdict taken, or a first beat accepted, at
 the first three edges after the fall belongs to a packet from before the
-reset, and such a first beat starts a packet that the reset cuts. While
-either domain is in reset, ``s_axil_awready``,
+reset, and such a first beat starts a packet that the reset cuts. The
+AXI4-Lite ready outputs fall at the first ``ctrl_clk`` edge from the third
+``core_clk`` edge after ``core_rst_n`` falls, so no request is accepted from
+the fifth edge on. While either domain is in reset, ``s_axil_awready``,
 ``s_axil_wready`` and ``s_axil_arready`` are low, and while the control domain
 is in reset ``s_axil_bvalid`` and ``s_axil_rvalid`` are low too. An AXI4-Lite
 access taken before a core reset is held in the control block and carried out

@@ -30,11 +30,13 @@ quarters can be balanced by register count. Which quarter feeds which port is
 chosen in ``pfc_cluster``.
 
 The core reset leaves its synchroniser through one register for each unit
-(each crossbar column has its own) and one for each group of outputs that
-it gates (``s_axis_tready``, ``m_verdict_tvalid``, the three AXI4-Lite
-readies), each on the quarter clock of what it resets. All of them take the synchroniser's output on the same edge, so every
+(each crossbar column has its own) and one for each output that it gates
+(``s_axis_tready``, ``m_verdict_tvalid``), each on the quarter clock of what it
+resets. All of them take the synchroniser's output on the same edge, so every
 unit and gate enters and leaves reset in the same cycle; each reset net stays
-within its unit, and a gated port's path starts beside the port.
+within its unit, and a gated port's path starts beside the port. The core
+side of ``pfc_ctrl`` takes its reset through a second register, one edge
+later.
 
 The free pulse ``engine_free_*`` crosses the die from ``pfc_reorder`` at the
 east end to ``pfc_dispatch`` at the west end through one register stage in
@@ -237,8 +239,8 @@ Signal                     Dir    Width       Function
 =========================  =====  ==========  ===================================================
 ``ctrl_clk``               in     1           control clock, after its mux
 ``ctrl_rst_n``             in     1           control reset, synchronised on ``ctrl_clk``
-``clk``, ``rst_n``         in     1           quarter clock, core reset
-``port_rst_n``             in     1           core reset of the ready gates
+``clk``, ``rst_n``         in     1           quarter clock, core reset one edge after the other units
+``sync_rst_n``             in     1           core reset at the synchroniser's output
 ``s_axil_*``               --     --          the cluster's control ports
 ``class_map``              out    8 x 5       to ``pfc_ingest``
 ``acc_*``                  --     --          program memory access, to ``pfc_prog_loader``
@@ -254,10 +256,11 @@ The control side holds an accepted access in a request register until the
 core side takes it, and the core side returns read data and response in a
 register that the control side samples. ``ctrl_clk`` is the gated
 ``core_clk``, so the hand-off needs no synchroniser. The AXI4-Lite ready
-outputs are low while ``ctrl_rst_n`` or the core reset is active. Each is
-its control-side register ANDed with ``port_rst_n``, so that it falls on the
-core edge at which the core reset takes effect, also between control edges.
-The staging register of the program window is on ``core_clk`` but is reset
+outputs are low while ``ctrl_rst_n`` or the core reset is active. They are
+control registers whose next state is held low by ``sync_rst_n``, which falls
+two core edges before ``rst_n``, so that no request is accepted once the core
+side is in reset, whichever core edges the control clock takes. The staging
+register of the program window is on ``core_clk`` but is reset
 by ``ctrl_rst_n`` alone. A
 program write is checked on the core side against the class map and the use
 count in the cycle it would be committed.
