@@ -233,7 +233,7 @@ that binds at a release. Of the four survivors:
 
 The RTL was frozen from commit 52a55a9; commit eb3f9fa changed the
 dispatcher after it, 26d4c80 and f2e05c7 the cluster top's resets and
-the free pulse (`runs/eighth_pass.rst`, section 2), and acab31e and 31237db
+the free pulse (`runs/eighth_pass.rst`, section 2), and acab31e and 9474941
 the control block's staging register and ready outputs
 (`runs/eleventh_pass.rst`, section 1).
 
