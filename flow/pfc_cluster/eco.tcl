@@ -2,11 +2,12 @@
 # eco.tcl
 # Cluster ECO on the routed database
 # =============================================================================
-# Slew, setup and hold are repaired first by eco_hold.tcl, one mode and
-# corner a session, from 7_route.odb to 7_eco_hold.odb; it keeps the routed placement
-# in 7_eco_state.txt. This session legalises the new and resized cells, and
-# routes again the nets whose pins were added, resized or moved; the router
-# keeps the rest. Read with the parasitics that eco_extract.tcl wrote from
+# Slew and hold are repaired first by eco_hold.tcl, one mode and corner a
+# session, from 7_route.odb to 7_eco_hold.odb; it keeps the routed placement
+# in 7_eco_state.txt. This session repairs setup where settings_eco.tcl asks
+# for it, legalises the new and resized cells, and routes again the nets
+# whose pins were added, resized or moved; the router keeps the rest. Read
+# with the parasitics that eco_extract.tcl wrote from
 # the routed database.
 
 source [file join [file dirname [info script]] settings_route.tcl]
@@ -49,6 +50,15 @@ puts $out [format "%-22s %10d" slew_misses [sta::max_slew_violation_count]]
 # The router's incremental mode follows the changes made in this session, so
 # it starts before the repair
 global_route -start_incremental
+
+# Setup in func at SS where asked for. In a pass of eco_hold.tcl, which has
+# no router loaded, the first resize of R14's repair stopped OpenROAD in the
+# router's callback (GlobalRouter::addDirtyNet from dbInst::swapMaster).
+if {$eco_repair in {setup all}} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -skip_buffer_removal \
+        -max_iterations $eco_iterations -repair_tns $repair_tns_percent -verbose
+    puts $out [format "%-22s %10.1f ps" setup_SS_repaired [worst_slack -corner SS -max]]
+}
 
 # A routed database that nothing changed passes unchanged
 set changed 0

@@ -1,14 +1,14 @@
 # =============================================================================
 # eco_hold.tcl
-# Cluster slew, setup and hold repair on the routed database, one mode and
-# corner a session
+# Cluster slew and hold repair on the routed database, one mode and corner a
+# session
 # =============================================================================
 # Run once for each pass that rules.mk lists (ECO_PASS = "MODE CORNER" for a
 # hold pass, "MODE CORNER slew" for the slew pass), from ECO_IN to ECO_OUT,
 # ahead of eco.tcl, which legalises the new cells and routes their nets.
-# Slew and setup go first, in the slew pass: on R4's routed database the slew
-# repair after the hold passes took func hold at FF from -0.4 to -26.8 ps, as
-# buffered long nets grew faster. Each session loads one corner and the mode's own
+# Slew goes first: on R4's routed database the slew repair after the hold
+# passes took func hold at FF from -0.4 to -26.8 ps, as buffered long nets
+# grew faster. Each session loads one corner and the mode's own
 # constraints, as the sign-off does. With two corners in one session a
 # generated clock takes the other corner's latency up to its gate: on C10's
 # routed database the ctrl_clk launch at SS took the FF delays up to the
@@ -71,15 +71,6 @@ if {$task eq "slew"} {
     }
     puts $out [format "%-8s %-3s slew misses before %6d, after %6d" $mode $corner \
                    $misses [sta::max_slew_violation_count]]
-
-    # Setup on the routed wires, ahead of the hold passes, which then keep it
-    set setup_before [worst_slack -max]
-    if {$eco_repair in {setup all}} {
-        repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -skip_buffer_removal \
-            -max_iterations $eco_iterations -repair_tns $repair_tns_percent -verbose
-    }
-    puts $out [format "%-8s %-3s setup before %8.1f ps, after %8.1f ps" $mode $corner \
-                   $setup_before [worst_slack -max]]
     close $out
     write_db $eco_out
     exit

@@ -21,8 +21,9 @@ set eco_pin_setup_room    300.0       ;# ps
 set eco_pin_buffer_rounds 3
 
 # What the ECO repairs: none, hold, slew (slew and hold), setup (setup and
-# hold) or all (slew, setup and hold). Slew and setup are repaired in the
-# func pass at SS, before the hold passes (rules.mk).
+# hold) or all (slew, setup and hold). Slew is repaired in the func pass at
+# SS, before the hold passes (rules.mk), and setup in the routing session
+# after them.
 # On C7's routed database, with its clock leaf nets on M2 and M3, hold
 # repair added 11,581 buffers and the incremental global route of the 20,146
 # nets that lost their wires had not ended after 40 minutes. On C8 and C9 the
