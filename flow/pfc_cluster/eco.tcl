@@ -60,6 +60,25 @@ if {$eco_repair in {setup all}} {
     puts $out [format "%-22s %10.1f ps" setup_SS_repaired [worst_slack -corner SS -max]]
 }
 
+# A cell that the repairs only swapped to another threshold flavour keeps
+# its place and wires, since the kit's flavours share one layout. Counted as
+# changed, R14's setup repair sent 4,751 cells to legalisation and 9,238
+# nets to the router.
+set flavour_swaps 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    lassign [dict get $before $name] origin orient master
+    set now [[$inst getMaster] getName]
+    if {$now eq $master || $origin ne [$inst getOrigin] || $orient ne [$inst getOrient]} continue
+    regsub {_(R|L|SL)$} $master {} master_cell
+    regsub {_(R|L|SL)$} $now {} now_cell
+    if {$master_cell ne $now_cell} continue
+    dict set before $name [list $origin $orient $now]
+    incr flavour_swaps
+}
+puts $out [format "%-22s %10d" flavour_swaps $flavour_swaps]
+
 # A routed database that nothing changed passes unchanged
 set changed 0
 dict for {name placement} [instance_state $block] {
