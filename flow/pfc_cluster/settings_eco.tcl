@@ -3,12 +3,14 @@
 # Cluster ECO settings
 # =============================================================================
 # Margins cover the gap between the ECO's view of the changed nets, whose
-# wires are estimated until the final extraction, and that extraction. The
-# hold margin also covers the DRC stage's reroutes, which moved hold at FF
-# by up to 15 ps on R13 (from +10 ps in the ECO's passes to -5.2 ps).
+# wires are estimated until the final extraction, and that extraction.
+# The DRC stage's reroutes moved hold at FF by up to 15 ps on R13 (from
+# +10 ps in the ECO's passes to -5.2 ps), but a hold margin of 20 ps took
+# R14's func pass at FF to 4,225 hold buffers at 4,507 endpoints (R13's
+# margin of 10 ps: 187), and the ECO to 8,645 nets to route again.
 
 set eco_setup_margin   10          ;# ps
-set eco_hold_margin    20          ;# ps
+set eco_hold_margin    10          ;# ps
 set eco_iterations     100
 
 # Buffers at the pins of the endpoints that the hold repair leaves: at most
