@@ -113,6 +113,12 @@ R13  pfc_cluster  66f9255  g. route   -14.6     -17       --       0          --
 R13  pfc_cluster  66f9255  routed     -68.3     -1,719    -38.6    --         54     9,304       Tenth pass
 E10  pfc_cluster  66f9255  ECO        --        --        --       --         809    --          Tenth pass
 D2   pfc_cluster  66f9255  DRC stage  -68.8     -1,708    -5.2     --         50     --          Tenth pass
+T9   pfc_tile     8cb1e06  routed     +11.1     0         +9.9     --         0      4,704       Eleventh pass
+R14  pfc_cluster  9474941  placement  +0.9      0         --       --         --     8,471       Eleventh pass
+R14  pfc_cluster  9474941  tree       -44.2     -350      +9.4     --         --     9,227       Eleventh pass
+R14  pfc_cluster  9474941  g. route   -158.4    -891      --       0          --     9,396       Eleventh pass
+R14  pfc_cluster  9474941  routed     -71.3     -2,654    -16.9    --         89     9,396       Eleventh pass
+E11  pfc_cluster  8d89ec1  ECO        -37.4     -278      +3.6     --         571    --          Eleventh pass
 ===  ===========  =======  =========  ========  ========  =======  =========  =====  ==========  ===============
 
 Area is the standard-cell area without macros. T1 has two engines a tile and
@@ -230,3 +236,13 @@ its router ended at 809 violations and its timing was not read. D2 is the
 first round of the DRC stage on E10's database, read by ``signoff run
 --only slack`` (hold is the worst of all modes, shift at FF) and the
 router's count; the stage kept that round.
+T9 is the tile built again from synthesis on a new machine
+(``runs/eleventh_pass.rst``); it repeats T8 at every stage report, and its
+row gives the flow's final report (hold at FF), since its sign-off was not
+run again. R14 is the cluster from synthesis on T9's views with the RTL of
+9474941; its first tree stage, on the RTL of 31237db, was stopped and has
+no row. R14's routed row is ``signoff run --only slack`` on its routed
+database before the ECO (TNS is the check's total, hold the worst of all
+modes, func at FF) and the router's count after ten rounds. E11 is R14's
+ECO (8d89ec1), read the same way, with the count after its route and
+antenna round.

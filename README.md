@@ -216,6 +216,41 @@ capture (one endpoint) and -5.2 ps in shift (three), where the ECO's passes
 had read +10.0 ps before the reroutes; routing: no opens, 9 shorts (R7
 with its ECO: 4), none with a supply net.
 
+Work of the eleventh pass (`runs/eleventh_pass.rst`), also trials:
+- **Control block, core reset** (acab31e, 9474941): the staging register
+  is reset by the control reset alone, so a high half held across a core
+  reset, or written after one, stores the low half written before it. The
+  control block's core side takes the core reset at the fifth core edge,
+  and its readies, control registers held low by the synchroniser's
+  output, fall no later than the fourth, so no request is taken once the
+  core side is in reset. The first fix, readies gated combinationally by a
+  copy of the reset, made a one-core-cycle path to ports timed on
+  `ctrl_clk` that read -141.4 ps at R14's first tree stage, and was
+  replaced.
+- **Bench** (78301a2): runs `reset_staging` and `reset_ready`, which fail
+  on the control block before its fixes (`make reset-cases`); the port
+  checks of every run start at the fourth core edge of a core reset (the
+  readies at the fifth). All 12 runs pass, and CI's mutants read 90% and
+  95% (80% and 95% by the bench alone, the same survivors).
+- **Constraints** (f5e0044): `ctrl_clk_en` has a port budget of 300 ps from
+  the mean clock arrival, in place of a maximum delay that counted the
+  gate's clock latency into its bound; in shift both resets are timed on
+  `shift_ph3`.
+- **ECO** (a72924f, 0c51538, 8d89ec1): setup is repaired in the ECO's routing
+  session, and cells swapped only to another threshold flavour keep their
+  place and wires. The hold margin stays 10 ps: at 20 ps the func pass at
+  FF inserted 4,225 hold buffers.
+- **Tile**: rebuilt from synthesis on a new machine, it repeats T8 at every
+  stage report (final setup +11.1 ps at SS).
+- Trial R14 (RTL of 9474941): placed +0.9 ps, tree -44.2 ps, first global
+  route without overflow (1,003,255 um), global-route stage -158.4 ps at
+  `scan_out[2]`, whose chain ends 250 um from its pin; ten rounds of the
+  router left 89 violations, 58 at the program memories' foot. Routed, its
+  slack item (`--only`, not a sign-off) passed 49 of 54: func setup at SS
+  -71.3 ps at 112 endpoints, `scan_out[2]` -13.6 ps, hold at FF -16.9 ps in
+  func and capture (26 endpoints) and -16.5 ps in shift (11);
+  `ctrl_clk_en` to its gate read -45.0 ps at SS.
+
 IR, power, flat timing and the project's own checks were not run on the
 trials. The next `make signoff` from a clean checkout is needed before any
 of these figures counts as the cluster's.
