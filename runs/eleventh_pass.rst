@@ -233,3 +233,34 @@ the uncertainty, the gate's setup of 78.5 ps, that difference and the
 chip's 300 ps, is 243.5 ps, and the path takes 281.0 ps from the pin. It
 is a miss of 37.4 ps at SS. A gate beside the pins would shorten the data path
 by most of its wire and the clock path by less.
+
+6 DRC Stage and Final Database
+==============================
+
+The DRC stage took the ECO's 571 violations to 81 in its first round (400
+nets rerouted; passes of 3,599, 760, 523, 240, 139 and 81). Its second
+round, on the 65 nets that the 81 markers name, read 1,106 violations after
+its first pass and ran at about six minutes a pass. It was stopped there
+for time, so the stage did not finish and wrote no stamp. The first
+round's database (``7_drc_round1.odb``) and report were copied by hand to
+``7_drc.odb`` and ``reports/7_drc_drc.rpt``, the files that the stage keeps
+for its best round, and the final stage, GDS and chains were run from them
+with ``make -o cluster-drc``. A ``make`` from committed files runs all
+three rounds instead.
+
+On that final database (D3), the sign-off's items read as follows.
+
+=======================================  =======================================
+Item                                     D3 (R14 final, DRC stage's first round)
+=======================================  =======================================
+slack items passed                       52 of 54
+func setup SS / TT / FF                  -44.9 / +86.3 / +141.4 ps (worst of
+                                         setup and output setup)
+failing setup endpoints at SS            46 (``g_unit_rst[2]`` into
+                                         ``u_dispatch.use_count_q``, then
+                                         ``ctrl_clk_en`` at -37.3 ps)
+output setup at SS (``scan_out[2]``)     -13.4 ps
+hold, worst of every mode and corner     +3.6 ps (func at FF)
+``ctrl_clk_en`` to the gate, SS / FF     setup -37.3 / +242.6 ps, hold
+                                         +651.5 / +440.6 ps
+=======================================  =======================================
