@@ -119,6 +119,7 @@ R14  pfc_cluster  9474941  tree       -44.2     -350      +9.4     --         --
 R14  pfc_cluster  9474941  g. route   -158.4    -891      --       0          --     9,396       Eleventh pass
 R14  pfc_cluster  9474941  routed     -71.3     -2,654    -16.9    --         89     9,396       Eleventh pass
 E11  pfc_cluster  8d89ec1  ECO        -37.4     -278      +3.6     --         571    --          Eleventh pass
+D3   pfc_cluster  8d89ec1  DRC stage  -44.9     -627      +3.6     --         81     --          Eleventh pass
 ===  ===========  =======  =========  ========  ========  =======  =========  =====  ==========  ===============
 
 Area is the standard-cell area without macros. T1 has two engines a tile and
@@ -246,3 +247,6 @@ database before the ECO (TNS is the check's total, hold the worst of all
 modes, func at FF) and the router's count after ten rounds. E11 is R14's
 ECO (8d89ec1), read the same way, with the count after its route and
 antenna round.
+D3 is the DRC stage's first round on E11's database, copied by hand as the
+stage's output when its second round was stopped, read by ``signoff run
+--only slack`` on the final stage's database.

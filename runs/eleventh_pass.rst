@@ -263,4 +263,26 @@ output setup at SS (``scan_out[2]``)     -13.4 ps
 hold, worst of every mode and corner     +3.6 ps (func at FF)
 ``ctrl_clk_en`` to the gate, SS / FF     setup -37.3 / +242.6 ps, hold
                                          +651.5 / +440.6 ps
+routing                                  3 of 20 items pass: no open, 22
+                                         shorts (none with a supply net),
+                                         81 rule markers in all, at the program
+                                         memories' foot (x 93 to 102 um,
+                                         y 70 to 73 um) and the TSV field's
+                                         south-west corner (x 377 to 380 um,
+                                         y 84 to 87 um)
+electrical                               10 of 19 items pass: 41 slew misses
+                                         at SS, 21 at TT, 25 at FF (worst
+                                         388.3 ps at
+                                         ``u_xbar.g_tile[3].response_data[11]``);
+                                         capacitance and fanout pass
+clocks                                   18 of 21 items pass: port skew in
+                                         every mode; clock slew 77.4 ps at TT
+                                         on 5 of 9,038 pins
+                                         (``u_xbar.g_tile[5].response_data[40]``);
+                                         skew 354 ps, insertion 946 ps
 =======================================  =======================================
+
+Not run on R14: the sign-off's ``lvs``, ``drc``, ``crossings`` and the other
+logic checks (started after the items above, not read before this record),
+IR, power, flat timing, the project's scan and reset simulations of the
+netlists, and the tile's sign-off.
