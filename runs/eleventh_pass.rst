@@ -280,9 +280,16 @@ clocks                                   18 of 21 items pass: port skew in
                                          on 5 of 9,038 pins
                                          (``u_xbar.g_tile[5].response_data[40]``);
                                          skew 354 ps, insertion 946 ps
+lvs                                      5 of 7 items pass: 13 shorts traced
+                                         from the router's markers, none
+                                         named with a supply net; opens,
+                                         ports, cells and wires pass; wells
+                                         fails with the finding of its
+                                         ``tool:`` row (864 n-wells inside
+                                         the tile layouts)
 =======================================  =======================================
 
-Not run on R14: the sign-off's ``lvs``, ``drc``, ``crossings`` and the other
-logic checks (started after the items above, not read before this record),
+Not run on R14: the sign-off's ``drc``, ``crossings`` and the other logic
+checks (started after the items above, not read before this record),
 IR, power, flat timing, the project's scan and reset simulations of the
 netlists, and the tile's sign-off.
