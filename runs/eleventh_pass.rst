@@ -287,9 +287,12 @@ lvs                                      5 of 7 items pass: 13 shorts traced
                                          fails with the finding of its
                                          ``tool:`` row (864 n-wells inside
                                          the tile layouts)
+structure, crossings, sdc,               all pass (``ctrl_clk_en`` as a port
+constrained, exceptions                  with its budget, no crossing)
 =======================================  =======================================
 
-Not run on R14: the sign-off's ``drc``, ``crossings`` and the other logic
-checks (started after the items above, not read before this record),
+Not run on R14, or not read: the sign-off's ``drc`` (started last, not
+read before this record), ``equiv``, ``rtl``, ``gatesim`` and the other
+function and project checks,
 IR, power, flat timing, the project's scan and reset simulations of the
 netlists, and the tile's sign-off.

@@ -265,9 +265,10 @@ Work of the eleventh pass (`runs/eleventh_pass.rst`), also trials:
   Routing: no open, 22 shorts, none with a supply net. 41 slew misses at SS
   (R13: 59). Clock slew 77.4 ps at TT on 5 pins; port skew passes. LVS:
   13 shorts, none named with a supply net, opens and ports passing; its
-  wells item gives the finding of its `tool:` row again. Not run on it:
-  drc, the logic checks, IR, power, flat timing and the project's netlist
-  simulations.
+  wells item gives the finding of its `tool:` row again. Structure,
+  crossings, sdc, constrained and exceptions pass. Not run on it, or not
+  read: drc, equiv, rtl, gatesim, IR, power, flat timing and the project's
+  netlist simulations.
 
 IR, power, flat timing and the project's own checks were not run on the
 trials. The next `make signoff` from a clean checkout is needed before any
