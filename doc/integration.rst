@@ -51,10 +51,10 @@ rising edges are the ``core_clk`` edges that follow a core cycle with
 ``ctrl_clk_en`` high. The AXI4-Lite master must therefore run on the chip
 control clock from which ``ctrl_clk_en`` is derived, so that both see the
 same edges. ``ctrl_clk_en`` has a port budget like the other core ports
-(section 3.3). The gate stands at the root of the cluster's tree, so it
-takes its clock about the tree's insertion delay before the chip's register
-that drives the enable, and the budget is smaller than those of the data
-ports.
+(section 3.3). The gate stands beside the ``ctrl_clk_en`` pin, near the root
+of the cluster's tree, so it takes its clock about the tree's insertion
+delay before the chip's register that drives the enable, and the budget is
+smaller than those of the data ports.
 
 1.2 Clock Insertion Delay
 -------------------------

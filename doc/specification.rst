@@ -382,7 +382,9 @@ views, where the top's balance reads it.
 The top has one tree for each clock net, as listed below. A tile's mux is
 placed beside the tile's clock pin, so the tile clock is one short wire.
 Each quarter's mux is placed at the centre of its registers, and the control
-mux and gate at the centre of the control block. The muxes and gates are held
+mux at the centre of the control block. The control clock gate is placed at
+the ``ctrl_clk_en`` pin, so that its enable is one short net, and its output
+crosses to the control mux through a row of repeaters. The muxes and gates are held
 in place while the trees are built: the tree builder otherwise copies a gate
 for each group of its sinks that lies a long wire from the rest and gives the
 copy no tree. The clock stage fails if any register, latch or SRAM clock pin

@@ -26,8 +26,19 @@ proc centre {box} {
 # =============================================================================
 # Each tile's mux sits beside the tile's clock pin, so the tile clock is one
 # short net. Each quarter's mux sits at the centre of its registers, and the
-# control mux with its gate at the centre of the control block. The phase
-# generator stays where placement put it, near test_clk.
+# control mux at the centre of the control block. The control clock gate
+# sits beside the input buffer of ctrl_clk_en in the south channel: the
+# enable is timed from the mean register arrival with a 300 ps budget for
+# the chip (Integration Notes 3.3), and with the gate beside the mux R14's
+# path crossed about 300 um of the spine to it (281 ps at SS) and missed
+# setup by 37.3 ps, while the trunk reached the gate in 284 ps. Beside the
+# pin the path is one short net, and the trunk, which leaves from core_clk
+# in the same channel, reaches the gate sooner by less than the path
+# gains. The gate's output then crosses to the mux on a root buffer, and
+# the control tree's delay buffers stay after the gate, so that the
+# generated clock's source latency, which a session of several corners
+# takes at one corner for all, stays short. The phase generator stays where
+# placement put it, near test_clk.
 proc sinks_centre {net} {
     set xs {}
     set ys {}
@@ -88,10 +99,89 @@ for {set quarter 0} {$quarter < 4} {incr quarter} {
 
 set ctrl_net [[[$block findInst u_ctrl_clock_mux.u_mux] findITerm Y] getNet]
 lassign [sinks_centre $ctrl_net] x y
-foreach inst [concat [cells_under u_ctrl_clock_mux.] [cells_under u_ctrl_clock_gate.]] {
+foreach inst [cells_under u_ctrl_clock_mux.] {
     move_cell $inst $x $y
 }
-puts $clock_structure [format "control mux and gate at %.1f %.1f um" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+puts $clock_structure [format "control mux at %.1f %.1f um" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+
+# The gate at the ctrl_clk_en pin, inside the core; the legaliser takes it
+# to the nearest row of the channel
+set enable_pin [$block findBTerm ctrl_clk_en]
+if {$enable_pin eq "NULL"} { error "cts: no port ctrl_clk_en" }
+lassign [centre [$enable_pin getBBox]] x y
+set core [$block getCoreArea]
+set margin [expr {2 * $dbu}]
+set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}]
+set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
+foreach inst [cells_under u_ctrl_clock_gate.] {
+    move_cell $inst $x $y
+}
+puts $clock_structure [format "control gate at %.1f %.1f um, by the ctrl_clk_en pin" \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+
+# The placement's repair buffered the enable towards where the gate stood:
+# those buffers, one load each, go, and the port's own input buffer drives
+# the gate
+set gate_enable [[$block findInst [lindex [lmap inst [cells_under u_ctrl_clock_gate.] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { $inst getName } else continue }] 0]] findITerm ENA]
+set enable_buffers {}
+set net [$gate_enable getNet]
+while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [llength [$net getITerms]] != 2} break
+    if {[[[$inst findITerm A] getNet] getBTerms] ne ""} break
+    lappend enable_buffers [$inst getName]
+    set net [[$inst findITerm A] getNet]
+}
+if {[llength $enable_buffers]} { remove_buffers {*}$enable_buffers }
+puts $clock_structure "control gate enable: [llength $enable_buffers] buffers removed ([join $enable_buffers {, }])"
+detailed_placement
+
+# Repeaters on a clock net from its driver to one load, along the path up
+# then across, every `spacing` um. The gate's output crosses about 250 um to
+# the control mux; at M5's estimate (27 ohm and 0.17 fF a um with the
+# tree's scaling) one buffer would drive it with about 300 ps of slew.
+proc repeat_clock_net {load_inst load_term cell spacing prefix} {
+    global dbu clock_structure
+    set block [ord::get_db_block]
+    set inst  [$block findInst $load_inst]
+    if {$inst eq "NULL"} { error "cts: no cell $load_inst" }
+    set load  [$inst findITerm $load_term]
+    set driver [[$load getNet] getFirstOutput]
+    if {$driver eq "NULL"} { error "cts: $load_inst/$load_term has no driver" }
+    lassign [centre [[$driver getInst] getBBox]] xd yd
+    lassign [centre [$inst getBBox]] xl yl
+    set up     [expr {abs($yl - $yd)}]
+    set across [expr {abs($xl - $xd)}]
+    set length [expr {$up + $across}]
+    set count  [expr {int($length / ($spacing * $dbu))}]
+    for {set k $count} {$k >= 1} {incr k -1} {
+        set d [expr {$length * $k / double($count + 1)}]
+        if {$d <= $up} {
+            set x $xd
+            set y [expr {$yd + ($yl >= $yd ? 1 : -1) * $d}]
+        } else {
+            set x [expr {$xd + ($xl >= $xd ? 1 : -1) * ($d - $up)}]
+            set y $yl
+        }
+        insert_buffer -buffer_cell $cell -net [[$load getNet] getName] \
+            -load_pins [list "[$inst getName]/[[$load getMTerm] getName]"] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name ${prefix}_$k -net_name ${prefix}_${k}_clock
+        set buffer [[[$load getNet] getFirstOutput] getInst]
+        if {![string match ${prefix}_* [$buffer getName]]} {
+            error "cts: [$inst getName] is driven by [$buffer getName] after insert_buffer"
+        }
+        [$load getNet] setSigType CLOCK
+        set inst $buffer
+        set load [$buffer findITerm A]
+    }
+    [$load getNet] setSigType CLOCK
+    puts $clock_structure [format "%s: %d repeaters over %.1f um" $prefix $count [expr {$length / double($dbu)}]]
+}
+repeat_clock_net u_ctrl_clock_mux.u_mux A1 $clock_root_buffer 60 clock_gate_repeater
 detailed_placement
 
 # =============================================================================
