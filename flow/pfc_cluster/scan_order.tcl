@@ -19,6 +19,13 @@
 # its length and its inversions. The chain definitions are traced from the
 # netlist later (write_chains.tcl), so they follow the new order; the stitch
 # report of scan.tcl keeps the first order.
+#
+# A run that ends at a chain's lock-up latch (scan_lockup_<c>, before
+# scan_out[c]) ends instead at its flop nearest that port, and the latch
+# moves beside it. scan.tcl chose the tail by the plain global placement;
+# in R14 the placement then put it at the west edge, 250 um from the port
+# in the south channel, and scan_out[2] missed its output budget in func
+# by 13.4 ps at SS.
 
 proc scan_order_location {inst} {
     set box [$inst getBBox]
@@ -50,6 +57,33 @@ proc scan_order_nearest {items point} {
         incr index
     }
     return $best
+}
+
+# A flop's scan hop into a chain's lock-up latch: {output pin name, latch D
+# iterm}, or an empty list
+proc scan_order_exit_latch {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[string match scan_lockup_* [[$load getInst] getName]] && [[$load getMTerm] getName] eq "D"} {
+                lappend found [list [[$iterm getMTerm] getName] $load]
+            }
+        }
+    }
+    if {[llength $found] > 1} { error "scan_order: [$inst getName] drives [llength $found] lock-up latches" }
+    return [lindex $found 0]
+}
+
+# Location of the scan_out port that a chain's lock-up latch (D iterm) feeds
+proc scan_order_port_point {latch_d} {
+    set block [ord::get_db_block]
+    set name  [[$latch_d getInst] getName]
+    if {![regexp {^scan_lockup_(\d+)$} $name -> chain]} { error "scan_order: $name is no chain's lock-up latch" }
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    if {$port eq "NULL"} { error "scan_order: no port scan_out\[$chain\] for $name" }
+    set box [$port getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc reorder_scan_runs {report_file} {
@@ -108,6 +142,7 @@ proc reorder_scan_runs {report_file} {
     set wire_old   0.0
     set wire_new   0.0
     set moved      0
+    set retailed   0
     foreach run $runs {
         set count [llength $run]
         set insts [lmap name $run { dict get $flops $name }]
@@ -118,11 +153,24 @@ proc reorder_scan_runs {report_file} {
             if {[scan_order_leaf $a] ne [scan_order_leaf $b]} { incr cross_old }
             set wire_old [expr {$wire_old + [scan_order_distance [scan_order_location $a] [scan_order_location $b]]}]
         }
+        # The chain's lock-up latch, where the run ends at one
+        set exit [scan_order_exit_latch [lindex $insts end]]
+        set insts_before $insts
+        if {[llength $exit]} { dict set out_pin [lindex $run end] [lindex $exit 0] }
         if {$count < 4} {
             set order $insts
         } else {
             set first [lindex $insts 0]
             set last  [lindex $insts end]
+            if {[llength $exit]} {
+                set port_point [scan_order_port_point [lindex $exit 1]]
+                set tail_items {}
+                foreach inst [lrange $insts 1 end] {
+                    lappend tail_items [list $inst [scan_order_location $inst]]
+                }
+                set last [lindex $tail_items [scan_order_nearest $tail_items $port_point] 0]
+                set insts [concat [list $first] [lsearch -all -inline -not -exact [lrange $insts 1 end] $last] [list $last]]
+            }
             set last_leaf [scan_order_leaf $last]
             # Interior flops by leaf
             set groups [dict create]
@@ -159,6 +207,20 @@ proc reorder_scan_runs {report_file} {
             lappend order $last
             if {[llength $order] != $count} { error "scan_order: run from [$first getName] lost flops" }
         }
+        # A chain's tail: the latch takes the new last flop's output and
+        # stands beside it
+        if {[llength $exit] && [lindex $order end] ne [lindex $insts_before end]} {
+            lassign $exit old_pin latch_d
+            set tail [lindex $order end]
+            set tail_out [dict get $out_pin [$tail getName]]
+            $latch_d disconnect
+            $latch_d connect [[$tail findITerm $tail_out] getNet]
+            set latch [$latch_d getInst]
+            lassign [scan_order_location $tail] tx ty
+            $latch setLocation [expr {$tx - [[$latch getMaster] getWidth] / 2}] \
+                               [expr {$ty - [[$latch getMaster] getHeight] / 2}]
+            incr retailed
+        }
         # Stitch: each flop's hop net to the next flop's SI
         for {set i 0} {$i < $count - 1} {incr i} {
             set a [lindex $order $i]
@@ -182,6 +244,7 @@ proc reorder_scan_runs {report_file} {
     puts $report [format "%-34s %10.1f %10.1f" "hop wire um, before after" \
                       [expr {$wire_old / $dbu}] [expr {$wire_new / $dbu}]]
     puts $report [format "%-34s %10d" "SI pins moved" $moved]
+    puts $report [format "%-34s %10d" "chain tails nearer their port" $retailed]
     close $report
     puts [exec cat $report_file]
     return $moved
