@@ -58,6 +58,9 @@ set antenna_rounds             1
 set antenna_droute_iterations  3
 
 # The router's last violations (eco_drc.tcl): rounds, and the detailed
-# router's rounds in each
-set drc_repair_rounds      3
+# router's rounds in each. A second round has never gained: on E8 its
+# passes read 124, 30, 31, 13 and 13 after a first round that had left 5,
+# and on E11 its first pass read 1,106 after a first round that had left 81,
+# at about six minutes a pass. One round is kept.
+set drc_repair_rounds      1
 set drc_repair_iterations  5

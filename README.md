@@ -370,7 +370,7 @@ Other targets:
 | `make reset-cases` | the runs `reset_staging` and `reset_ready` on the control block before its core-reset fixes, each of which must fail (`tb/README.rst`, section 4) |
 | `make tile-synth` ... `tile-place`, `tile-cts`, `tile-groute`, `tile-route`, `tile-eco`, `tile-final`, `tile-gds` | tile stages, one database each under `build/pfc_tile/`; `tile-eco` repairs the last setup and hold misses on the routed database, and passes a database that has none unchanged |
 | `make tile-views`, `tile-views-cts`, `tile-views-place` | tile LEF and Liberty (SS, TT, FF, one session each) of the routed tile, of its tree, of its placement |
-| `make cluster-synth` ... `cluster-scan`, `cluster-place`, `cluster-cts`, `cluster-groute`, `cluster-route`, `cluster-eco`, `cluster-drc`, `cluster-final`, `cluster-gds` | cluster stages under `build/pfc_cluster/`; `cluster-groute` repairs slew (to 80% of the limit) and setup on the global routes, twice, each time routing its changes again; `cluster-eco` repairs on the routed database one mode and corner a session (`CLUSTER_ECO_PASSES`: a pass in func at SS, which repairs slew and setup where `eco_repair` asks for them, setup by default, then hold in func FF, shift FF, shift SS), then legalises the new cells and routes their nets, and passes a database that needs nothing unchanged (`flow/pfc_cluster/settings_eco.tcl`); `cluster-drc` takes the wires off the nets that the router's last violations name and routes them again, up to three rounds (`flow/pfc_cluster/eco_drc.tcl`) |
+| `make cluster-synth` ... `cluster-scan`, `cluster-place`, `cluster-cts`, `cluster-groute`, `cluster-route`, `cluster-eco`, `cluster-drc`, `cluster-final`, `cluster-gds` | cluster stages under `build/pfc_cluster/`; `cluster-groute` repairs slew (to 80% of the limit) and setup on the global routes, twice, each time routing its changes again; `cluster-eco` repairs on the routed database one mode and corner a session (`CLUSTER_ECO_PASSES`: a pass in func at SS, which repairs slew and setup where `eco_repair` asks for them, setup by default, then hold in func FF, shift FF, shift SS), then legalises the new cells and routes their nets, and passes a database that needs nothing unchanged (`flow/pfc_cluster/settings_eco.tcl`); `cluster-drc` takes the wires off the nets that the router's last violations name and routes them again, in one round (`flow/pfc_cluster/eco_drc.tcl`, `drc_repair_rounds`) |
 | `make tile-chains`, `cluster-chains` | chain definitions traced from the final netlists |
 | `make tile-check`, `cluster-check` | floorplan and scan targets held on the placed levels |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the own checks below |
