@@ -120,6 +120,9 @@ R14  pfc_cluster  9474941  g. route   -158.4    -891      --       0          --
 R14  pfc_cluster  9474941  routed     -71.3     -2,654    -16.9    --         89     9,396       Eleventh pass
 E11  pfc_cluster  8d89ec1  ECO        -37.4     -278      +3.6     --         571    --          Eleventh pass
 D3   pfc_cluster  8d89ec1  DRC stage  -44.9     -627      +3.6     --         81     --          Eleventh pass
+R15  pfc_cluster  68bc43c  placement  +13.3     0         +12.4    --         --     8,471       Twelfth pass
+R15  pfc_cluster  68bc43c  tree       -68.3     -417      +9.5     --         --     9,172       Twelfth pass
+R15  pfc_cluster  68bc43c  g. route   -105.0    -8,141    -262.4   0          --     9,347       Twelfth pass
 ===  ===========  =======  =========  ========  ========  =======  =========  =====  ==========  ===============
 
 Area is the standard-cell area without macros. T1 has two engines a tile and
@@ -250,3 +253,8 @@ antenna round.
 D3 is the DRC stage's first round on E11's database, copied by hand as the
 stage's output when its second round was stopped, read by ``signoff run
 --only slack`` on the final stage's database.
+R15 is the cluster from synthesis on the tree-stage views of T10, a tile
+built again on a new machine whose detailed route was stopped for time
+(``runs/twelfth_pass.rst``); its rows are the stage reports, several
+corners in one session, and its hold at the global-route stage was not
+traced to a path.
