@@ -1,7 +1,7 @@
 ..
    =============================================================================
    twelfth_pass.rst
-   Control clock gate at its enable pin, chain tails at their ports: trial R15
+   Control clock gate at its enable pin, chain tails nearest their ports: trial R15
    =============================================================================
 
 ##############################
@@ -11,13 +11,14 @@ Run Record: Twelfth Pass (R15)
 This pass takes on the two output misses that R14's final database (D3)
 left besides setup inside the cluster: the path from ``ctrl_clk_en`` to the
 control clock gate (-37.3 ps at SS against its 300 ps budget) and
-``scan_out[2]`` in func (-13.4 ps). Both are mended in the tree stage and
+``scan_out[2]`` in func (-13.4 ps). Both are taken on in the tree stage and
 tried on one trial, R15 (called R15a in the messages of cfe700a and
-4284a25), which ran on the tile's tree-stage views, not on
-the routed tile's. None of it is a run of ``make signoff`` from a clean
-checkout, and D3 stays the cluster's latest final database. Figures of the
-cluster that involve the SRAMs rest on their typical-only abstracts and are
-estimates.
+4284a25), which ran on the tile's tree-stage views, not on the routed
+tile's. The first passes with room at the tree stage; the second change
+does not move ``scan_out[2]``'s chain tail (section 3). None of it is a run
+of ``make signoff`` from a clean checkout, and D3 stays the cluster's
+latest final database. Figures of the cluster that involve the SRAMs rest
+on their typical-only abstracts and are estimates.
 
 1 Changes
 =========
@@ -89,7 +90,8 @@ tree, one corner at SS         not run                         -63.9 ps (``s_axi
 ``ctrl_clk_en`` to the gate,   not run (routed: -45.0 ps)      setup +257.4 ps, hold +412.6 ps
 tree, one corner at SS
 ``scan_out``, tree, one        not run                         +110.0 ps worst
-corner at SS                                                   (``scan_out[1]``)
+corner at SS                                                   (``scan_out[1]``; tails
+                                                               as in R14 but chain 5's)
 first global route             overflow 0, 1,003,255 um        overflow 0, 1,000,035 um
 global-route stage, setup      -158.4 ps / -891 ps             -105.0 ps / -8,141 ps
 global-route stage, hold       not recorded                    -262.4 ps
@@ -119,9 +121,23 @@ The gate now takes its clock 198 ps after the edge, 487 ps before the
 mean register arrival (R14: 284 ps and 519 ps), and the path from the pin
 takes 24.6 ps (R14: 281.0 ps).
 
-Five of the six chains got a new tail; the tree stage's scan order
-otherwise read as before (1,672 of 8,788 hops between clock leaves, hop
-wire 26,875 um).
+The tree stage's scan order reported five of six chains with a new tail
+(1,672 of 8,788 hops between clock leaves, hop wire 26,875 um). Traced back
+from each ``scan_out`` port on the placed, tree and global-route databases
+(an own OpenROAD script), every chain keeps its 379 or 380 top flops, but
+the new tails of chains 0 to 4 are again ingest flops at the west edge
+(x 18.0 to 20.7 um, a few um from the old ones), since the quarter-0 band
+of those chains holds nothing nearer the ports in the south channel
+(x 264 to 269 um). Only chain 5's tail moved far, from
+``u_xbar.g_tile[4].response_data[48]`` at x 87.9 um to
+``response_data[17]`` at x 169.2 um. So the change does not shorten the
+wire of ``scan_out[2]``, whose tail stays 250 um from its port
+(``u_ingest.reserved_slot[1][5]`` at (18.0, 112.9) um, R14's
+``reserved_slot[1][3]`` at (15.3, 115.3) um), and the message of 4284a25
+claims more than the trial shows. The one-corner figures below, with
+placement parasitics, pass every ``scan_out``; R14 was not timed that way
+at these stages, and its routed miss came with routed wires, so whether
+the func check of ``scan_out[2]`` passes after routing is open.
 
 The global-route stage's repair, which frees the mode pins, ended at
 -99.9 ps on ``scan_out[4]`` (a path of shift or test timing, since the
