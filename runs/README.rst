@@ -123,6 +123,7 @@ D3   pfc_cluster  8d89ec1  DRC stage  -44.9     -627      +3.6     --         81
 R15  pfc_cluster  68bc43c  placement  +13.3     0         +12.4    --         --     8,471       Twelfth pass
 R15  pfc_cluster  68bc43c  tree       -68.3     -417      +9.5     --         --     9,172       Twelfth pass
 R15  pfc_cluster  68bc43c  g. route   -105.0    -8,141    -262.4   0          --     9,347       Twelfth pass
+R15  pfc_cluster  68bc43c  routed     -69.0     -1,432    -28.2    --         96     9,347       Twelfth pass
 ===  ===========  =======  =========  ========  ========  =======  =========  =====  ==========  ===============
 
 Area is the standard-cell area without macros. T1 has two engines a tile and
@@ -257,4 +258,5 @@ R15 is the cluster from synthesis on the tree-stage views of T10, a tile
 built again on a new machine whose detailed route was stopped for time
 (``runs/twelfth_pass.rst``); its rows are the stage reports, several
 corners in one session, and its hold at the global-route stage was not
-traced to a path.
+traced to a path; its routed row is ``signoff run --only slack`` on its
+routed database before any ECO and the router's count after ten rounds.

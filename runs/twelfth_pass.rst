@@ -149,12 +149,50 @@ database reads -38.1 ps at SS and -8.2 ps of hold at FF, so much of the
 stage's figure is the spread of its estimate between several corners and
 the global routes. The stage's hold of -262.4 ps was not traced to a path.
 
-4 Not Run
+4 Routed R15
+============
+
+The route stage (12 threads, ten rounds) ended with 96 violations: 74 at
+the program memories' foot (x 80 to 115 um, y 60 to 80 um) and 22 at the
+TSV field's south-west corner, the two windows of every run since R4 (R14:
+89). ``signoff run --only slack`` on the routed database, before any ECO,
+with T10's tree-stage views (not a sign-off):
+
+==============================  ============================  ==================================
+Slack item (54 in all)          R14 routed                    R15 routed
+==============================  ============================  ==================================
+items passed                    49                            47
+func setup at SS                -71.3 ps, 112 endpoints       -69.0 ps, 110 endpoints
+worst func setup path at SS     ``write_value[22]``           ``g_tile[5].u_tile/scan_out[2]``
+                                                              into ``u_reorder`` (an SI pin)
+output setup at SS              -13.6 ps (``scan_out[2]``)    +69.2 ps (``scan_out[4]``)
+hold, func and capture          -16.9 ps at FF                -28.2 ps at FF (11 endpoints),
+                                                              -13.4 ps at TT (one)
+hold, shift                     -16.5 ps at FF                -28.2 ps at FF (30 endpoints),
+                                                              -13.4 ps at TT (one)
+==============================  ============================  ==================================
+
+The worst hold miss of each check is ``u_ingest.in_packet`` into
+``u_ingest.write_half``, work for the ECO's hold passes; R15's hold rests
+on the tile's tree-stage views (section 2). The same
+database in the own one-corner script with the sign-off's SS parasitics
+reads the same worst setup (-69.0 ps), and:
+
+::
+
+   ctrl_clk_en to u_ctrl_clock_gate.u_icg/ENA, SS   setup +226.7 ps, hold +430.8 ps
+   scan_out[2], func, SS                             +125.5 ps
+
+So the enable keeps its room through routing (R14 routed: -45.0 ps).
+``scan_out[2]`` passes too, although its chain still ends at the west
+edge (section 3); what made R14's wire to that port 139 ps slower was not
+traced.
+
+5 Not Run
 =========
 
-R15's detailed route was started at its pinned thread count; section 5
-gives what it reached. Not run on R15: the ECO, the DRC stage and the
-final stage, and so none of the sign-off's items, IR, power, flat timing
-or the project's netlist simulations. The routed tile (T10) was not
+Not run on R15: the ECO, the DRC stage and the final stage, the sign-off's
+items other than slack, IR, power, flat timing and the project's netlist
+simulations. The routed tile (T10) was not
 finished, so no cluster run of this pass is on routed tile views, and the
 tile's sign-off was not run again.
