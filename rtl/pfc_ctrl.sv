@@ -392,12 +392,12 @@ module pfc_ctrl
     end
   end
 
-  // The acknowledge survives a core reset alone, so a completed access is
-  // answered once and never carried out a second time
+  // The acknowledge is taken by neither reset. It falls only once the control
+  // side has withdrawn the request, by its answer or by the control reset, so
+  // a taken access is carried out once whichever core edge either reset
+  // reaches first.
   always_ff @(posedge clk) begin
-    if (!ctrl_rst_n) begin
-      core_ack_q <= 1'b0;
-    end else if (complete_now || complete_read) begin
+    if (complete_now || complete_read) begin
       core_ack_q <= 1'b1;
     end else if (!req_valid_q) begin
       core_ack_q <= 1'b0;
@@ -432,13 +432,10 @@ module pfc_ctrl
     end
   end
 
-  // The staging register is reset with the control domain alone, so that a
-  // high-half write held across a core reset, or written after one, stores
-  // the low half written before it
+  // The staging register is taken by neither reset, so a high-half write
+  // stores the low half written last before it
   always_ff @(posedge clk) begin
-    if (!ctrl_rst_n) begin
-      staging_q <= '0;
-    end else if (register_write && is_program && !is_high) begin
+    if (register_write && is_program && !is_high) begin
       staging_q <= req_wdata_q;
     end
   end
