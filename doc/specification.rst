@@ -450,8 +450,8 @@ Interface           Ports                                             Clock     
 ingest              ``s_axis_*``                                      ``core_clk``      west    590 ps    551 ps
 verdicts            ``m_verdict_*``                                   ``core_clk``      east    530 ps    611 ps
 control             ``s_axil_*``                                      ``ctrl_clk``      south   940 ps    1,377 ps
-clocks and resets   ``core_clk``, ``ctrl_clk_en``, ``core_rst_n``,                      south
-                    ``ctrl_rst_n``
+control clock gate  ``ctrl_clk_en``                                   ``core_clk``      south   300 ps    841 ps
+clocks and resets   ``core_clk``, ``core_rst_n``, ``ctrl_rst_n``                        south
 test                ``test_clk``, ``test_mode``, ``scan_en``,         shift phases      south
                     ``scan_in``, ``scan_out``
 ==================  ================================================  ================  ======  ========  ===========
