@@ -171,7 +171,7 @@ A 64-bit instruction is written in two accesses: the low half (h 0) first,
 then the high half (h 1). The low half is held in a staging register, and the
 high-half write stores both halves into the program memory in one cycle. The
 staging register keeps its value until the next low-half write, across
-high-half writes and core resets. A read returns the stored half. Programs
+high-half writes and both resets. A read returns the stored half. Programs
 are not cleared by either reset.
 
 A program may be written only while no class maps to it and its use count is
@@ -338,10 +338,7 @@ control block, core side    ``core_clk``   5 after the fall       5 after the ri
 core domain, tiles          ``core_clk``   5 after the fall       5 after the rise
 ==========================  =============  =====================  =====================
 
-The staging register and the hand-off acknowledge of the control block are
-clocked by ``core_clk`` and take the control reset one ``core_clk`` edge
-before the third ``ctrl_clk`` edge. The table below gives what each reset
-clears.
+The table below gives what each reset clears.
 
 ======================  ===========================================================
 Reset                   Clears
@@ -351,11 +348,10 @@ Reset                   Clears
                         counts and counters. Programs in the program memory and the
                         staging register are kept. Every packet that has not had
                         its verdict taken is dropped and gets no verdict.
-``ctrl_rst_n`` alone    the AXI4-Lite slave and the staging register. A transaction
+``ctrl_rst_n`` alone    the AXI4-Lite slave and no other register. A transaction
                         that has not completed gets no response. Whether an access
                         taken by the core side before the reset takes effect is not
-                        defined. The other registers and packet processing are not
-                        affected.
+                        defined. Packet processing is not affected.
 both                    both of the above
 ======================  ===========================================================
 

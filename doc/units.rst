@@ -260,8 +260,9 @@ outputs are low while ``ctrl_rst_n`` or the core reset is active. They are
 control registers whose next state is held low by ``sync_rst_n``, which falls
 two core edges before ``rst_n``, so that no request is accepted once the core
 side is in reset, whichever core edges the control clock takes. The staging
-register of the program window is on ``core_clk`` but is reset
-by ``ctrl_rst_n`` alone. A
+register of the program window and the core side's acknowledge are taken by
+neither reset. The acknowledge falls only once the control side has withdrawn
+the request, so an access that the core side takes is carried out once. A
 program write is checked on the core side against the class map and the use
 count in the cycle it would be committed.
 
