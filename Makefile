@@ -64,14 +64,19 @@ shift-cases: $(BENCH_NETLIST)
 	$(call expect_bench_failure,env BUILD=$(BUILD) THREADS=$(THREADS) CASE=tests/cases/tile_phase_swap RUNS="$(SHIFT_RUN)" tb/run_bench.sh,tile_phase_swap)
 	$(call expect_bench_failure,env BUILD=$(BUILD) THREADS=$(THREADS) NETLIST=$(SHIFT_CASES)/tile_phase_swap_netlist.v RUNS="$(SHIFT_RUN)" tb/run_bench.sh,tile_phase_swap_netlist)
 
-# Core-reset faults of the control block, each test on its own run of the
-# case before the fixes. Both must fail.
-RESET_CASE := tests/cases/ctrl_reset_before
+# Reset faults of the control block, each test on its own run of its case.
+# The core-reset tests run on the block before the core-reset fixes and the
+# control-reset tests on the block whose control reset cleared the staging
+# register. All four must fail.
+RESET_CASE      := tests/cases/ctrl_reset_before
+RESET_KEPT_CASE := tests/cases/ctrl_reset_kept_before
 
 reset-cases:
 	mkdir -p $(BUILD)/reset-cases
 	$(call expect_bench_failure,env BUILD=$(BUILD) THREADS=$(THREADS) CASE=$(RESET_CASE) RUNS="+test=reset_staging" tb/run_bench.sh,reset_staging,ctrl_reset_before/test=reset_staging)
 	$(call expect_bench_failure,env BUILD=$(BUILD) THREADS=$(THREADS) CASE=$(RESET_CASE) RUNS="+test=reset_ready" tb/run_bench.sh,reset_ready,ctrl_reset_before/test=reset_ready)
+	$(call expect_bench_failure,env BUILD=$(BUILD) THREADS=$(THREADS) CASE=$(RESET_KEPT_CASE) RUNS="+test=reset_ctrl_staging" tb/run_bench.sh,reset_ctrl_staging,ctrl_reset_kept_before/test=reset_ctrl_staging)
+	$(call expect_bench_failure,env BUILD=$(BUILD) THREADS=$(THREADS) CASE=$(RESET_KEPT_CASE) RUNS="+test=reset_ctrl_cut" tb/run_bench.sh,reset_ctrl_cut,ctrl_reset_kept_before/test=reset_ctrl_cut)
 
 # Lint of the RTL
 # Units import the whole package, so constants that a unit leaves unused are

@@ -65,7 +65,7 @@
       "+test=classes +seed=3",
       "+test=rewrite +seed=4",
       "+test=reset_core,reset_staging,reset_ready +seed=5",
-      "+test=reset_ctrl +seed=6",
+      "+test=reset_ctrl,reset_ctrl_staging,reset_ctrl_cut +seed=6",
       "+test=backpressure +seed=7",
       "+test=window_deadlock",
       "+test=rare_class,copies,copies_pair",

@@ -354,7 +354,8 @@ package pfc_model_pkg;
       reset_core();
     endfunction
 
-    // Core reset keeps the programs and the staging register
+    // Core reset keeps the programs and the staging register, and the control
+    // reset changes nothing that the model holds
     function void reset_core();
       for (int c = 0; c < CLASSES; c++) begin
         class_map[c] = c[4:0];
@@ -364,11 +365,6 @@ package pfc_model_pkg;
       expected.delete();
       packets = 0;
       verdicts = 0;
-    endfunction
-
-    // Control reset clears the staging register alone
-    function void reset_ctrl();
-      staging = 32'h0;
     endfunction
 
     function bit mapped(int program_id);

@@ -246,7 +246,6 @@ module pfc_cluster_tb;
     ctrl_rst_n = 1'b0;
     ctrl_fall_cycle = cycle;
     ctrl_rise_cycle = NEVER;
-    model.reset_ctrl();
   endtask
 
   task automatic ctrl_reset_end();
@@ -1586,6 +1585,151 @@ module pfc_cluster_tb;
   endtask
 
   // ===========================================================================
+  // Runs: reset_ctrl_staging and reset_ctrl_cut
+  // ===========================================================================
+
+  localparam int CTRL_PROGRAM   = 16;
+  localparam int CUT_FIRST_EDGE = -1;
+  localparam int CUT_LAST_EDGE  = 9;
+
+  // Instruction of a sweep point, and another one stored in its place first.
+  // Both halves of each differ from the other and from zero, so a word stored
+  // over a cleared staging register matches neither.
+  function automatic insn_t ctrl_value(int point);
+    return {16'h0016, 8'(point), 8'h00, 32'hae86_c302 ^ 32'(point << 12)};
+  endfunction
+
+  function automatic insn_t ctrl_previous(int point);
+    insn_t value;
+    value = ctrl_value(point);
+    return {16'h0006, 8'(point), 8'h00, ~value[31:0]};
+  endfunction
+
+  task automatic read_instruction(input int program_id, input int index, output insn_t value);
+    logic [31:0] low;
+    logic [31:0] high;
+    read_value(program_address(program_id, index, 0), low);
+    read_value(program_address(program_id, index, 1), high);
+    value = {high, low};
+  endtask
+
+  task automatic test_reset_ctrl_staging();
+    logic [1:0] response;
+    insn_t      value;
+    insn_t      stored;
+    int         index;
+    int         point;
+    string      resets;
+
+    if (model.mapped(CTRL_PROGRAM)) fail($sformatf("program %0d is mapped", CTRL_PROGRAM));
+
+    // Control reset between the halves, falling 0 to 3 cycles after the low
+    // half's response, then both resets together at the first two delays
+    point = 0;
+    for (int both = 0; both < 2; both++) begin
+      for (int delay = 0; delay < 4 - 2 * both; delay++) begin
+        index = 9 + point;
+        value = ctrl_value(point);
+        if (both) resets = "both resets";
+        else resets = "a control reset";
+        write_instruction(CTRL_PROGRAM, index, ctrl_previous(point), RESP_OKAY);
+        write_expect(program_address(CTRL_PROGRAM, index, 0), value[31:0], RESP_OKAY);
+        model.write_low(value[31:0]);
+
+        wait_cycles(delay);
+        if (both) core_reset(RESET_CYCLES, 1'b1);
+        else ctrl_reset(RESET_CYCLES);
+
+        axil_write(program_address(CTRL_PROGRAM, index, 1), value[63:32], 4'hf, response);
+        if (response !== RESP_OKAY) begin
+          fail($sformatf("high half of PROGRAM[%0d][%0d] after %s answered %0d", CTRL_PROGRAM, index, resets, response));
+        end
+        model.write_high(CTRL_PROGRAM, index, value[63:32]);
+
+        read_instruction(CTRL_PROGRAM, index, stored);
+        if (stored !== model.programs[CTRL_PROGRAM][index]) begin
+          fail($sformatf("PROGRAM[%0d][%0d] reads low %08h high %08h after %s %0d cycles behind the low half, expected low %08h high %08h",
+                         CTRL_PROGRAM, index, stored[31:0], stored[63:32], resets, delay,
+                         model.programs[CTRL_PROGRAM][index][31:0], model.programs[CTRL_PROGRAM][index][63:32]));
+        end
+        point++;
+      end
+    end
+  endtask
+
+  task automatic test_reset_ctrl_cut();
+    logic [1:0] response;
+    insn_t      value;
+    insn_t      previous;
+    insn_t      stored;
+    int         index;
+    int         fall;
+    bit         cut;
+    string      outcome;
+    string      choices;
+    int         answered;
+    int         carried;
+    int         dropped;
+    string      timing;
+
+    if (model.mapped(CTRL_PROGRAM)) fail($sformatf("program %0d is mapped", CTRL_PROGRAM));
+    answered = 0;
+    carried = 0;
+    dropped = 0;
+
+    // Control reset falling after each core edge of the hand-off, counted from
+    // the edge that takes the high half. That edge is the fifth after the fork,
+    // so the reset starts offset + 4 cycles after the fork. The master drops a
+    // request at its first drive point after the port falls, which makes edge
+    // -1 the earliest fall that still lets the high half be taken.
+    for (int offset = CUT_FIRST_EDGE; offset <= CUT_LAST_EDGE; offset++) begin
+      index = 20 + offset;
+      value = ctrl_value(20 + offset);
+      previous = ctrl_previous(20 + offset);
+      write_instruction(CTRL_PROGRAM, index, previous, RESP_OKAY);
+      write_expect(program_address(CTRL_PROGRAM, index, 0), value[31:0], RESP_OKAY);
+      model.write_low(value[31:0]);
+
+      fork
+        axil_write(program_address(CTRL_PROGRAM, index, 1), value[63:32], 4'hf, response);
+        begin
+          wait_cycles(offset + 4);
+          ctrl_reset(RESET_CYCLES);
+        end
+      join
+      cut = axil_aborted;
+      if (axil_accept_cycle == NEVER) fail($sformatf("high half not taken with a control reset due after core edge %0d of its hand-off", offset));
+      fall = int'(ctrl_fall_cycle - axil_accept_cycle - 1);
+      if (fall != offset) fail($sformatf("control reset fell after core edge %0d of the hand-off, not %0d", fall, offset));
+      timing = $sformatf("control reset falling after core edge %0d of the hand-off", fall);
+      if (!cut && response !== RESP_OKAY) fail($sformatf("high half with a %s answered %0d", timing, response));
+      if (cut) begin
+        outcome = "cut";
+        choices = $sformatf(" or low %08h high %08h", previous[31:0], previous[63:32]);
+      end else begin
+        outcome = "answered OKAY";
+        choices = "";
+      end
+
+      // Old word or new word, never a mix
+      read_instruction(CTRL_PROGRAM, index, stored);
+      if (stored === value) begin
+        model.write_high(CTRL_PROGRAM, index, value[63:32]);
+      end else if (stored !== previous || !cut) begin
+        fail($sformatf("PROGRAM[%0d][%0d] reads low %08h high %08h after a high half %s with a %s, expected low %08h high %08h%s",
+                       CTRL_PROGRAM, index, stored[31:0], stored[63:32], outcome, timing, value[31:0], value[63:32], choices));
+      end
+      if (!cut) answered++;
+      else if (stored === value) carried++;
+      else dropped++;
+    end
+
+    note($sformatf("high halves with a control reset: %0d answered, %0d cut and stored, %0d cut and not stored",
+                   answered, carried, dropped));
+    if (carried + dropped == 0) fail("no high half was cut by the control reset");
+  endtask
+
+  // ===========================================================================
   // Run: backpressure
   // ===========================================================================
 
@@ -2330,26 +2474,28 @@ module pfc_cluster_tb;
     end
     foreach (names[n]) begin
       case (names[n])
-        "workload":        test_workload();
-        "latency":         test_latency();
-        "isa":             test_isa();
-        "contention":      test_contention();
-        "classes":         test_classes();
-        "rewrite":         test_rewrite();
-        "reset_core":      test_reset_core();
-        "reset_ctrl":      test_reset_ctrl();
-        "reset_staging":   test_reset_staging();
-        "reset_ready":     test_reset_ready();
-        "backpressure":    test_backpressure();
-        "window_deadlock": test_window_deadlock();
-        "rare_class":      test_rare_class();
-        "registers":       test_registers();
-        "shift":           test_shift();
-        "compare":         test_compare();
-        "scratch":         test_scratch();
-        "copies":          test_copies();
-        "copies_pair":     test_copies_pair();
-        default:           fail($sformatf("unknown test %s", names[n]));
+        "workload":           test_workload();
+        "latency":            test_latency();
+        "isa":                test_isa();
+        "contention":         test_contention();
+        "classes":            test_classes();
+        "rewrite":            test_rewrite();
+        "reset_core":         test_reset_core();
+        "reset_ctrl":         test_reset_ctrl();
+        "reset_staging":      test_reset_staging();
+        "reset_ready":        test_reset_ready();
+        "reset_ctrl_staging": test_reset_ctrl_staging();
+        "reset_ctrl_cut":     test_reset_ctrl_cut();
+        "backpressure":       test_backpressure();
+        "window_deadlock":    test_window_deadlock();
+        "rare_class":         test_rare_class();
+        "registers":          test_registers();
+        "shift":              test_shift();
+        "compare":            test_compare();
+        "scratch":            test_scratch();
+        "copies":             test_copies();
+        "copies_pair":        test_copies_pair();
+        default:              fail($sformatf("unknown test %s", names[n]));
       endcase
     end
     end_run();
