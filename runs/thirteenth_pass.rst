@@ -1,0 +1,141 @@
+..
+   =============================================================================
+   thirteenth_pass.rst
+   Control reset keeps the staging register: trial R16
+   =============================================================================
+
+#################################
+Run Record: Thirteenth Pass (R16)
+#################################
+
+The control reset cleared the program window's staging register, so a
+high-half write after a control reset stored its word over a zero low half
+and was answered OKAY. A high-half write cut by the control reset could also
+be stored twice, the second time over the cleared register. The mend
+(3295412) is laid out by a new run of the cluster from synthesis, R16, on
+the tile's tree-stage views (T10), as R15 was. No ECO script or patch on an
+earlier database was written for it. None of it is a run of ``make
+signoff`` from a clean checkout. Figures of the cluster that involve the
+SRAMs rest on their typical-only abstracts and are estimates.
+
+1 Changes
+=========
+
+=====================================================  ==========
+Change                                                 Commit
+=====================================================  ==========
+The staging register and the core side's hand-off      3295412
+acknowledge are taken by neither reset. The
+acknowledge falls only once the control side has
+withdrawn the request.
+Specification 6.1 gives ``ctrl_clk_en`` its own row    f4e13e9
+(300 ps on ``core_clk``, south).
+Interface 2.2 and 4.1 and the control block's unit     dafdc4b
+description: the staging register keeps its value
+across both resets, and ``ctrl_rst_n`` alone clears
+the AXI4-Lite slave and no other register.
+Bench runs ``reset_ctrl_staging`` and                  37581fb
+``reset_ctrl_cut``, which ``make reset-cases`` also
+runs on the block before the mend. The reference
+model keeps its staging register across the control
+reset.
+=====================================================  ==========
+
+The cause of the torn word was a difference of one core edge between the
+two resets of the hand-off. The control reset is synchronised on
+``ctrl_clk``, so the core side sees it at the odd core edge before the
+control edge at which the request register is cleared. At that odd edge the
+core side took the request and stored the word, while the same reset held
+its acknowledge low. At the next edge it saw the request still valid and
+itself idle, and took the same request again, now over a staging register
+cleared at the odd edge. With the acknowledge free of the reset, the first
+take raises it, and it falls at the edge after the request is withdrawn.
+
+2 Bench
+=======
+
+Both new runs fail on ``tests/cases/ctrl_reset_kept_before`` (the control
+block of 91b919f) and pass on the mend. ``make reset-cases`` (all four of
+its runs fail, as they must):
+
+::
+
+   tb: reset_ctrl_cut: error at cycle 119: PROGRAM[16][19] reads low 00000000 high 00161300
+       after a high half cut with a control reset falling after core edge -1 of the hand-off,
+       expected low ae87f302 high 00161300 or low 51780cfd high 00061300
+   tb: reset_ctrl_staging: error at cycle 129: PROGRAM[16][9] reads low 00000000 high 00160000
+       after a control reset 0 cycles behind the low half, expected low ae86c302 high 00160000
+
+CI on 37581fb (clean clone, empty home, 4 cores, 2,010 s) passed: all 12
+bench runs (``reset_ctrl,reset_ctrl_staging,reset_ctrl_cut`` 4,953 cycles),
+coverage 99.8% of lines and 99.5% of branches, mutants 80.0% and 95.0% by
+the bench alone with the same survivors as before (22, 26, 28 and 90).
+``make reset-x-rtl`` passes on the mend.
+
+Weaknesses of the new runs:
+
+- ``reset_ctrl_cut`` sweeps the reset's fall over core edges -1 to 9 of the
+  hand-off. On the block before the mend only edge -1 tears the word.
+- The bench's AXI4-Lite master drops a request at its first drive point
+  after ``ctrl_rst_n`` falls, so a fall at edge -3 or earlier, where the
+  control reset reaches the slave before the hand-off, is never reached,
+  and on the mend every cut write was stored (none was left out).
+- With no reset, the staging register and the acknowledge power up
+  unknown. The acknowledge is known from the first core edge after the
+  request register is reset. A high-half write with no low-half write
+  since power-up stores an undefined low half, as the Interface
+  Specification allows.
+
+3 Trial R16
+===========
+
+R16 is the cluster flow from synthesis on T10's tree-stage views with the
+flow of 68bc43c and the RTL of 3295412, the same flow and views as R15.
+Each stage report times several corners in one session.
+
+=============================  ==============================  ==============================
+Stage                          R15                             R16
+=============================  ==============================  ==============================
+placement, setup at SS         +13.3 ps (hold +12.4 ps)        +3.0 ps (hold +12.4 ps)
+tree, setup at SS / TNS        -68.3 ps / -417 ps              -56.2 ps / -296 ps
+tree, hold                     +9.5 ps                         +12.1 ps
+first global route             overflow 0, 1,000,035 um        overflow 0, 977,779 um
+global-route stage, setup      -105.0 ps / -8,141 ps           -56.5 ps / -148 ps
+global-route stage, hold       -262.4 ps                       -115.9 ps
+detailed route, ten rounds     96 violations                   122 violations
+=============================  ==============================  ==============================
+
+Of R16's 122 router violations, 112 lie at the TSV field's south-west
+corner (x 378 to 382 um, y 85 to 87 um, metal spacing on M2) and 10 at
+the program memories' foot (x 100 to 140 um, y 60 to 80 um), the two
+windows of every run since R4, in the other proportion than R15's (22 and
+74).
+
+``signoff run --only`` on the routed database before its ECO, with T10's
+tree-stage views (not a sign-off):
+
+==============================  ============================  ==================================
+Item                            R15 routed                    R16 routed
+==============================  ============================  ==================================
+slack, items passed (of 54)     47                            45
+func setup at SS                -69.0 ps, 110 endpoints       -113.4 ps, 117 endpoints
+worst func setup path at SS     ``g_tile[5]``'s ``scan_out``  ``m_verdict_tready`` into
+                                into ``u_reorder``            ``u_reorder.output_slot[0]``
+hold at FF, func / shift        -28.2 / -28.2 ps              -25.6 ps (53 endpoints) /
+                                                              -25.6 ps (18)
+hold at SS, func and capture    passes                        -10.2 ps (2 endpoints,
+                                                              ``u_ctrl.class_map_q`` into
+                                                              ``u_ingest.beat_prog``)
+rtl                             not run                       passes (6 of 6 items, 355 s)
+equiv                           not run                       passes (6 of 6 items, 60 s)
+==============================  ============================  ==================================
+
+The ``rtl`` item proves the routed netlist equal to the RTL of 3295412
+with ``scan_en`` low, so the mend is in R16's layout. R16's worst setup path
+enters at ``m_verdict_tready`` with its 530 ps budget and crosses the
+spine to ``u_reorder.output_slot[0]`` through two hold buffers and four
+long-wire buffers (one of them 164 ps). R15's reports list no path from
+that port among their worst, and the cause was not traced further. The ``structure`` and ``crossings`` items
+read on the routed database fail on names that the final stage sets (the
+port nets of ``s_axil_bresp[0]`` and the chains' ``scan_out`` ports), so
+they are judged on the final database only.

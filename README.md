@@ -218,7 +218,8 @@ with its ECO: 4), none with a supply net.
 
 Work of the eleventh pass (`runs/eleventh_pass.rst`), also trials:
 - **Control block, core reset** (acab31e, 9474941): the staging register
-  is reset by the control reset alone, so a high half held across a core
+  is reset by the control reset alone (taken by neither reset since
+  3295412, thirteenth pass), so a high half held across a core
   reset, or written after one, stores the low half written before it. The
   control block's core side takes the core reset at the fifth core edge,
   and its readies, control registers held low by the synchroniser's
@@ -305,6 +306,39 @@ machine:
   into its gate +226.7 ps (R14 routed: -45.0) and `scan_out[2]` +125.5 ps,
   although its chain still ends at the west edge.
 
+Work of the thirteenth pass (`runs/thirteenth_pass.rst`), a trial laid
+out from synthesis:
+- **Control block, control reset** (3295412): the staging register and the
+  core side's hand-off acknowledge are taken by neither reset, so a
+  high-half write after a control reset stores the low half written before
+  it, and a high-half write cut by a control reset stores the old word or
+  the new one. The control reset had cleared the staging register
+  (eleventh pass) and released the acknowledge one core edge before it
+  withdrew the request, so the core side could store a cut write twice,
+  the second time over a zero low half.
+- **Bench** (37581fb): runs `reset_ctrl_staging` and `reset_ctrl_cut`,
+  which fail on the control block before the mend (`make reset-cases`) and
+  pass on it; the reference model keeps its staging register. CI passed on
+  37581fb: 12 bench runs, mutants 80% and 95% by the bench alone with the
+  same survivors.
+- **Documents** (f4e13e9, dafdc4b): Specification 6.1 gives `ctrl_clk_en`
+  its own row; Interface 2.2 and 4.1 say that the staging register keeps
+  its value across both resets and that `ctrl_rst_n` alone clears the
+  AXI4-Lite slave and no other register.
+- The mend is laid out by a new run, R16, on the tile's tree-stage views
+  (T10), not by an ECO on an earlier database, so no ECO script or patch
+  belongs to it. R16: placed +3.0 ps, tree -56.2 ps, first global route
+  without overflow (977,779 um), global-route stage -56.5 ps and hold
+  -115.9 ps (several corners in one session, not traced).
+- R16 routed (122 router violations after ten rounds, 112 of them at the
+  TSV field's south-west corner), `signoff run --only` before its ECO (not
+  a sign-off): `rtl` passes (the routed netlist equals the RTL of 3295412
+  with `scan_en` low) and `equiv` passes; slack passes 45 of 54 items,
+  func setup at SS -113.4 ps at 117 endpoints (`m_verdict_tready` into
+  `u_reorder.output_slot[0]`, not traced; R15 routed: -69.0 ps), hold
+  -25.6 ps at FF in each mode and -10.2 ps at SS in func and capture (two
+  endpoints), for the ECO.
+
 IR, power, flat timing and the project's own checks were not run on the
 trials. The next `make signoff` from a clean checkout is needed before any
 of these figures counts as the cluster's.
@@ -322,9 +356,11 @@ that binds at a release. Of the four survivors:
 
 The RTL was frozen from commit 52a55a9; commit eb3f9fa changed the
 dispatcher after it, 26d4c80 and f2e05c7 the cluster top's resets and
-the free pulse (`runs/eighth_pass.rst`, section 2), and acab31e and 9474941
+the free pulse (`runs/eighth_pass.rst`, section 2), acab31e and 9474941
 the control block's staging register and ready outputs
-(`runs/eleventh_pass.rst`, section 1).
+(`runs/eleventh_pass.rst`, section 1), and 3295412 the staging register
+and acknowledge under the control reset (`runs/thirteenth_pass.rst`,
+section 1).
 
 The table gives each target against its measured figure, with the run and
 commit.
@@ -347,7 +383,7 @@ commit.
 | Tile routing and DRC | none | router 0 violations, antennas 0; sign-off routing, drc and lvs pass; clock slew 36.3 ps, skew 88.9 ps, insertion 401.6 ps at SS | T8, release run at 3296e07 | met |
 | Tile utilization | 58% at placement | 59.3% placed (T2); 68.3% routed with tree, hold cells and scan output buffers, 34,798 cells, 4,704.0 um2 in a core of 6,928.4 um2 | T2; T8 at 3296e07 | met at placement |
 | Cluster size | about 225,000 cells with the eight tiles | die 533.52 x 192.78 um (core 101,288 um2); 58,145 logic cells, 8,943.6 um2, 72.0% of the core with taps and macros; 246,832 cells with the tiles; workload power 129.0 mW (estimate) | C10, release run at 3296e07 | reported |
-| Cluster setup / hold, routed | closed | func setup -668.7 / -537.3 / -445.3 ps at SS / TT / FF (1,475 endpoints at SS), hold +11.6 / -0.6 / -25.6 ps; capture setup +192.1 / +230.2 / +254.3, hold as func; shift setup +83.6 / +294.6 / +420.6, hold -8.9 / -23.4 / -34.5 ps (no repair on global or detailed routes); trial E3 (Y3 routed with the hold ECO, `--only` checks, not a sign-off): func setup -195.0 / -43.7 / +25.6 ps (400 endpoints at SS), hold passing in every mode and corner (+9.2 ps at FF) ; trial R4 (routed, no ECO, `--only` checks): func setup -177.4 / +58.0 / +186.4 ps (359 endpoints at SS), hold -31.0 ps at FF in func and -36.6 in shift ; trial R7 with its hold ECO (`--only` checks): func setup -120.0 / +131.6 / +229.7 ps (298 endpoints at SS), every hold check passing in every mode and corner (worst +1.8 ps at FF), capture and shift setup passing ; trial R13 routed before its ECO (`--only` checks): func setup -68.3 / +122.3 / +196.4 ps (46 endpoints at SS), hold -38.6 ps at FF in func (55 endpoints, left to the ECO), capture and shift setup passing ; trial D3 (R14's final database, `--only` checks): func setup -44.9 / +86.3 / +141.4 ps (46 endpoints at SS, `ctrl_clk_en` into its gate -37.3 ps, `scan_out[2]` -13.4 ps), every hold check passing in every mode and corner (worst +3.6 ps at FF), capture and shift setup passing ; trial R15 routed before any ECO (tile's tree-stage views, `--only slack`, not a sign-off): func setup -69.0 ps at SS (110 endpoints), every output passing (worst `scan_out[4]` +69.2 ps), hold -28.2 ps at FF in each mode; `ctrl_clk_en` into its gate +226.7 ps at SS (own one-corner script with the sign-off's parasitics) | C10, release run at 3296e07; E3, runs/seventh_pass.rst, 47b763c; R4, runs/eighth_pass.rst, 14c094a; R7, runs/ninth_pass.rst, db9e4bf; R13, runs/tenth_pass.rst, 66f9255; D3, runs/eleventh_pass.rst, 8d89ec1; R15, runs/twelfth_pass.rst, 68bc43c | open (D3: setup at SS only) |
+| Cluster setup / hold, routed | closed | func setup -668.7 / -537.3 / -445.3 ps at SS / TT / FF (1,475 endpoints at SS), hold +11.6 / -0.6 / -25.6 ps; capture setup +192.1 / +230.2 / +254.3, hold as func; shift setup +83.6 / +294.6 / +420.6, hold -8.9 / -23.4 / -34.5 ps (no repair on global or detailed routes); trial E3 (Y3 routed with the hold ECO, `--only` checks, not a sign-off): func setup -195.0 / -43.7 / +25.6 ps (400 endpoints at SS), hold passing in every mode and corner (+9.2 ps at FF) ; trial R4 (routed, no ECO, `--only` checks): func setup -177.4 / +58.0 / +186.4 ps (359 endpoints at SS), hold -31.0 ps at FF in func and -36.6 in shift ; trial R7 with its hold ECO (`--only` checks): func setup -120.0 / +131.6 / +229.7 ps (298 endpoints at SS), every hold check passing in every mode and corner (worst +1.8 ps at FF), capture and shift setup passing ; trial R13 routed before its ECO (`--only` checks): func setup -68.3 / +122.3 / +196.4 ps (46 endpoints at SS), hold -38.6 ps at FF in func (55 endpoints, left to the ECO), capture and shift setup passing ; trial D3 (R14's final database, `--only` checks): func setup -44.9 / +86.3 / +141.4 ps (46 endpoints at SS, `ctrl_clk_en` into its gate -37.3 ps, `scan_out[2]` -13.4 ps), every hold check passing in every mode and corner (worst +3.6 ps at FF), capture and shift setup passing ; trial R15 routed before any ECO (tile's tree-stage views, `--only slack`, not a sign-off): func setup -69.0 ps at SS (110 endpoints), every output passing (worst `scan_out[4]` +69.2 ps), hold -28.2 ps at FF in each mode; `ctrl_clk_en` into its gate +226.7 ps at SS (own one-corner script with the sign-off's parasitics) ; trial R16 routed before any ECO (the control reset's mend, tile's tree-stage views, `--only slack`, not a sign-off): func setup -113.4 / +7.2 / +71.0 ps at SS / TT / FF (117 endpoints at SS, `m_verdict_tready` into `u_reorder.output_slot[0]`), hold -25.6 ps at FF in each mode and -10.2 ps at SS in func and capture | C10, release run at 3296e07; E3, runs/seventh_pass.rst, 47b763c; R4, runs/eighth_pass.rst, 14c094a; R7, runs/ninth_pass.rst, db9e4bf; R13, runs/tenth_pass.rst, 66f9255; D3, runs/eleventh_pass.rst, 8d89ec1; R15, runs/twelfth_pass.rst, 68bc43c; R16, runs/thirteenth_pass.rst, 3295412 | open (D3: setup at SS only) |
 | Cluster clock slew and port skew | 60 ps at TT; port skew within the limits | slew 88.5 ps at TT on 97 of 9,023 pins (func), 156.0 ps on 104 pins in shift; port skew passes; skew 518 ps, insertion 1.220 ns (sign-off, worst clock and mode at SS); every clock net routed on M4 to M7 (stage check); trial E3: slew 80.1 ps at TT on 141 pins (func), 111.1 ps on 150 pins in shift (`scan_head_2`), port skew passes, skew 471 ps, insertion 972 ps ; trial R4: slew 62.0 ps at TT on 5 of 9,037 pins (func and shift), port skew 61.4 ps against 58.8 on one register (`g_unit_rst[1]`, the gate of `s_axis_tready`), skew 503 ps, insertion 969 ps ; trial R7: slew 90.6 ps at TT on 7 of about 9,040 pins in each mode, port skew passes ; trial R13 (routed, before its ECO): slew 60.2 ps at TT on 1 pin, port skew passes, skew 392 ps, insertion 952 ps ; trial D3 (R14 final): slew 77.4 ps at TT on 5 of 9,038 pins, port skew passes in every mode, skew 354 ps, insertion 946 ps | C10, release run at 3296e07; E3, 47b763c; R4, 14c094a; R7, db9e4bf; R13, 66f9255; D3, 8d89ec1 | slew open (D3: 5 pins), port skew met in R7, R13 and D3 |
 | Cluster routing and DRC | routed, M1 to M7 | global route 590 overflow after 15 rounds; detailed route ended its 10 rounds with 1,877 violations in the overflowed windows (`runs/pfc_cluster_route_drc.png`, `runs/pfc_cluster_congestion.png`); sign-off drc 579 markers in 16 rules beyond stock blocks', lvs 114 shorts; supply pins and opens pass; trials after the release: first global route 590 to 70 (Y5), router violations 174 (E3: 63 shorts, 2 opens), mostly at the south channel's mouth (`runs/pfc_cluster_route_drc_e3.png`), drc and lvs not run ; trial R4: first global route without overflow, 103 router violations after ten rounds (83 at the TSV field's south-west corner, 20 at the program memories' foot), 40 shorts and no open in the sign-off's reading (`runs/pfc_cluster_route_drc_r4.png`) ; trial R7: 23 router violations after ten rounds, 20 after the ECO's route, 4 shorts and no open in the sign-off's reading (`runs/pfc_cluster_route_drc_r7.png`); sign-off drc passes its judged rules on the deck's windows, lvs 3 shorts, no VDD to VSS short ; trial R13: first global route without overflow, 54 router violations after ten rounds (40 at the program memories' foot), 27 shorts and no open in the sign-off's reading (`runs/pfc_cluster_route_drc_r13.png`, `runs/pfc_cluster_routed_r13.png`); its ECO's route ended at 809, and the DRC stage's first round took them to 50: 9 shorts, no open (`runs/pfc_cluster_drc_stage_r13.png`) ; trial R14: first global route without overflow, 89 router violations after ten rounds (58 at the program memories' foot), 571 after its ECO's route, 81 after the DRC stage's first round (D3): 22 shorts, none with a supply net, no open (`runs/pfc_cluster_route_drc_r14.png`, `runs/pfc_cluster_routed_r14.png`); lvs 13 shorts, none named with a supply net; drc not run | C10, release run at 3296e07; Y5, E3, 47b763c; R4, 14c094a; R7, db9e4bf; R13, 66f9255; R14 and D3, 8d89ec1 | open |
 | Chains | six, lengths within 5% | cluster 7,373 / 7,372 flops (7,372 / 7,371 shift cycles), 0.01%; tile segments 3 x 1,467 | C10 and T8 chain definitions, release run at 3296e07 | met |
@@ -402,7 +438,7 @@ Other targets:
 | `make lint` | Verilator lint of the whole cluster |
 | `make test-netlist` | the bench on a cluster netlist (`BENCH_NETLIST`, the final one unless set) with RTL tiles, runs `BENCH_RUNS` (the shift run unless set) |
 | `make shift-cases` | the shift run on its RTL and netlist faults, each of which must fail (`tb/README.rst`, section 4) |
-| `make reset-cases` | the runs `reset_staging` and `reset_ready` on the control block before its core-reset fixes, each of which must fail (`tb/README.rst`, section 4) |
+| `make reset-cases` | the runs `reset_staging` and `reset_ready` on the control block before its core-reset fixes, and `reset_ctrl_staging` and `reset_ctrl_cut` on the block whose control reset cleared the staging register, each of which must fail (`tb/README.rst`, section 4) |
 | `make tile-synth` ... `tile-place`, `tile-cts`, `tile-groute`, `tile-route`, `tile-eco`, `tile-final`, `tile-gds` | tile stages, one database each under `build/pfc_tile/`; `tile-eco` repairs the last setup and hold misses on the routed database, and passes a database that has none unchanged |
 | `make tile-views`, `tile-views-cts`, `tile-views-place` | tile LEF and Liberty (SS, TT, FF, one session each) of the routed tile, of its tree, of its placement |
 | `make cluster-synth` ... `cluster-scan`, `cluster-place`, `cluster-cts`, `cluster-groute`, `cluster-route`, `cluster-eco`, `cluster-drc`, `cluster-final`, `cluster-gds` | cluster stages under `build/pfc_cluster/`; `cluster-groute` repairs slew (to 80% of the limit) and setup on the global routes, twice, each time routing its changes again; `cluster-eco` repairs on the routed database one mode and corner a session (`CLUSTER_ECO_PASSES`: a pass in func at SS, which repairs slew and setup where `eco_repair` asks for them, setup by default, then hold in func FF, shift FF, shift SS), then legalises the new cells and routes their nets, and passes a database that needs nothing unchanged (`flow/pfc_cluster/settings_eco.tcl`); `cluster-drc` takes the wires off the nets that the router's last violations name and routes them again, in one round (`flow/pfc_cluster/eco_drc.tcl`, `drc_repair_rounds`) |
