@@ -124,6 +124,7 @@ R15  pfc_cluster  68bc43c  placement  +13.3     0         +12.4    --         --
 R15  pfc_cluster  68bc43c  tree       -68.3     -417      +9.5     --         --     9,172       Twelfth pass
 R15  pfc_cluster  68bc43c  g. route   -105.0    -8,141    -262.4   0          --     9,347       Twelfth pass
 R15  pfc_cluster  68bc43c  routed     -69.0     -1,432    -28.2    --         96     9,347       Twelfth pass
+T10  pfc_tile     68bc43c  routed     +11.1     0         +9.9     --         0      4,704       Thirteenth pass
 R16  pfc_cluster  3295412  placement  +3.0      0         +12.4    --         --     8,452       Thirteenth pass
 R16  pfc_cluster  3295412  tree       -56.2     -296      +12.1    --         --     9,081       Thirteenth pass
 R16  pfc_cluster  3295412  g. route   -56.5     -148      -115.9   0          --     9,221       Thirteenth pass
@@ -266,4 +267,6 @@ traced to a path; its routed row is ``signoff run --only slack`` on its
 routed database before any ECO and the router's count after ten rounds.
 R16 is the cluster from synthesis on the same tree-stage views with the
 RTL of 3295412, the control reset's mend (``runs/thirteenth_pass.rst``);
-its rows are read as R15's.
+its rows are read as R15's. T10's routed row is the tile's final stage
+report (hold at FF), with its detailed route finished in this pass; it
+repeats T9.

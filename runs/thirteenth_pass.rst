@@ -86,7 +86,18 @@ Weaknesses of the new runs:
   since power-up stores an undefined low half, as the Interface
   Specification allows.
 
-3 Trial R16
+3 Tile
+======
+
+T10's detailed route, stopped in the twelfth pass, was run again from its
+global-route database at the tile's pinned six threads, beside the
+cluster's run at a lower priority. It ended with no violation, and the ECO
+stage found nothing to repair. The final stage repeats T9: setup +11.1 ps
+at SS, hold +9.9 ps at FF, +33.4 ps at SS. ``make tile-views`` then wrote
+the routed tile's views, whose mean register arrival at SS is 369.5 ps
+(the tree-stage views: 375.9 ps). The tile's sign-off was not run again.
+
+4 Trial R16
 ===========
 
 R16 is the cluster flow from synthesis on T10's tree-stage views with the
@@ -134,8 +145,29 @@ The ``rtl`` item proves the routed netlist equal to the RTL of 3295412
 with ``scan_en`` low, so the mend is in R16's layout. R16's worst setup path
 enters at ``m_verdict_tready`` with its 530 ps budget and crosses the
 spine to ``u_reorder.output_slot[0]`` through two hold buffers and four
-long-wire buffers (one of them 164 ps). R15's reports list no path from
-that port among their worst, and the cause was not traced further. The ``structure`` and ``crossings`` items
-read on the routed database fail on names that the final stage sets (the
-port nets of ``s_axil_bresp[0]`` and the chains' ``scan_out`` ports), so
-they are judged on the final database only.
+long-wire buffers (one of them 164 ps). Read on the routed database, the
+gate that drives that register's D (``_67881_``) stands at x 25.5 um, by
+the west edge, while the port is at x 533.4 um on the east edge and the
+first gate of the path at x 423.0 um. ``output_slot`` feeds
+``release_slot``, one of the release registers that the placement stage
+sets at the west edge beside the free slot map, which is likely what drew it
+west, and the path from the verdict port crosses the die. R15's reports
+list no path from that port among their worst; where R15 placed the
+register was not read. A mend would hold ``output_slot`` near the verdict
+ports and leave the crossing to the register-to-register path into
+``release_slot``; it was not tried.
+
+The ``structure`` and ``crossings`` items fail on the routed database.
+Structure finds two drivers on ``s_axil_bresp[0]``, whose port net the
+final stage renames for that reason. Crossings finds 24 unlisted
+crossings in func mode on the scan paths (``g_unit_rst[1].rst_q`` into
+``scan_lockup_1``, ``scan_head_0`` into tile 3's ``scan_in[0]`` and
+others), in func and again in capture. R15's routed database, with the
+flow and tile views of R16 and the RTL before the mend, fails crossings
+with the same 24, and so does R16's routed database read with the routed
+tile's views (section 3), so the finding is neither the mend's nor the
+tree-stage views'. Both items passed on D3's final database, read by the
+sign-off command as installed on the previous machine (this one has
+1.6d). Whether the flow of the twelfth pass or the command's version
+brings the 24 crossings was not traced, and neither item was run on an
+R16 final database.
