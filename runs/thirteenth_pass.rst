@@ -141,17 +141,26 @@ rtl                             not run                       passes (6 of 6 ite
 equiv                           not run                       passes (6 of 6 items, 60 s)
 ==============================  ============================  ==================================
 
+Read again with the routed tile's views (section 3), the slack item gives
+the same 45 of 54 and the same worst figures, but func hold at FF misses
+at 415 endpoints instead of 53 (total -2,939 ps): the routed tile's clock
+arrives 6.4 ps earlier than the tree-stage views say, and R16's tree was
+balanced to the latter. A top meant for sign-off must therefore be built
+on the routed tile's views, which now exist.
+
 The ``rtl`` item proves the routed netlist equal to the RTL of 3295412
 with ``scan_en`` low, so the mend is in R16's layout. R16's worst setup path
 enters at ``m_verdict_tready`` with its 530 ps budget and crosses the
 spine to ``u_reorder.output_slot[0]`` through two hold buffers and four
-long-wire buffers (one of them 164 ps). Read on the routed database, the
-gate that drives that register's D (``_67881_``) stands at x 25.5 um, by
-the west edge, while the port is at x 533.4 um on the east edge and the
-first gate of the path at x 423.0 um. ``output_slot`` feeds
-``release_slot``, one of the release registers that the placement stage
-sets at the west edge beside the free slot map, which is likely what drew it
-west, and the path from the verdict port crosses the die. R15's reports
+long-wire buffers (one of them 164 ps). Read on the routed database, two
+of the six ``output_slot`` registers, bits 0 and 3, stand at x 25.2 and
+23.2 um by the west edge, beside the six ``release_slot`` registers
+(x 15.9 to 20.7 um), and the other four at x 422 to 436 um. The port is at
+x 533.4 um on the east edge, and the path's first gate at x 423.0 um.
+``output_slot`` feeds ``release_slot``, the release registers that the
+placement stage sets at the west edge beside the free slot map, which is
+likely what drew those two bits west, so the path from the verdict port
+crosses the die. R15's reports
 list no path from that port among their worst; where R15 placed the
 register was not read. A mend would hold ``output_slot`` near the verdict
 ports and leave the crossing to the register-to-register path into

@@ -325,6 +325,10 @@ out from synthesis:
   its own row; Interface 2.2 and 4.1 say that the staging register keeps
   its value across both resets and that `ctrl_rst_n` alone clears the
   AXI4-Lite slave and no other register.
+- **Tile**: T10's detailed route, stopped in the twelfth pass, ran again
+  from its global routes and ended with no violation; its final stage
+  repeats T9 (setup +11.1 ps at SS, hold +9.9 ps at FF), and the routed
+  tile's views are written. The tile's sign-off was not run again.
 - The mend is laid out by a new run, R16, on the tile's tree-stage views
   (T10), not by an ECO on an earlier database, so no ECO script or patch
   belongs to it. R16: placed +3.0 ps, tree -56.2 ps, first global route
@@ -337,7 +341,14 @@ out from synthesis:
   func setup at SS -113.4 ps at 117 endpoints (`m_verdict_tready` into
   `u_reorder.output_slot[0]`, not traced; R15 routed: -69.0 ps), hold
   -25.6 ps at FF in each mode and -10.2 ps at SS in func and capture (two
-  endpoints), for the ECO.
+  endpoints), for the ECO. `structure` fails on the routed database on
+  a port net that the final stage renames, and `crossings` finds 24
+  unlisted crossings on the scan paths in func and in capture, as it does
+  on R15's routed database and with the routed tile's views; D3 had
+  passed it (listed in `signoff/pending`, not traced). Two of the six
+  `u_reorder.output_slot` registers stand at the west edge, about 510 um
+  from `m_verdict_tready`, beside the release registers that the placement
+  stage holds there (`runs/thirteenth_pass.rst`, section 4).
 
 IR, power, flat timing and the project's own checks were not run on the
 trials. The next `make signoff` from a clean checkout is needed before any
