@@ -267,6 +267,7 @@ traced to a path; its routed row is ``signoff run --only slack`` on its
 routed database before any ECO and the router's count after ten rounds.
 R16 is the cluster from synthesis on the same tree-stage views with the
 RTL of 3295412, the control reset's mend (``runs/thirteenth_pass.rst``);
-its rows are read as R15's. T10's routed row is the tile's final stage
+its rows are read as R15's, and its ECO was stopped in its route
+(``runs/thirteenth_pass.rst``, section 5). T10's routed row is the tile's final stage
 report (hold at FF), with its detailed route finished in this pass; it
 repeats T9.

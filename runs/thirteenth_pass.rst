@@ -180,3 +180,45 @@ sign-off command as installed on the previous machine (this one has
 1.6d). Whether the flow of the twelfth pass or the command's version
 brings the 24 crossings was not traced, and neither item was run on an
 R16 final database.
+
+5 ECO of R16
+============
+
+The ECO stage ran on R16's routed database with the tree-stage views. Its
+passes, each one mode and corner in a session of its own:
+
+::
+
+   func     FF  hold before    -25.6 ps, setup     56.4 ps
+   func     FF  hold after      10.2 ps, setup     56.4 ps
+   shift    FF  hold before      3.5 ps, setup    674.0 ps
+   shift    FF  hold after      10.1 ps, setup    674.0 ps
+   setup_SS_before            -129.7 ps
+   setup_SS_repaired          -119.4 ps
+   flavour_swaps                 296
+   rerouted_nets                 306
+   hold_FF_placed              -16.7 ps
+
+Setup repair gained 10.3 ps, and the legalised database read -16.7 ps of
+hold at FF in the routing session. The route of the 306 changed nets
+stopped four times on pins without an access point (DRT-1231: the SE or
+SI pins of ``u_dispatch.engine_prog_q[1][58]``,
+``u_xbar.g_bank[7].read_data[38]``, ``u_xbar.g_bank[4].read_data[29]`` and
+``u_reorder.g_group[0].group_value[0][94]``). Each time the stage took
+that pin's net off and began the route again from its first round. The
+route that went furthest had 9,105 violations after its first round and
+5,871 after its second (E11: 571 after its five). The fifth attempt, the
+last that the stage allows, was stopped about 95 minutes into the stage's
+route for time and for want of convergence, so R16 has no ECO database,
+no DRC stage and no final database.
+
+6 Not Run
+=========
+
+Not run on R16: the DRC stage and the final stage, and on any R16
+database the sign-off's drc, lvs (so the cluster's LVS wells item, listed
+with a reason starting 'tool:', was not tried again), routing, clocks,
+electrical, gatesim, IR and power items, flat timing and the project's
+netlist simulations. The cluster was not built on the routed tile's views
+in this pass.
+

@@ -349,6 +349,12 @@ out from synthesis:
   `u_reorder.output_slot` registers stand at the west edge, about 510 um
   from `m_verdict_tready`, beside the release registers that the placement
   stage holds there (`runs/thirteenth_pass.rst`, section 4).
+- R16's ECO: hold repaired in its passes (func FF -25.6 to +10.2 ps), setup
+  -129.7 to -119.4 ps by 296 flavour swaps; the route of its 306 nets
+  stopped four times on scan pins without an access point (DRT-1231) and
+  began again each time, reaching 5,871 violations at best, and was
+  stopped in its fifth attempt for time. R16 has no ECO, DRC-stage or
+  final database, and was read with `--only` checks alone.
 
 IR, power, flat timing and the project's own checks were not run on the
 trials. The next `make signoff` from a clean checkout is needed before any
