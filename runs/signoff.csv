@@ -1,12 +1,12 @@
 name,figure,value
-pfc_cluster,bench_contention_cycles_per_packet,4.3
-pfc_cluster,bench_cycles,2187
-pfc_cluster,bench_cycles_per_packet,2.357
-pfc_cluster,bench_eight_class_cycles_per_packet,3.83
+pfc_cluster,bench_contention_cycles_per_packet,4.612
+pfc_cluster,bench_cycles,2225
+pfc_cluster,bench_cycles_per_packet,2.47
+pfc_cluster,bench_eight_class_cycles_per_packet,3.7
 pfc_cluster,bench_engines,24
 pfc_cluster,bench_load_latency_cycles,7
 pfc_cluster,bench_rare_class_ingest_stall_cycles,0
-pfc_cluster,bench_rare_class_wait_cycles,219
+pfc_cluster,bench_rare_class_wait_cycles,222
 pfc_cluster,bench_spanning_load_latency_cycles,8
 pfc_cluster,cell_area_um2,8914.71
 pfc_cluster,core_area_um2,101288
@@ -22,14 +22,14 @@ pfc_cluster,setup_slack_ns,-0.668662
 pfc_cluster,synth_cells,49006
 pfc_cluster,timed_endpoints,61157
 pfc_cluster,wire_length_um,952272
-pfc_tile,bench_contention_cycles_per_packet,4.3
-pfc_tile,bench_cycles,2187
-pfc_tile,bench_cycles_per_packet,2.357
-pfc_tile,bench_eight_class_cycles_per_packet,3.83
+pfc_tile,bench_contention_cycles_per_packet,4.612
+pfc_tile,bench_cycles,2225
+pfc_tile,bench_cycles_per_packet,2.47
+pfc_tile,bench_eight_class_cycles_per_packet,3.7
 pfc_tile,bench_engines,24
 pfc_tile,bench_load_latency_cycles,7
 pfc_tile,bench_rare_class_ingest_stall_cycles,0
-pfc_tile,bench_rare_class_wait_cycles,219
+pfc_tile,bench_rare_class_wait_cycles,222
 pfc_tile,bench_spanning_load_latency_cycles,8
 pfc_tile,cell_area_um2,4704.05
 pfc_tile,core_area_um2,6928.42

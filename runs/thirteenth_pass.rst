@@ -95,7 +95,19 @@ cluster's run at a lower priority. It ended with no violation, and the ECO
 stage found nothing to repair. The final stage repeats T9: setup +11.1 ps
 at SS, hold +9.9 ps at FF, +33.4 ps at SS. ``make tile-views`` then wrote
 the routed tile's views, whose mean register arrival at SS is 369.5 ps
-(the tree-stage views: 375.9 ps). The tile's sign-off was not run again.
+(the tree-stage views: 375.9 ps).
+
+``signoff run signoff/pfc_tile.toml`` on T10 (not from a clean checkout)
+passed every check but ``record``, with T8's figures exactly: setup
++11.1 ps at SS, hold +11.4 ps at FF, 34,798 cells placed, 5.35 mW. Record
+failed on three bench figures that ``runs/signoff.csv`` still held from
+before f2e05c7, whose free-pulse register stage moved them
+(``cycles_per_packet`` 2.47 against 2.357, ``contention_cycles_per_packet``
+4.612 against 4.3, ``eight_class_cycles_per_packet`` 3.70 against 3.83).
+``signoff run --only bench --record`` renewed the tile's bench figures;
+the whole sign-off was not run again after that, so T10 has no SIGNOFF
+PASS of its own. The cluster's rows in the file held the same old bench
+figures and were renewed the same way.
 
 4 Trial R16
 ===========

@@ -328,7 +328,11 @@ out from synthesis:
 - **Tile**: T10's detailed route, stopped in the twelfth pass, ran again
   from its global routes and ended with no violation; its final stage
   repeats T9 (setup +11.1 ps at SS, hold +9.9 ps at FF), and the routed
-  tile's views are written. The tile's sign-off was not run again.
+  tile's views are written. `signoff run` on T10 (not a clean checkout)
+  passes every check but `record`, with T8's figures exactly; record
+  failed on three bench figures that `runs/signoff.csv` held from before
+  f2e05c7, which `signoff run --only bench --record` renewed for both
+  levels (`runs/signoff.csv`).
 - The mend is laid out by a new run, R16, on the tile's tree-stage views
   (T10), not by an ECO on an earlier database, so no ECO script or patch
   belongs to it. R16: placed +3.0 ps, tree -56.2 ps, first global route
@@ -412,7 +416,7 @@ commit.
 | Program store copies | no tile dispatched to while its store is written | proof passes on the RTL; its bad input fails | `copy-check` in the release run, 3296e07 | met |
 | Static IR drop | 0.6% tile, 2.4% top at 1.25x shift power; 3% a rail at 1.25x workload (1.92% in the limits) | workload: cluster 1.31% VDD, 1.57% VSS at quarter 3's clock buffers in the bank row (C10, `runs/pfc_cluster_ir_vss.png`), tile 0.27% (T8); shift at 1.25x: cluster 0.37% VDD, 0.41% VSS, tile copies 0.11 to 0.13%; all estimates | sign-off `ir` on C10 and T8, `shift-ir` in the release run, 3296e07 | met |
 | Flat timing across the hierarchy | closed, SS and FF, every mode | worst setup / hold: func SS -650.6 / +11.6 ps, FF -409.2 / -33.0; capture SS +192.1 / +11.6, FF +254.3 / -33.0; shift SS +83.6 / -8.9, FF +420.6 / -34.5 (90,255 endpoints) | `flat-timing` in the release run, 3296e07 | open |
-| Whole sign-off of each level | SIGNOFF PASS | tile: T8 SIGNOFF PASS; cluster C10: 21 checks pass, slack, clocks, electrical, routing, drc and lvs open, record and levels failed as above | `signoff run` in the release run, 3296e07 | tile met, cluster open |
+| Whole sign-off of each level | SIGNOFF PASS | tile: T8 SIGNOFF PASS; T10 (the tile rebuilt on this machine): every check passes but record, which failed on bench figures recorded before f2e05c7 and since renewed; cluster C10: 21 checks pass, slack, clocks, electrical, routing, drc and lvs open, record and levels failed as above | `signoff run` in the release run, 3296e07; T10, runs/thirteenth_pass.rst, 4b36cef | tile met, cluster open |
 
 The open items that the sign-off command judges are listed in
 `signoff/pending` once a whole run has reported them.
