@@ -132,7 +132,11 @@ Of R16's 122 router violations, 112 lie at the TSV field's south-west
 corner (x 378 to 382 um, y 85 to 87 um, metal spacing on M2) and 10 at
 the program memories' foot (x 100 to 140 um, y 60 to 80 um), the two
 windows of every run since R4, in the other proportion than R15's (22 and
-74).
+74). ``runs/pfc_cluster_routed_r16.png`` shows the routed database and
+``runs/pfc_cluster_route_drc_r16.png`` the router's last markers, drawn by
+``flow/common/layout_png.py`` and ``flow/common/congestion_png.py`` from a
+DEF of R16's routed database, as ``make routed-pictures`` draws them from
+a final one.
 
 ``signoff run --only`` on the routed database before its ECO, with T10's
 tree-stage views (not a sign-off):
