@@ -11,7 +11,7 @@ pfc_cluster,bench_spanning_load_latency_cycles,8
 pfc_cluster,cell_area_um2,8914.71
 pfc_cluster,core_area_um2,101288
 pfc_cluster,die_area_um2,102852
-pfc_cluster,engine_cycles_per_packet,56.568
+pfc_cluster,engine_cycles_per_packet,59.28
 pfc_cluster,excepted_endpoints,14
 pfc_cluster,exceptions,15
 pfc_cluster,hold_slack_ns,-0.034468
