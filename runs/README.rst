@@ -129,6 +129,9 @@ R16  pfc_cluster  3295412  placement  +3.0      0         +12.4    --         --
 R16  pfc_cluster  3295412  tree       -56.2     -296      +12.1    --         --     9,081       Thirteenth pass
 R16  pfc_cluster  3295412  g. route   -56.5     -148      -115.9   0          --     9,221       Thirteenth pass
 R16  pfc_cluster  3295412  routed     -113.4    -3,043    -25.6    --         122    9,221       Thirteenth pass
+T11  pfc_tile     69c0ec6  routed     +11.1     0         +9.9     --         0      --          Fourteenth pass
+C12  pfc_cluster  69c0ec6  routed     -127.0    --        -22.4    --         170    --          Fourteenth pass
+C12  pfc_cluster  69c0ec6  final      -112.2    -1,068    -5.3     --         219    9,331       Fourteenth pass
 ===  ===========  =======  =========  ========  ========  =======  =========  =====  ==========  ===============
 
 Area is the standard-cell area without macros. T1 has two engines a tile and
@@ -271,3 +274,11 @@ its rows are read as R15's, and its ECO was stopped in its route
 (``runs/thirteenth_pass.rst``, section 5). T10's routed row is the tile's final stage
 report (hold at FF), with its detailed route finished in this pass; it
 repeats T9.
+T11 and C12 are both levels built again by ``make`` at 69c0ec6, whose RTL,
+constraints and flow are those of 9f2c768, from synthesis on this machine
+(``runs/fourteenth_pass.rst``). T11's row is its final stage's report.
+C12's routed row is its ECO's own reading before repair (setup at SS, hold
+at FF in func) and the route stage's violation count; its final row is the
+final stage's report (several corners in one session), the DRC stage's
+kept violation count, and the cell area of ``signoff run --only
+placement``.

@@ -37,10 +37,27 @@ cluster so far, and the release goes on from it.
   repeats T7 exactly (setup +11.1 ps at SS, hold +11.4 ps at FF).
 - **pfc_cluster is not signed off.** C10's sign-off gives SIGNOFF FAIL.
   Open: slack, clocks, electrical, routing, drc and lvs, each listed in
-  `signoff/pending` (drc's row was removed once trial R7 passed the item). Failed: record and levels. Record failed because the
+  `signoff/pending` (drc's row was removed once trial R7 passed the item;
+  rows for its rules M4.S.1 and M4.S.2 came back with C12, below). Failed: record and levels. Record failed because the
   slack had moved from C9's recorded figure. It has since been renewed from
   C10 by `signoff --only slack --record`. Levels failed because the pending
   list still held its C9 row, and nothing under it fails now.
+
+A `make signoff` from a clean checkout of 9f2c768 failed on the cluster's
+drc rules M4.S.1 and M4.S.2 and on three recorded figures, beyond the
+pending list. C12, both levels built again by `make` at 69c0ec6 (the RTL,
+constraints and flow of 9f2c768) on this machine and read with `signoff run
+--only` (`runs/fourteenth_pass.rst`), gives the same markers and figures
+exactly:
+- **Record:** `engine_cycles_per_packet` (59.28, the goal's formula) was
+  renewed with `--only bench,goals --record` (69c0ec6); `cell_area_um2`
+  (9,331 um2) and `excepted_endpoints` (12) with `--only
+  placement,exceptions --record` on C12's final database.
+- **DRC (open, listed in `signoff/pending`):** 2 markers of M4.S.1 and 4
+  of M4.S.2 at the program memories' foot (x 96 to 121 um, y 70 to 75 um).
+  Each lies on an M4 spacing violation that the router left there and
+  that the DRC stage's one round did not clear; that round keeps 219
+  router violations, 89 of them at the foot.
 
 In C10 the cluster's misses shared one cause: the global route overflowed
 (590) and nets detoured round the overflowed windows. Setup at SS was
@@ -406,7 +423,7 @@ commit.
 | Cluster size | about 225,000 cells with the eight tiles | die 533.52 x 192.78 um (core 101,288 um2); 58,145 logic cells, 8,943.6 um2, 72.0% of the core with taps and macros; 246,832 cells with the tiles; workload power 129.0 mW (estimate) | C10, release run at 3296e07 | reported |
 | Cluster setup / hold, routed | closed | func setup -668.7 / -537.3 / -445.3 ps at SS / TT / FF (1,475 endpoints at SS), hold +11.6 / -0.6 / -25.6 ps; capture setup +192.1 / +230.2 / +254.3, hold as func; shift setup +83.6 / +294.6 / +420.6, hold -8.9 / -23.4 / -34.5 ps (no repair on global or detailed routes); trial E3 (Y3 routed with the hold ECO, `--only` checks, not a sign-off): func setup -195.0 / -43.7 / +25.6 ps (400 endpoints at SS), hold passing in every mode and corner (+9.2 ps at FF) ; trial R4 (routed, no ECO, `--only` checks): func setup -177.4 / +58.0 / +186.4 ps (359 endpoints at SS), hold -31.0 ps at FF in func and -36.6 in shift ; trial R7 with its hold ECO (`--only` checks): func setup -120.0 / +131.6 / +229.7 ps (298 endpoints at SS), every hold check passing in every mode and corner (worst +1.8 ps at FF), capture and shift setup passing ; trial R13 routed before its ECO (`--only` checks): func setup -68.3 / +122.3 / +196.4 ps (46 endpoints at SS), hold -38.6 ps at FF in func (55 endpoints, left to the ECO), capture and shift setup passing ; trial D3 (R14's final database, `--only` checks): func setup -44.9 / +86.3 / +141.4 ps (46 endpoints at SS, `ctrl_clk_en` into its gate -37.3 ps, `scan_out[2]` -13.4 ps), every hold check passing in every mode and corner (worst +3.6 ps at FF), capture and shift setup passing ; trial R15 routed before any ECO (tile's tree-stage views, `--only slack`, not a sign-off): func setup -69.0 ps at SS (110 endpoints), every output passing (worst `scan_out[4]` +69.2 ps), hold -28.2 ps at FF in each mode; `ctrl_clk_en` into its gate +226.7 ps at SS (own one-corner script with the sign-off's parasitics) ; trial R16 routed before any ECO (the control reset's mend, tile's tree-stage views, `--only slack`, not a sign-off): func setup -113.4 / +7.2 / +71.0 ps at SS / TT / FF (117 endpoints at SS, `m_verdict_tready` into `u_reorder.output_slot[0]`), hold -25.6 ps at FF in each mode and -10.2 ps at SS in func and capture | C10, release run at 3296e07; E3, runs/seventh_pass.rst, 47b763c; R4, runs/eighth_pass.rst, 14c094a; R7, runs/ninth_pass.rst, db9e4bf; R13, runs/tenth_pass.rst, 66f9255; D3, runs/eleventh_pass.rst, 8d89ec1; R15, runs/twelfth_pass.rst, 68bc43c; R16, runs/thirteenth_pass.rst, 3295412 | open (D3: setup at SS only) |
 | Cluster clock slew and port skew | 60 ps at TT; port skew within the limits | slew 88.5 ps at TT on 97 of 9,023 pins (func), 156.0 ps on 104 pins in shift; port skew passes; skew 518 ps, insertion 1.220 ns (sign-off, worst clock and mode at SS); every clock net routed on M4 to M7 (stage check); trial E3: slew 80.1 ps at TT on 141 pins (func), 111.1 ps on 150 pins in shift (`scan_head_2`), port skew passes, skew 471 ps, insertion 972 ps ; trial R4: slew 62.0 ps at TT on 5 of 9,037 pins (func and shift), port skew 61.4 ps against 58.8 on one register (`g_unit_rst[1]`, the gate of `s_axis_tready`), skew 503 ps, insertion 969 ps ; trial R7: slew 90.6 ps at TT on 7 of about 9,040 pins in each mode, port skew passes ; trial R13 (routed, before its ECO): slew 60.2 ps at TT on 1 pin, port skew passes, skew 392 ps, insertion 952 ps ; trial D3 (R14 final): slew 77.4 ps at TT on 5 of 9,038 pins, port skew passes in every mode, skew 354 ps, insertion 946 ps | C10, release run at 3296e07; E3, 47b763c; R4, 14c094a; R7, db9e4bf; R13, 66f9255; D3, 8d89ec1 | slew open (D3: 5 pins), port skew met in R7, R13 and D3 |
-| Cluster routing and DRC | routed, M1 to M7 | global route 590 overflow after 15 rounds; detailed route ended its 10 rounds with 1,877 violations in the overflowed windows (`runs/pfc_cluster_route_drc.png`, `runs/pfc_cluster_congestion.png`); sign-off drc 579 markers in 16 rules beyond stock blocks', lvs 114 shorts; supply pins and opens pass; trials after the release: first global route 590 to 70 (Y5), router violations 174 (E3: 63 shorts, 2 opens), mostly at the south channel's mouth (`runs/pfc_cluster_route_drc_e3.png`), drc and lvs not run ; trial R4: first global route without overflow, 103 router violations after ten rounds (83 at the TSV field's south-west corner, 20 at the program memories' foot), 40 shorts and no open in the sign-off's reading (`runs/pfc_cluster_route_drc_r4.png`) ; trial R7: 23 router violations after ten rounds, 20 after the ECO's route, 4 shorts and no open in the sign-off's reading (`runs/pfc_cluster_route_drc_r7.png`); sign-off drc passes its judged rules on the deck's windows, lvs 3 shorts, no VDD to VSS short ; trial R13: first global route without overflow, 54 router violations after ten rounds (40 at the program memories' foot), 27 shorts and no open in the sign-off's reading (`runs/pfc_cluster_route_drc_r13.png`, `runs/pfc_cluster_routed_r13.png`); its ECO's route ended at 809, and the DRC stage's first round took them to 50: 9 shorts, no open (`runs/pfc_cluster_drc_stage_r13.png`) ; trial R14: first global route without overflow, 89 router violations after ten rounds (58 at the program memories' foot), 571 after its ECO's route, 81 after the DRC stage's first round (D3): 22 shorts, none with a supply net, no open (`runs/pfc_cluster_route_drc_r14.png`, `runs/pfc_cluster_routed_r14.png`); lvs 13 shorts, none named with a supply net; drc not run | C10, release run at 3296e07; Y5, E3, 47b763c; R4, 14c094a; R7, db9e4bf; R13, 66f9255; R14 and D3, 8d89ec1 | open |
+| Cluster routing and DRC | routed, M1 to M7 | global route 590 overflow after 15 rounds; detailed route ended its 10 rounds with 1,877 violations in the overflowed windows (`runs/pfc_cluster_route_drc.png`, `runs/pfc_cluster_congestion.png`); sign-off drc 579 markers in 16 rules beyond stock blocks', lvs 114 shorts; supply pins and opens pass; trials after the release: first global route 590 to 70 (Y5), router violations 174 (E3: 63 shorts, 2 opens), mostly at the south channel's mouth (`runs/pfc_cluster_route_drc_e3.png`), drc and lvs not run ; trial R4: first global route without overflow, 103 router violations after ten rounds (83 at the TSV field's south-west corner, 20 at the program memories' foot), 40 shorts and no open in the sign-off's reading (`runs/pfc_cluster_route_drc_r4.png`) ; trial R7: 23 router violations after ten rounds, 20 after the ECO's route, 4 shorts and no open in the sign-off's reading (`runs/pfc_cluster_route_drc_r7.png`); sign-off drc passes its judged rules on the deck's windows, lvs 3 shorts, no VDD to VSS short ; trial R13: first global route without overflow, 54 router violations after ten rounds (40 at the program memories' foot), 27 shorts and no open in the sign-off's reading (`runs/pfc_cluster_route_drc_r13.png`, `runs/pfc_cluster_routed_r13.png`); its ECO's route ended at 809, and the DRC stage's first round took them to 50: 9 shorts, no open (`runs/pfc_cluster_drc_stage_r13.png`) ; trial R14: first global route without overflow, 89 router violations after ten rounds (58 at the program memories' foot), 571 after its ECO's route, 81 after the DRC stage's first round (D3): 22 shorts, none with a supply net, no open (`runs/pfc_cluster_route_drc_r14.png`, `runs/pfc_cluster_routed_r14.png`); lvs 13 shorts, none named with a supply net; drc not run ; C12 (make at 69c0ec6): 170 router violations after ten rounds (78 at the program memories' foot), 1,853 after its ECO's route and 219 after the DRC stage's round (89 at the foot); sign-off drc on its final GDS fails M4.S.1 (2 markers) and M4.S.2 (4), all at the foot, on violations that the router left (listed in `signoff/pending`) | C10, release run at 3296e07; Y5, E3, 47b763c; R4, 14c094a; R7, db9e4bf; R13, 66f9255; R14 and D3, 8d89ec1; C12, runs/fourteenth_pass.rst, 69c0ec6 | open |
 | Chains | six, lengths within 5% | cluster 7,373 / 7,372 flops (7,372 / 7,371 shift cycles), 0.01%; tile segments 3 x 1,467 | C10 and T8 chain definitions, release run at 3296e07 | met |
 | Quarter balance | within 10% of the mean | 2,266 / 2,259 / 2,084 / 2,410 (7.6%) | C3, 52a55a9 | met |
 | Column 3 legs (request, return, edge) | within the 1,176 ps cycle | tile 3: 514.9 / 424.7 / 658.8 ps; tile 7: 529.4 / 441.9 / 675.9 ps (placement parasitics, propagated clocks) | `column3-timing` in the release run, 3296e07 | met |
@@ -416,7 +433,7 @@ commit.
 | Program store copies | no tile dispatched to while its store is written | proof passes on the RTL; its bad input fails | `copy-check` in the release run, 3296e07 | met |
 | Static IR drop | 0.6% tile, 2.4% top at 1.25x shift power; 3% a rail at 1.25x workload (1.92% in the limits) | workload: cluster 1.31% VDD, 1.57% VSS at quarter 3's clock buffers in the bank row (C10, `runs/pfc_cluster_ir_vss.png`), tile 0.27% (T8); shift at 1.25x: cluster 0.37% VDD, 0.41% VSS, tile copies 0.11 to 0.13%; all estimates | sign-off `ir` on C10 and T8, `shift-ir` in the release run, 3296e07 | met |
 | Flat timing across the hierarchy | closed, SS and FF, every mode | worst setup / hold: func SS -650.6 / +11.6 ps, FF -409.2 / -33.0; capture SS +192.1 / +11.6, FF +254.3 / -33.0; shift SS +83.6 / -8.9, FF +420.6 / -34.5 (90,255 endpoints) | `flat-timing` in the release run, 3296e07 | open |
-| Whole sign-off of each level | SIGNOFF PASS | tile: T8 SIGNOFF PASS; T10 (the tile rebuilt on this machine): every check passes but record, which failed on bench figures recorded before f2e05c7 and since renewed; cluster C10: 21 checks pass, slack, clocks, electrical, routing, drc and lvs open, record and levels failed as above | `signoff run` in the release run, 3296e07; T10, runs/thirteenth_pass.rst, 4b36cef | tile met, cluster open |
+| Whole sign-off of each level | SIGNOFF PASS | tile: T8 SIGNOFF PASS; T10 (the tile rebuilt on this machine): every check passes but record, which failed on bench figures recorded before f2e05c7 and since renewed; cluster C10: 21 checks pass, slack, clocks, electrical, routing, drc and lvs open, record and levels failed as above; a `make signoff` from a clean checkout of 9f2c768 failed beyond the pending list on the cluster's drc (M4.S.1, M4.S.2) and record (three figures); C12 repeats both, the figures are renewed, and the two rules are listed in `signoff/pending` | `signoff run` in the release run, 3296e07; T10, runs/thirteenth_pass.rst, 4b36cef; C12, runs/fourteenth_pass.rst, 69c0ec6 | tile met, cluster open |
 
 The open items that the sign-off command judges are listed in
 `signoff/pending` once a whole run has reported them.
