@@ -8,14 +8,14 @@ pfc_cluster,bench_load_latency_cycles,7
 pfc_cluster,bench_rare_class_ingest_stall_cycles,0
 pfc_cluster,bench_rare_class_wait_cycles,222
 pfc_cluster,bench_spanning_load_latency_cycles,8
-pfc_cluster,cell_area_um2,8914.71
+pfc_cluster,cell_area_um2,9331.01
 pfc_cluster,core_area_um2,101288
 pfc_cluster,die_area_um2,102852
 pfc_cluster,engine_cycles_per_packet,59.28
-pfc_cluster,excepted_endpoints,14
-pfc_cluster,exceptions,15
+pfc_cluster,excepted_endpoints,12
+pfc_cluster,exceptions,13
 pfc_cluster,hold_slack_ns,-0.034468
-pfc_cluster,max_delays_ns,1.764
+pfc_cluster,max_delays_ns,1.176
 pfc_cluster,period_ns,1.176
 pfc_cluster,power_mw,129.071
 pfc_cluster,setup_slack_ns,-0.668662
